@@ -106,7 +106,7 @@ Ports of pre_top
      - 1
      - ``core_clk``
      - 285 ps
-     - reference accepted; low while eight hazard entries are in use
+     - reference accepted
    * - ``ref_data``
      - in
      - 160
@@ -160,8 +160,7 @@ Ports of pre_top
      - 1
      - ``core_clk``
      - 250 ps
-     - query accepted; low while held and in-flight queries would exceed
-       four
+     - query accepted
    * - ``hz_data``
      - in
      - 48
@@ -616,10 +615,10 @@ Requests that meet
    * - reference and hazard query accepted in the same cycle
      - The query is not held by that reference's entry.
    * - query and the retirement of an entry that holds it
-     - If every holding entry retires before the query is stored, the
-       answer is on slot 0 at t + 3 with held 0, else on slot 1 with held 1
-       within four cycles of the last retirement. Both follow the
-       completion of the holding scans' requeue.
+     - If every holding entry retires before the query is stored, it is
+       answered on slot 0 with held 0 like an unheld query, else on slot 1
+       with held 1 when released. Both answers follow the completion of
+       the holding scans' requeue.
    * - released query and a new answer in the same cycle
      - Separate slots. Slot 1 carries the released query and slot 0 the new
        one, both in that cycle.
@@ -744,19 +743,14 @@ once or not applied, never applied twice or after the reset.
 Latencies
 =========
 
+The hazard answer cycles are the hazard cycle rules of the specification,
+and the ready outputs after a core reset are given above.
+
 .. list-table::
    :header-rows: 1
 
    * - path
      - latency
-   * - query accepted in cycle t, not held
-     - answer on slot 0 in cycle t + 3
-   * - held query released by a retirement
-     - answer on slot 1 within four cycles
-   * - reference accepted in cycle t
-     - holds queries accepted from cycle t + 1
-   * - core reset released (synchronized) to ready
-     - eight cycles
    * - scan queue exit to the lane queues (``BROADCAST_CYCLES``)
      - a constant of the RTL, equal for every lane and included in
        ``SCAN_CYCLES``
