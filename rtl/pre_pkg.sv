@@ -66,6 +66,32 @@ package pre_pkg;
     logic [31:0] seq;
   } bound_t;
 
+  // lane queue and output buffer sizes
+  localparam int QUEUE_DEPTH = 4;
+  localparam int LANE_FIFO_DEPTH = 8;
+
+  // one reference price set, midpoints precomputed
+  typedef struct packed {
+    logic [31:0] bid;
+    logic [31:0] ask;
+    logic [31:0] mid_floor;
+    logic [31:0] mid_ceil;
+  } quote_t;
+
+  typedef struct packed {
+    logic [7:0] instrument;
+    quote_t old_quote;
+    quote_t new_quote;
+  } scan_ref_t;
+
+  // pending error events of one kind in one lane
+  typedef struct packed {
+    logic [3:0] count;
+    logic [3:0] code;
+    logic [1:0] op;
+    logic [7:0] slot;
+  } event_t;
+
   // record image <-> data and parity
   function automatic logic [125:0] image_data(input logic [127:0] image);
     return {image[126:64], image[62:0]};
