@@ -16,15 +16,19 @@ Handshakes
 
 Every port but the answers and the error reports uses valid and ready.
 A transfer takes place in a cycle in which both are high at the rising
-edge of the port's clock.
+edge of the port's clock that ends the cycle.
+Cycle numbers in this document and the specification count from that
+cycle, so an output in cycle t + 3 is first seen at the edge three cycles
+after the accepting edge.
 A sender raises valid without waiting for ready and then holds valid and
 data stable until the transfer.
 The only exception is a reset of the sender's own logic, which withdraws
 valid (see Resets at the ports).
 
 Every handshake, answer and error output of ``pre_top`` and ``pre_part``
-is driven by a register, so no path runs from an input port to such an
-output, and no ready output depends on a valid input in the same cycle.
+is a function of registers only, so no path runs from an input port to
+such an output, and no ready output depends on a valid input in the same
+cycle.
 The engine's valid outputs never wait for the matching ready input.
 A sender or receiver outside the engine may therefore make its ready
 depend on valid without forming a loop.
@@ -611,7 +615,10 @@ Requests that meet
    * - reference and op accepted in the same cycle
      - The op is ahead of the reference's scan start.
    * - op accepted after a reference
-     - Written after that reference's pass in its lane.
+     - Written after that reference's pass in its lane. While the reference
+       is still queued, the op waits in the intake and ``ord_ready`` falls
+       after three such ops, as the specification's scan sequencing
+       states.
    * - reference and hazard query accepted in the same cycle
      - The query is not held by that reference's entry.
    * - query and the retirement of an entry that holds it
@@ -761,8 +768,13 @@ and the ready outputs after a core reset are given above.
      - a constant of the RTL, equal for every lane and every pass
    * - order op or reference accepted to the lane
      - not fixed, because of held ops and queued writes
-   * - AXI read or write response
-     - not fixed, one or more ``cfg_clk`` cycles
+   * - AXI read address accepted in cycle t
+     - ``axi_rvalid`` in cycle t + 2
+   * - AXI write to ``MAX_OFFSET`` or a cfg-domain address, the later of
+       address and data accepted in cycle t
+     - ``axi_bvalid`` in cycle t + 2, when no response is pending
+   * - AXI write to a core register to ``axi_bvalid``
+     - not fixed, after the core's acknowledge
 
 
 Registers
@@ -876,6 +888,8 @@ of several events adds them all.
 failed, from scan reads of live records and from MOVE sources.
 ``REJECT_INFO`` and ``PARITY_INFO`` latch the first event while their valid
 bit is 0 and then keep it until it is cleared.
+Of several events in one cycle, the top's own rejection is latched ahead of
+partition reports, and a lower partition number ahead of a higher one.
 An INFO clearing write takes effect only when its strobe for byte 3 is
 set.
 Bits not listed read 0.
