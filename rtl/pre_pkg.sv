@@ -92,6 +92,11 @@ package pre_pkg;
     logic [7:0] slot;
   } event_t;
 
+  // scan start latency, queue exit to the downlink pins and pins to the lane queue
+  localparam int TOP_DOWNLINK_CYCLES = 2;
+  localparam int PART_DOWNLINK_CYCLES = 2;
+  localparam int BROADCAST_CYCLES = TOP_DOWNLINK_CYCLES + PART_DOWNLINK_CYCLES;
+
   // record image <-> data and parity
   function automatic logic [125:0] image_data(input logic [127:0] image);
     return {image[126:64], image[62:0]};
