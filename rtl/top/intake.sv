@@ -1,0 +1,419 @@
+module intake
+  import pre_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic ports_open,
+  input  logic [16:0] max_offset,
+
+  input  logic ref_valid,
+  output logic ref_ready,
+  input  logic [159:0] ref_data,
+
+  input  logic ord_valid,
+  output logic ord_ready,
+  input  logic [135:0] ord_data,
+
+  output logic [PARTS-1:0] send_valid,
+  output logic [1:0] send_op,
+  output logic [2:0] send_lane,
+  output logic [135:0] send_data,
+  input  logic [PARTS-1:0] delivered,
+  output logic [PARTS-1:0] order_wake,
+  output logic scan_wake,
+
+  input  logic scan_retire,
+  output logic scan_active,
+  output logic [2:0] head_index,
+  output logic [23:0] head_tag,
+  output logic [3:0] entries_used,
+  output logic [15:0] scan_wait,
+
+  output logic alloc_valid,
+  output logic [2:0] alloc_index,
+  output logic [7:0] alloc_instrument,
+  output logic [31:0] alloc_low,
+  output logic [31:0] alloc_high,
+
+  output logic [16:0] offset_bound,
+  output logic reject_valid,
+  output logic [3:0] reject_reason,
+  output logic [1:0] reject_op,
+  output logic [2:0] reject_part,
+  output logic [2:0] reject_lane
+);
+
+  localparam int ENTRIES = 8;
+  localparam logic [1:0] CREDITS = 2'd3;
+
+  typedef struct packed {
+    logic [4:0] epoch;
+    logic [135:0] data;
+  } order_t;
+
+  // the epoch of an op or reference is the number of references accepted
+  // before its cycle, so an op is ahead of a reference when its epoch is
+  // not after the reference's
+  function automatic logic epoch_after(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] diff;
+    diff = b - a;
+    return diff >= 5'd16;
+  endfunction
+
+  logic order_enable;
+  logic order_clk;
+  logic ref_enable;
+  logic ref_clk;
+  logic send_enable;
+  logic send_clk;
+
+  logic [4:0] ref_epoch;
+
+  logic ord_open;
+  logic ref_open;
+  logic order_accept;
+  logic order_head_valid;
+  order_t order_head;
+  logic order_spare_valid;
+  order_t order_spare;
+  logic order_spare_valid_next;
+  logic order_head_pop;
+  logic order_head_free;
+
+  logic checked_valid;
+  order_t checked;
+
+  logic [1:0] head_op;
+  logic [2:0] head_part;
+  logic [2:0] head_lane;
+  logic [127:0] head_payload;
+  logic head_insert;
+  logic parity_bad;
+  logic [15:0] head_offset;
+  logic [16:0] head_magnitude;
+  logic [3:0] head_reason;
+  logic head_rejected;
+
+  logic ref_accept;
+  logic ref_hold_valid;
+  logic [159:0] ref_hold;
+  logic [4:0] ref_hold_epoch;
+  logic [31:0] pair_low [2];
+  logic [31:0] pair_high [2];
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [23:0] entry_tag [ENTRIES];
+  logic [135:0] entry_ref [ENTRIES];
+  logic [4:0] entry_epoch [ENTRIES];
+  logic [15:0] entry_wait [ENTRIES];
+  logic [15:0] started_wait;
+  logic [2:0] tail_index;
+  logic [3:0] entries_used_next;
+  logic [2:0] next_index;
+  logic next_pending;
+
+  logic [1:0] credit [PARTS];
+  logic [PARTS-1:0] can_send;
+  logic order_ahead;
+  logic order_behind;
+  logic scan_start;
+  logic order_send;
+  logic [PARTS-1:0] send_target;
+
+  // clock gates
+  assign order_enable = ord_valid || order_head_valid || order_spare_valid || checked_valid || !rst_n;
+  assign ref_enable = ref_valid || ref_hold_valid || entries_used != 4'd0 || !rst_n;
+  assign send_enable = checked_valid || scan_wake || send_valid != '0 || !rst_n;
+
+  clock_gate u_order_gate (
+    .clk(clk),
+    .enable(order_enable),
+    .test_enable(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  clock_gate u_ref_gate (
+    .clk(clk),
+    .enable(ref_enable),
+    .test_enable(scan_en),
+    .gated_clk(ref_clk)
+  );
+
+  clock_gate u_send_gate (
+    .clk(clk),
+    .enable(send_enable),
+    .test_enable(scan_en),
+    .gated_clk(send_clk)
+  );
+
+  // order port skid
+  assign order_accept = ord_valid && ord_ready;
+  assign order_head_free = !order_head_valid || order_head_pop;
+  assign order_spare_valid_next = !order_head_free && (order_spare_valid || order_accept);
+
+  always_ff @(posedge order_clk) begin
+    if (!rst_n) begin
+      order_head_valid <= 1'b0;
+      order_head <= '0;
+      order_spare_valid <= 1'b0;
+      order_spare <= '0;
+    end else begin
+      order_spare_valid <= order_spare_valid_next;
+      if (order_head_free) begin
+        order_head_valid <= order_spare_valid || order_accept;
+      end
+      if (order_head_free && order_spare_valid) begin
+        order_head <= order_spare;
+      end else if (order_head_free && order_accept) begin
+        order_head <= '{epoch: ref_epoch, data: ord_data};
+      end
+      if (!order_head_free && order_accept) begin
+        order_spare <= '{epoch: ref_epoch, data: ord_data};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ord_open <= 1'b0;
+    end else begin
+      ord_open <= ports_open && !order_spare_valid_next;
+    end
+  end
+
+  assign ord_ready = ord_open && rst_n;
+
+  // record checks
+  assign head_op = order_head.data[135:134];
+  assign head_part = order_head.data[133:131];
+  assign head_lane = order_head.data[130:128];
+  assign head_payload = order_head.data[127:0];
+  assign head_insert = head_op == OP_INSERT;
+  assign parity_bad = (^head_payload[63:0]) || (^head_payload[127:64]);
+  assign head_offset = head_payload[F_OFFSET+16:F_OFFSET+1];
+  assign head_magnitude = head_offset[15] ? 17'd0 - {1'b1, head_offset} : {1'b0, head_offset};
+
+  always_comb begin
+    if (head_op == OP_SCAN) begin
+      head_reason = REJ_OPCODE;
+    end else if (head_lane >= 3'(LANES)) begin
+      head_reason = REJ_LANE;
+    end else if (head_insert && parity_bad) begin
+      head_reason = REJ_PARITY;
+    end else if (head_insert && head_payload[F_RESERVED+3:F_RESERVED+1] != 3'd0) begin
+      head_reason = REJ_RESERVED;
+    end else if (head_insert && head_payload[F_PEG+2:F_PEG+1] == 2'd3) begin
+      head_reason = REJ_PEG;
+    end else if (head_insert && head_magnitude > max_offset) begin
+      head_reason = REJ_OFFSET;
+    end else begin
+      head_reason = 4'd0;
+    end
+  end
+
+  assign head_rejected = head_reason != 4'd0;
+  assign order_head_pop = order_head_valid && (head_rejected || !checked_valid || order_send);
+
+  assign reject_valid = order_head_pop && head_rejected;
+  assign reject_reason = head_reason;
+  assign reject_op = head_op;
+  assign reject_part = head_part;
+  assign reject_lane = head_lane;
+
+  always_ff @(posedge order_clk) begin
+    if (!rst_n) begin
+      checked_valid <= 1'b0;
+      checked <= '0;
+      offset_bound <= 17'd0;
+    end else begin
+      if (order_head_pop && !head_rejected) begin
+        checked_valid <= 1'b1;
+        checked <= order_head;
+      end else if (order_send) begin
+        checked_valid <= 1'b0;
+      end
+      if (order_head_pop && !head_rejected && head_insert && head_magnitude > offset_bound) begin
+        offset_bound <= head_magnitude;
+      end
+    end
+  end
+
+  // reference register
+  assign ref_accept = ref_valid && ref_ready;
+
+  always_ff @(posedge ref_clk) begin
+    if (!rst_n) begin
+      ref_epoch <= 5'd0;
+      ref_hold_valid <= 1'b0;
+      ref_hold <= '0;
+      ref_hold_epoch <= 5'd0;
+    end else begin
+      ref_hold_valid <= ref_accept;
+      if (ref_accept) begin
+        ref_epoch <= ref_epoch + 5'd1;
+        ref_hold <= ref_data;
+        ref_hold_epoch <= ref_epoch;
+      end
+    end
+  end
+
+  // band of the new entry
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (ref_hold[127-64*i -: 32] < ref_hold[95-64*i -: 32]) begin
+        pair_low[i] = ref_hold[127-64*i -: 32];
+        pair_high[i] = ref_hold[95-64*i -: 32];
+      end else begin
+        pair_low[i] = ref_hold[95-64*i -: 32];
+        pair_high[i] = ref_hold[127-64*i -: 32];
+      end
+    end
+  end
+
+  assign alloc_valid = ref_hold_valid;
+  assign alloc_index = tail_index;
+  assign alloc_instrument = ref_hold[135:128];
+  assign alloc_low = pair_low[0] < pair_low[1] ? pair_low[0] : pair_low[1];
+  assign alloc_high = pair_high[0] > pair_high[1] ? pair_high[0] : pair_high[1];
+
+  // scan queue
+  assign next_index = head_index + {2'd0, scan_active};
+  assign next_pending = entry_valid[next_index];
+  assign entries_used_next = entries_used + {3'd0, ref_hold_valid} - {3'd0, scan_retire};
+  assign head_tag = entry_tag[head_index];
+
+  always_ff @(posedge ref_clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      tail_index <= 3'd0;
+      head_index <= 3'd0;
+      entries_used <= 4'd0;
+      scan_active <= 1'b0;
+      started_wait <= 16'd0;
+      scan_wait <= 16'd0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_tag[e] <= 24'd0;
+        entry_ref[e] <= 136'd0;
+        entry_epoch[e] <= 5'd0;
+        entry_wait[e] <= 16'd0;
+      end
+    end else begin
+      entries_used <= entries_used_next;
+      if (ref_hold_valid) begin
+        tail_index <= tail_index + 3'd1;
+      end
+      if (scan_retire) begin
+        head_index <= head_index + 3'd1;
+      end
+      if (scan_start) begin
+        scan_active <= 1'b1;
+        started_wait <= entry_wait[head_index];
+      end else if (scan_retire) begin
+        scan_active <= 1'b0;
+        scan_wait <= started_wait;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (ref_hold_valid && tail_index == 3'(e)) begin
+          entry_valid[e] <= 1'b1;
+          entry_tag[e] <= ref_hold[159:136];
+          entry_ref[e] <= ref_hold[135:0];
+          entry_epoch[e] <= ref_hold_epoch;
+          entry_wait[e] <= 16'd2;
+        end else if (scan_retire && head_index == 3'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end else if (entry_valid[e] && !(scan_active && head_index == 3'(e)) && entry_wait[e] != 16'hffff) begin
+          entry_wait[e] <= entry_wait[e] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // the entry is written one cycle after acceptance, so the count of the
+  // next cycle includes the reference accepted now
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_open <= 1'b0;
+    end else begin
+      ref_open <= ports_open && entries_used_next + {3'd0, ref_accept} < 4'(ENTRIES);
+    end
+  end
+
+  assign ref_ready = ref_open && rst_n;
+
+  // downlink credits, three places per partition between the intake and the pin
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      can_send[p] = credit[p] != 2'd0 || delivered[p];
+    end
+  end
+
+  always_comb begin
+    order_ahead = 1'b0;
+    if (order_head_valid && !epoch_after(order_head.epoch, entry_epoch[head_index])) begin
+      order_ahead = 1'b1;
+    end
+    if (order_spare_valid && !epoch_after(order_spare.epoch, entry_epoch[head_index])) begin
+      order_ahead = 1'b1;
+    end
+    if (checked_valid && !epoch_after(checked.epoch, entry_epoch[head_index])) begin
+      order_ahead = 1'b1;
+    end
+  end
+
+  // an op accepted after a queued reference waits for that scan start
+  assign order_behind = next_pending && epoch_after(checked.epoch, entry_epoch[next_index]);
+  assign scan_start = !scan_active && entry_valid[head_index] && !order_ahead && can_send == '1;
+  assign order_send = checked_valid && !order_behind && can_send[checked.data[133:131]];
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      send_target[p] = scan_start || (order_send && checked.data[133:131] == 3'(p));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTS; p++) begin
+        credit[p] <= CREDITS;
+      end
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        credit[p] <= credit[p] - {1'b0, send_target[p]} + {1'b0, delivered[p]};
+      end
+    end
+  end
+
+  // intake output register
+  always_ff @(posedge send_clk) begin
+    if (!rst_n) begin
+      send_valid <= '0;
+      send_op <= 2'd0;
+      send_lane <= 3'd0;
+      send_data <= 136'd0;
+    end else begin
+      send_valid <= send_target;
+      if (scan_start) begin
+        send_op <= OP_SCAN;
+        send_lane <= 3'd0;
+        send_data <= entry_ref[head_index];
+      end else if (order_send) begin
+        send_op <= checked.data[135:134];
+        send_lane <= checked.data[130:128];
+        send_data <= {8'd0, checked.data[127:0]};
+      end
+    end
+  end
+
+  // wake requests
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      order_wake[p] = (order_head_valid && order_head.data[133:131] == 3'(p))
+                   || (order_spare_valid && order_spare.data[133:131] == 3'(p))
+                   || (checked_valid && checked.data[133:131] == 3'(p));
+    end
+  end
+
+  assign scan_wake = ref_hold_valid || entries_used != {3'd0, scan_active};
+
+endmodule
