@@ -77,8 +77,8 @@ module core_regs
   logic parity_info_valid;
   logic [17:0] parity_info;
 
-  // register writes from the cfg domain; the acknowledge follows the
-  // request every cycle, also in reset, so a request is applied at most once
+  // the acknowledge follows the request in every cycle, also in reset,
+  // so a request is applied at most once and never after a reset
   assign apply = rst_n && cfg_rst_n && write_request != write_acknowledge;
 
   always_ff @(posedge clk) begin

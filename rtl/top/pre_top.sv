@@ -139,7 +139,7 @@ module pre_top
     .sync_rst_n(cfg_sync_n)
   );
 
-  // first of the two partition reset stages; the second sits at each column
+  // first partition reset stage, the second sits at each column
   always_ff @(posedge core_clk) begin
     if (!core_sync_n) begin
       part_reset_early <= 1'b0;

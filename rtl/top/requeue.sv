@@ -85,7 +85,7 @@ module requeue
   assign rq_valid = out_valid && rst_n;
   assign rq_data = out_data;
 
-  // stamps and counts; a write in the cycle of a requeue gives the requeue the old stamp
+  // a write in the cycle of a requeue gives the requeue the old stamp
   always_ff @(posedge requeue_clk) begin
     if (!rst_n) begin
       next_stamp <= 32'd0;
