@@ -1,0 +1,35 @@
+module lane_events
+  import pre_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       event_new,
+  input  logic [3:0] code,
+  input  logic [1:0] op,
+  input  logic [7:0] slot,
+  input  logic       taken,
+  output event_t     pending
+);
+
+  // the count saturates and the details stay those of the oldest event not yet reported
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending.count <= '0;
+    end else if (taken) begin
+      pending.count <= event_new ? 4'd1 : 4'd0;
+    end else if (event_new && pending.count != 4'hf) begin
+      pending.count <= pending.count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_new && (taken || pending.count == '0)) begin
+      pending.code <= code;
+      pending.op <= op;
+      pending.slot <= slot;
+    end
+  end
+
+  taken_when_pending : assert property (@(posedge clk) disable iff (!rst_n) taken |-> pending.count != '0);
+
+endmodule

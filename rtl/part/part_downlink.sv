@@ -1,0 +1,161 @@
+module part_downlink
+  import pre_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // partition port
+  input  logic               dn_valid,
+  output logic               dn_ready,
+  input  logic [1:0]         dn_op,
+  input  logic [2:0]         dn_lane,
+  input  logic [135:0]       dn_data,
+
+  // dispatch to the lanes
+  input  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count [LANES],
+  output logic [LANES-1:0]   lane_valid,
+  output logic [1:0]         lane_op,
+  output logic [127:0]       lane_payload,
+  output scan_ref_t          scan_ref,
+  output logic               busy
+);
+
+  // input register
+  logic         in_valid;
+  logic [1:0]   in_op;
+  logic [2:0]   in_lane;
+  logic [135:0] in_data;
+  logic         in_leave;
+
+  assign dn_ready = rst_n && (!in_valid || in_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (dn_ready) begin
+      in_valid <= dn_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dn_valid && dn_ready) begin
+      in_op <= dn_op;
+      in_lane <= dn_lane;
+      in_data <= dn_data;
+    end
+  end
+
+  // queue space, counting an op already in the dispatch register
+  logic [LANES-1:0] space;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      space[l] = (int'(queue_count[l]) + int'(lane_valid[l] && (lane_op == OP_INSERT || lane_op == OP_MOVE))) < QUEUE_DEPTH;
+    end
+  end
+
+  function automatic logic lane_space(input logic [LANES-1:0] free, input logic [2:0] lane);
+    logic result;
+    result = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (int'(lane) == l) begin
+        result = free[l];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [LANES-1:0] lane_select(input logic [2:0] lane);
+    logic [LANES-1:0] result;
+    for (int l = 0; l < LANES; l++) begin
+      result[l] = (int'(lane) == l);
+    end
+    return result;
+  endfunction
+
+  // held op for a lane whose queue is full
+  logic         held_valid;
+  logic [1:0]   held_op;
+  logic [2:0]   held_lane;
+  logic [127:0] held_payload;
+  logic         held_go;
+  logic         in_queued;
+  logic         in_blocked;
+  logic         in_dispatch;
+  logic         in_hold;
+
+  assign in_queued = (in_op == OP_INSERT) || (in_op == OP_MOVE);
+  assign held_go = held_valid && lane_space(space, held_lane);
+
+  // behind a held op wait a scan, anything for its lane and a second op for a full lane
+  assign in_blocked = held_valid && ((in_op == OP_SCAN) || (in_lane == held_lane) || (in_queued && !lane_space(space, in_lane)));
+  assign in_dispatch = in_valid && !held_go && !in_blocked && (!in_queued || lane_space(space, in_lane));
+  assign in_hold = in_valid && !held_valid && in_queued && !lane_space(space, in_lane);
+  assign in_leave = in_dispatch || in_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (held_go) begin
+      held_valid <= 1'b0;
+    end else if (in_hold) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_hold) begin
+      held_op <= in_op;
+      held_lane <= in_lane;
+      held_payload <= in_data[127:0];
+    end
+  end
+
+  // dispatch register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else if (held_go) begin
+      lane_valid <= lane_select(held_lane);
+    end else if (in_dispatch) begin
+      lane_valid <= (in_op == OP_SCAN) ? '1 : lane_select(in_lane);
+    end else begin
+      lane_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_go) begin
+      lane_op <= held_op;
+      lane_payload <= held_payload;
+    end else if (in_dispatch) begin
+      lane_op <= in_op;
+      lane_payload <= in_data[127:0];
+    end
+  end
+
+  // scan reference with midpoints
+  function automatic quote_t quote(input logic [31:0] bid, input logic [31:0] ask);
+    quote_t result;
+    logic [32:0] sum;
+    sum = {1'b0, bid} + {1'b0, ask};
+    result.bid = bid;
+    result.ask = ask;
+    result.mid_floor = sum[32:1];
+    result.mid_ceil = sum[32:1] + {31'd0, sum[0]};
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (in_dispatch && in_op == OP_SCAN) begin
+      scan_ref.instrument <= in_data[135:128];
+      scan_ref.old_quote <= quote(in_data[127:96], in_data[95:64]);
+      scan_ref.new_quote <= quote(in_data[63:32], in_data[31:0]);
+    end
+  end
+
+  assign busy = in_valid || held_valid || (lane_valid != '0);
+
+  legal_lane : assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_op != OP_SCAN |-> int'(in_lane) < LANES);
+
+endmodule
