@@ -588,10 +588,12 @@ Requests that meet
    * - requests
      - outcome
    * - CANCEL against the scan read of the same slot
-     - The live bit is cleared at once. A record of the slot still in the
-       pricing pipeline is dropped. A record already in the output FIFO or
-       beyond is requeued, and the engine discards it. Which case applies
-       depends on the cycle in which the cancel reaches the lane.
+     - The live bit is cleared at once. A record of the slot that would
+       enter the lane's output FIFO after the cycle in which the cancel
+       reaches the lane is dropped. One already in the output FIFO or
+       beyond is requeued, and the engine discards it. Held ops and queued
+       writes make that cycle unknown to the engine, so either outcome can
+       occur.
    * - CANCEL against a record of a slot read before the cancel arrived
      - As above, dropped if it has not reached the output FIFO, else
        requeued.
@@ -673,7 +675,8 @@ Core reset
        of ``core_rst_n`` falling. A transfer accepted before then is
        discarded with the rest of the core state. They rise eight cycles
        after the synchronized reset releases, after the partitions have
-       left reset.
+       left reset, that is in cycle x + 10 when the edge that ends cycle x
+       is the first to sample ``core_rst_n`` high.
    * - ``rq_valid``, ``hz_ans_valid``
      - Fall with the synchronized reset. A requeue offered and not taken is
        withdrawn. Queries accepted before the reset are never answered.
@@ -752,20 +755,15 @@ Latencies
 
 The hazard answer cycles are the hazard cycle rules of the specification,
 and the ready outputs after a core reset are given above.
+The broadcast latency, the lane's read pipeline and end-marker timing, and
+so the value of ``SCAN_CYCLES`` for a given ring, are given in the
+specification's Read pass and Scan sequencing sections.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - latency
-   * - scan queue exit to the lane queues (``BROADCAST_CYCLES``)
-     - a constant of the RTL, equal for every lane and included in
-       ``SCAN_CYCLES``
-   * - pricing pipeline (``PRICE_STAGES``)
-     - three or four cycles, fixed in the RTL
-   * - last read of a pass, or pass start of an empty ring, to its end
-       marker leaving the pricing pipeline
-     - a constant of the RTL, equal for every lane and every pass
    * - order op or reference accepted to the lane
      - not fixed, because of held ops and queued writes
    * - AXI read address accepted in cycle t
