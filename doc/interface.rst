@@ -805,7 +805,7 @@ reset value by the core reset only.
      - ``MAX_OFFSET``
      - RW
      - 0x00008000
-     - [16:0] largest offset magnitude accepted; 32768 accepts every
+     - [16:0] largest offset magnitude accepted, 32768 accepts every
        offset
    * - 0x008
      - ``NEXT_STAMP``
@@ -845,24 +845,24 @@ reset value by the core reset only.
      - ``REJECT_COUNT``
      - RW0C, core
      - 0
-     - [31:0] rejected ops, saturating; any write clears
+     - [31:0] rejected ops, saturating, any write clears
    * - 0x024
      - ``REJECT_INFO``
      - RO, W1C, core
      - 0
-     - [31] valid, [11:8] reason, [7:6] op, [5:3] partition, [2:0] lane;
+     - [31] valid, [11:8] reason, [7:6] op, [5:3] partition, [2:0] lane,
        writing 1 to bit 31 clears
    * - 0x028
      - ``PARITY_COUNT``
      - RW0C, core
      - 0
-     - [31:0] parity failures, saturating; any write clears
+     - [31:0] parity failures, saturating, any write clears
    * - 0x02C
      - ``PARITY_INFO``
      - RO, W1C, core
      - 0
      - [31] valid, [17:16] bank mask, [13:11] partition, [10:8] lane, [7:0]
-       slot; writing 1 to bit 31 clears
+       slot, writing 1 to bit 31 clears
    * - 0x030
      - ``SCAN_CYCLES``
      - RO, core
