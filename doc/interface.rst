@@ -552,7 +552,7 @@ throughput as stated.
    counter, because sequences compare in serial-number arithmetic.
 #. Inserts are spread over all lanes in turn.
    Lanes that hold separated sequence ranges make scans stall (see the
-   specification's Limitation section).
+   specification's section Limitation).
 #. A MOVE goes to the tail slot after a requeue, or to the next slot in
    ring order in a compaction.
    A MOVE to any other dead slot is accepted but breaks ring order, or
@@ -619,8 +619,8 @@ Requests that meet
    * - op accepted after a reference
      - Written after that reference's pass in its lane. While the reference
        is still queued, the op waits in the intake and ``ord_ready`` falls
-       after three such ops, as the specification's scan sequencing
-       states.
+       after three such ops, as the specification's section Scan
+       sequencing and figures states.
    * - reference and hazard query accepted in the same cycle
      - The query is not held by that reference's entry.
    * - query and the retirement of an entry that holds it
@@ -753,11 +753,12 @@ once or not applied, never applied twice or after the reset.
 Latencies
 =========
 
-The hazard answer cycles are the hazard cycle rules of the specification,
-and the ready outputs after a core reset are given above.
+The hazard answer cycles are the cycle rules in the specification's
+section Hazard table, and the ready outputs after a core reset are given
+above.
 The broadcast latency, the lane's read pipeline and end-marker timing, and
 so the value of ``SCAN_CYCLES`` for a given ring, are given in the
-specification's Read pass and Scan sequencing sections.
+specification's sections Read pass and Scan sequencing and figures.
 
 .. list-table::
    :header-rows: 1
