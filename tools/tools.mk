@@ -1,0 +1,12 @@
+# in-house tools; the rest of the build names only the variables below
+SYNTHESIS_EXE ?= gatesyn
+PLACE_ROUTE_EXE ?= /usr/local/bin/laypnr
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# $(call SYNTHESIZE,top,output folder,sources,constraints,black boxes)
+# reads SLOW_LIBS (macros last), CELL_LEFS, TECH_LEF, PLATFORM_DIR and FLOW_THREADS
+SYNTHESIZE = mkdir -p $(2) && \
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_BLACKBOXES='$(5)' \
+	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(CELL_LEFS)' TECH_LEF='$(TECH_LEF)' \
+	PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(FLOW_THREADS)' \
+	$(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1
