@@ -1,0 +1,23 @@
+include = "signoff/pre_top.limits.toml"
+design = "designs/pre_top.json"
+
+[files]
+synth = "build/pre_top/synth/pre_top.v"
+def = "build/pre_top/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pre_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "pre_part"
+lef = "build/pre_part/abstract/pre_part.lef"
+lib = { slow = "build/pre_part/abstract/pre_part_slow.lib", typical = "build/pre_part/abstract/pre_part_typical.lib", fast = "build/pre_part/abstract/pre_part_fast.lib" }
