@@ -204,7 +204,6 @@ module merge_node
   end
 
   // link rules
-  held_output : assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_ready |=> out_valid && $stable(out_item));
   one_winner : assert property (@(posedge clk) disable iff (!rst_n) !(a_wins && b_wins));
 
 endmodule

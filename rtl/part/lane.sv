@@ -686,8 +686,8 @@ module lane
 
   // invariants
   one_source : assert property (@(posedge clk) disable iff (!rst_n) !(exit_parity_fail && copy_fail));
-  single_scan : assert property (@(posedge clk) disable iff (!rst_n) is_scan |-> !scan_pending && !counting);
+  single_scan : assert property (@(posedge clk) disable iff (!rst_n) !is_scan || (!scan_pending && !counting));
   credit_range : assert property (@(posedge clk) disable iff (!rst_n) int'(credits) <= LANE_FIFO_DEPTH);
-  insert_at_tail : assert property (@(posedge clk) disable iff (!rst_n) (write_state == WRITE_INSERT) |-> head_dest == tail);
+  insert_at_tail : assert property (@(posedge clk) disable iff (!rst_n) (write_state != WRITE_INSERT) || (head_dest == tail));
 
 endmodule

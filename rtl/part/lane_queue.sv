@@ -181,7 +181,7 @@ module lane_queue
   assign head_advance = advance[0];
   assign head_payload = payload[rd_ptr];
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> (int'(count) < N) || pop);
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0);
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || ((int'(count) < N) || pop));
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !pop || (count != '0));
 
 endmodule

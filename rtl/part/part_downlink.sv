@@ -156,6 +156,6 @@ module part_downlink
 
   assign busy = in_valid || held_valid || (lane_valid != '0);
 
-  legal_lane : assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_op != OP_SCAN |-> int'(in_lane) < LANES);
+  legal_lane : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
 
 endmodule

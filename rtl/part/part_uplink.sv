@@ -55,11 +55,26 @@ module part_uplink
     end
   end
 
+  // the kind bit resets so that up_kind is never unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_item.marker <= 1'b0;
+    end else if (out_free && spare_valid) begin
+      out_item.marker <= spare_item.marker;
+    end else if (out_free && root_take) begin
+      out_item.marker <= root_item.marker;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_free && spare_valid) begin
-      out_item <= spare_item;
+      out_item.seq <= spare_item.seq;
+      out_item.handle <= spare_item.handle;
+      out_item.price <= spare_item.price;
     end else if (out_free && root_take) begin
-      out_item <= root_item;
+      out_item.seq <= root_item.seq;
+      out_item.handle <= root_item.handle;
+      out_item.price <= root_item.price;
     end
     if (!out_free && root_take) begin
       spare_item <= root_item;
