@@ -253,7 +253,8 @@ Ports of pre_part
 =================
 
 Every port is on the partition's spine edge.
-Every input but ``up_ready`` is registered at the pin.
+Every input but ``up_ready`` is registered at the pin, and every output,
+``dn_ready`` included, comes from a register.
 
 .. list-table::
    :header-rows: 1

@@ -20,28 +20,56 @@ module part_downlink
   output logic               busy
 );
 
-  // input register
+  // input skid, the head feeds dispatch and the spare catches the transfer
+  // accepted while the head waits, so that dn_ready leaves a flop
   logic         in_valid;
   logic [1:0]   in_op;
   logic [2:0]   in_lane;
   logic [135:0] in_data;
   logic         in_leave;
+  logic         in_free;
+  logic         spare_valid;
+  logic [1:0]   spare_op;
+  logic [2:0]   spare_lane;
+  logic [135:0] spare_data;
+  logic         spare_valid_next;
+  logic         accept;
 
-  assign dn_ready = rst_n && (!in_valid || in_leave);
+  assign accept = dn_valid && dn_ready;
+  assign in_free = !in_valid || in_leave;
+  assign spare_valid_next = !in_free && (spare_valid || accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-    end else if (dn_ready) begin
-      in_valid <= dn_valid;
+      spare_valid <= 1'b0;
+      dn_ready <= 1'b0;
+    end else begin
+      if (in_free) begin
+        in_valid <= spare_valid || accept;
+      end
+      spare_valid <= spare_valid_next;
+      dn_ready <= !spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dn_valid && dn_ready) begin
+    if (in_free && spare_valid) begin
+      in_op <= spare_op;
+      in_lane <= spare_lane;
+      in_data <= spare_data;
+    end else if (in_free && accept) begin
       in_op <= dn_op;
       in_lane <= dn_lane;
       in_data <= dn_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_free && accept) begin
+      spare_op <= dn_op;
+      spare_lane <= dn_lane;
+      spare_data <= dn_data;
     end
   end
 
@@ -154,8 +182,9 @@ module part_downlink
     end
   end
 
-  assign busy = in_valid || held_valid || (lane_valid != '0);
+  assign busy = in_valid || spare_valid || held_valid || (lane_valid != '0);
 
+  ready_free : assert property (@(posedge clk) disable iff (!rst_n) !dn_ready || !spare_valid);
   legal_lane : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
 
 endmodule
