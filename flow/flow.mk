@@ -1,0 +1,137 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+BUILD_DIR ?= $(PROJECT_DIR)/build
+FLOW_THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_FLAVORS := LVT SLVT RVT
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+
+# memory list from the installed kit
+MEMORY_MK := $(BUILD_DIR)/flow/memories.mk
+ALL_RTL := $(RTL_DIR)/pre_pkg.sv $(sort $(wildcard $(RTL_DIR)/*/*.sv))
+$(MEMORY_MK): $(ALL_RTL) $(FLOW_DIR)/scripts/memories.tcl
+	tclsh $(FLOW_DIR)/scripts/memories.tcl $(PLATFORM_DIR) $(BUILD_DIR)/flow $(ALL_RTL)
+-include $(MEMORY_MK)
+
+# views of one corner, standard cells first: $(call CORNER_LIBS,SS)
+CORNER_LIBS = $(foreach vt,$(VT_FLAVORS), \
+	$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(MEMORY_LIBS)
+SLOW_LIBS = $(call CORNER_LIBS,SS)
+TYPICAL_LIBS = $(call CORNER_LIBS,TT)
+FAST_LIBS = $(call CORNER_LIBS,FF)
+CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
+
+# scan chains of each level, from the package
+PACKAGE ?= $(RTL_DIR)/pre_pkg.sv
+PART_SCAN_CHAINS = $(shell sed -n 's/.*localparam int PART_CHAINS = \([0-9]*\);.*/\1/p' $(PACKAGE))
+TOP_SCAN_CHAINS = $(shell sed -n 's/.*localparam int TOP_CHAINS = \([0-9]*\);.*/\1/p' $(PACKAGE))
+
+# cells that no step may use: LVT base and SLVT, RVT only for the clock gate
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# partition
+PART_RTL ?= $(RTL_DIR)/pre_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/part/*.sv))
+PART_SDC := $(PROJECT_DIR)/constraints/pre_part_func.sdc
+PART_SHIFT_SDC := $(PROJECT_DIR)/constraints/pre_part_shift.sdc
+PART_SYNTH_DIR := $(BUILD_DIR)/pre_part/synth
+PART_NETLIST := $(PART_SYNTH_DIR)/pre_part.v
+PART_WORK := $(BUILD_DIR)/pre_part/orfs
+PART_RESULTS := $(PART_WORK)/results/asap7/pre_part/base
+PART_PLACED_ODB := $(PART_RESULTS)/3_place.odb
+PART_PLACED_DEF := $(BUILD_DIR)/pre_part/placed.def
+
+# top
+TOP_RTL ?= $(RTL_DIR)/pre_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/part/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+TOP_SDC := $(PROJECT_DIR)/constraints/pre_top_func.sdc
+TOP_SHIFT_SDC := $(PROJECT_DIR)/constraints/pre_top_shift.sdc
+TOP_SYNTH_DIR := $(BUILD_DIR)/pre_top/synth
+TOP_NETLIST := $(TOP_SYNTH_DIR)/pre_top.v
+TOP_WORK := $(BUILD_DIR)/pre_top/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pre_top/base
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_PLACED_DEF := $(BUILD_DIR)/pre_top/placed.def
+PART_VIEW_DIR := $(BUILD_DIR)/pre_part/abstract
+PART_ABSTRACT_LEF := $(PART_VIEW_DIR)/pre_part.lef
+PART_ABSTRACT_LIB := $(PART_VIEW_DIR)/pre_part_slow.lib
+PART_VIEWS := $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) $(PART_VIEW_DIR)/pre_part_typical.lib $(PART_VIEW_DIR)/pre_part_fast.lib
+
+# the stock flow, one run at a time, on the router named in tools.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(PLACE_ROUTE_EXE) NUM_CORES=$(FLOW_THREADS) \
+	FLOW_SCRIPTS=$(FLOW_DIR)/scripts PROJECT_DIR=$(PROJECT_DIR) \
+	PART_SCAN_CHAINS=$(PART_SCAN_CHAINS) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_PART = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_part/config.mk WORK_HOME=$(PART_WORK) \
+	DESIGN_SDC=$(PART_SDC) MEMORY_MK=$(MEMORY_MK)
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_WORK) \
+	DESIGN_SDC=$(TOP_SDC) MEMORY_MK=$(MEMORY_MK) PART_ABSTRACT_LEF=$(PART_ABSTRACT_LEF) \
+	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB)
+
+# a new netlist starts the layout afresh
+define start_layout
+	if ! cmp -s $(1) $(2)/1_2_yosys.v || ! cmp -s $(3) $(2)/1_2_yosys.sdc; then \
+		rm -rf $(4) && mkdir -p $(2) && cp $(1) $(2)/1_2_yosys.v && cp $(3) $(2)/1_2_yosys.sdc; fi
+endef
+
+.PHONY: synth-part synth-top place-part place-top
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+place-part: $(PART_PLACED_DEF)
+place-top: $(TOP_PLACED_DEF)
+
+$(PART_NETLIST): $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK)
+	$(call SYNTHESIZE,pre_part,$(PART_SYNTH_DIR),$(PART_RTL),$(PART_SDC),)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK) $(PART_ABSTRACT_LIB)
+	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB))
+
+$(PART_PLACED_ODB): $(PART_NETLIST) $(PART_SDC)
+	$(call start_layout,$(PART_NETLIST),$(PART_RESULTS),$(PART_SDC),$(PART_WORK))
+	$(ORFS_PART) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc place
+
+$(PART_PLACED_DEF): $(PART_PLACED_ODB)
+	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_part/write_def.log 2>&1
+
+# partition views for the top, one corner a session
+PART_VIEW = VIEW_DB=$(PART_PLACED_ODB) VIEW_DIR=$(PART_VIEW_DIR) VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/part_views.tcl
+$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) &: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+	VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_slow.log 2>&1
+$(PART_VIEW_DIR)/pre_part_typical.lib: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+	VIEW_CORNER=typical VIEW_LIBS='$(TYPICAL_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_typical.log 2>&1
+$(PART_VIEW_DIR)/pre_part_fast.lib: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+	VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_fast.log 2>&1
+
+.PHONY: views-part
+views-part: $(PART_VIEWS)
+
+$(TOP_PLACED_ODB): $(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)
+	$(call start_layout,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC),$(TOP_WORK))
+	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+
+$(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
+	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_top/write_def.log 2>&1
+
+# any stage of the stock flow by hand, as make orfs-part-clean_place
+orfs-part-%:
+	$(ORFS_PART) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc $*
+orfs-top-%:
+	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $*
+
+# pictures of the placed levels
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PART_ABSTRACT_LEF)
+%/placed.png: %/placed.def $(PART_ABSTRACT_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+		openroad -exit $(FLOW_DIR)/scripts/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+.PHONY: pictures
+pictures: $(BUILD_DIR)/pre_part/placed.png $(BUILD_DIR)/pre_top/placed.png

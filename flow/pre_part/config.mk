@@ -1,0 +1,41 @@
+export DESIGN_NAME = pre_part
+export DESIGN_NICKNAME = pre_part
+export PLATFORM = asap7
+include $(MEMORY_MK)
+
+# synthesis, done before the stock flow
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(DESIGN_SDC)
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/flow_sdc.tcl
+
+# libraries: LVT base, SLVT on critical paths, slow corner
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+
+# floorplan: outline from the synthesis at three lanes (part_outline.tcl 6251 3)
+export DIE_AREA = 0 0 132.840 125.820
+export CORE_AREA = 2.160 2.160 130.680 123.660
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_macros.tcl
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 4
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
+
+# placement and scan chains
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_core_clk = 0 32
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# clock tree: port budgets are read again behind it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,24 @@
+# Views of the placed partition for the top, one corner a session, because
+# with several corners loaded every view takes the slow clock to output.
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# the views are written without the driving cell on the clock port, which
+# would count into every arc
+set source [open $::env(VIEW_SDC)]
+set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
+close $source
+file mkdir $::env(VIEW_DIR)
+set copy [open $::env(VIEW_DIR)/views_$::env(VIEW_CORNER).sdc w]
+puts $copy [join $lines \n]
+close $copy
+read_sdc $::env(VIEW_DIR)/views_$::env(VIEW_CORNER).sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name pre_part_$::env(VIEW_CORNER) $::env(VIEW_DIR)/pre_part_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef $::env(VIEW_DIR)/pre_part.lef
+}

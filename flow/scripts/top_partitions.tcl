@@ -1,0 +1,38 @@
+# partitions in two rows of four along the spine, each column holding the
+# north and south partners of its first merge node (u_part2c, u_part2c+1);
+# the north row is mirrored about x so that both rows face the spine with
+# their port edges
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set spine_south [expr {($height - $::env(TOP_SPINE_HEIGHT)) / 2.0}]
+set spine_north [expr {($height + $::env(TOP_SPINE_HEIGHT)) / 2.0}]
+
+# origins on the common grid of the M5 and M7 tracks
+set grid 0.192
+set columns 4
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "pre_part"} continue
+  if {![regexp {u_part([0-9]+)$} [$inst getName] -> part]} {
+    utl::error FLW 920 "top_partitions: no partition index in [$inst getName]"
+  }
+  set part_width [expr {[$master getWidth] / double($dbu)}]
+  set part_height [expr {[$master getHeight] / double($dbu)}]
+  set channel [expr {($width - $columns * $part_width) / ($columns + 1)}]
+  set column [expr {$part / 2}]
+  set x [expr {$channel + $column * ($part_width + $channel)}]
+  set x [expr {round($x / $grid) * $grid}]
+  if {$part % 2 == 0} {
+    set y $spine_north
+    set orientation MX
+  } else {
+    set y [expr {$spine_south - $part_height}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
