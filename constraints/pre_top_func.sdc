@@ -55,11 +55,27 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 715 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
-# south: scan
-set_input_delay {*}$outside -max 357 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 357 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# south: scan; chain 39, the last of the top's own, holds the cfg_clk flops
+set scan_inputs [get_ports scan_en]
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[39\]"} {
+    lappend scan_inputs $port
+  }
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne "scan_out\[39\]"} {
+    lappend scan_outputs $port
+  }
+}
+set_input_delay {*}$outside -max 357 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 357 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$cfg_outside -max 357 [get_ports scan_in[39]]
+set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in[39]]
+set_output_delay {*}$cfg_outside -max 357 [get_ports scan_out[39]]
+set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[39]]
 
 # south: resets
 # Both resets are asynchronous and reach only their two-flop synchronizers,
