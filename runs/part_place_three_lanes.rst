@@ -43,4 +43,9 @@ path is a read of lane 2's record macro.
 Early sign-off passes lock, taps, exceptions, constrained and sdc in both
 modes.
 SLVT is 13.2% of the placed cells.
+The stitch's limit of 400 flops a chain was seen to stop a scratch run that
+asked for 20 chains::
+
+    [ERROR FLW-0915] scan_stitch: a chain holds 472 flops, over the limit of 400
+
 Hold, the clock tree and routing were not run.
