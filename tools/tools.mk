@@ -10,3 +10,6 @@ SYNTHESIZE = mkdir -p $(2) && \
 	SYNTH_LIBS='$(SLOW_LIBS) $(6)' SYNTH_LEFS='$(CELL_LEFS)' TECH_LEF='$(TECH_LEF)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	$(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1
+
+# equivalence of a netlist with the RTL: $(EQUIVALENCE) top netlist out_dir 'black boxes' -- sources
+EQUIVALENCE := $(TOOLS_DIR)/equiv.sh
