@@ -135,3 +135,11 @@ PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PART_ABSTRACT_LEF)
 
 .PHONY: pictures
 pictures: $(BUILD_DIR)/pre_part/placed.png $(BUILD_DIR)/pre_top/placed.png
+
+# netlists of the placed stage
+PART_PLACED_NETLIST := $(BUILD_DIR)/pre_part/placed.v
+TOP_PLACED_NETLIST := $(BUILD_DIR)/pre_top/placed.v
+$(PART_PLACED_NETLIST): $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/write_netlist.tcl
+	NETLIST_SOURCE=$< NETLIST_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_netlist.tcl > $(BUILD_DIR)/pre_part/write_netlist.log 2>&1
+$(TOP_PLACED_NETLIST): $(TOP_PLACED_ODB) $(FLOW_DIR)/scripts/write_netlist.tcl
+	NETLIST_SOURCE=$< NETLIST_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_netlist.tcl > $(BUILD_DIR)/pre_top/write_netlist.log 2>&1

@@ -174,7 +174,7 @@ def trace_chains(design, masters, clock_ports):
                             nexts.append((inst, pin))
                         elif inst == 'PIN' and pin.startswith('scan_out'):
                             outs.append(pin)
-                        elif pin == 'A' and re.match(r'(BUF|HB|INV)', design['components'].get(inst, ('',))[0]):
+                        elif pin == 'A' and re.match(r'(BUF|HB|INV|CKINV|CKBUF)', design['components'].get(inst, ('',))[0]):
                             following.append(pin_nets.get((inst, 'Y')))
                 frontier = [item for item in following if item]
             if len(nexts) + len(outs) != 1:
@@ -246,9 +246,9 @@ def main():
         check(len(rams) == 2 * lanes and len(rams) == len(macros),
               '%d fakeram_256x64 macros for %d lanes and no other macro (found %d of %d)' % (2 * lanes, lanes, len(rams), len(macros)))
 
-        # every port on the spine (north) edge
-        off_edge = [name for name, pin in design['pins'].items() if not pin['at'] or abs(pin['at'][1] - die[3]) > 0.5]
-        check(not off_edge, 'every port on the north edge' + (' (%d not: %s)' % (len(off_edge), off_edge[:3]) if off_edge else ''))
+        # every port on the spine (south) edge
+        off_edge = [name for name, pin in design['pins'].items() if not pin['at'] or abs(pin['at'][1] - die[1]) > 0.5]
+        check(not off_edge, 'every port on the south edge' + (' (%d not: %s)' % (len(off_edge), off_edge[:3]) if off_edge else ''))
 
         # utilization: cell area over core less macros and halos
         halo = float(settings.get('MACRO_ROWS_HALO_X', '0'))
@@ -315,6 +315,18 @@ def main():
                   'edge channels at most 10 um')
             stray = [row for row in design['rows'] if row[1] < south_top - 1e-6 or row[1] >= north_bottom - 1e-6]
             check(not stray, 'standard-cell rows only in the spine' + (' (%d outside)' % len(stray) if stray else ''))
+
+        if args.scan:
+            chain_count = package_value('TOP_CHAINS')
+            chains = [chain for chain in trace_chains(design, masters, ['core_clk', 'cfg_clk'])
+                      if int(re.search(r'(\d+)\]?$', chain[0]).group(1)) < chain_count]
+            scan_flops = [name for name, component in cells.items() if component[0].startswith('SDF')]
+            on_chains = sum(len(flops) for _, flops, _, _ in chains)
+            check(len(chains) == chain_count, '%d chains of the top (found %d)' % (chain_count, len(chains)))
+            check(on_chains == len(scan_flops), 'every scan flop of the top on a chain (%d of %d)' % (on_chains, len(scan_flops)))
+            for port, flops, clocks, ended in chains:
+                check(0 < len(flops) <= 400 and ended is not None and len(clocks) == 1 and None not in clocks,
+                      'chain from %s: %d flops, ends at %s, clocks %s' % (port, len(flops), ended, sorted(map(str, clocks))))
 
         # pin sides by interface
         def side_of(at):

@@ -1,11 +1,11 @@
-# record macros: each lane's two banks stacked from the south edge of the core,
+# record macros: each lane's two banks stacked from the north edge of the core,
 # lanes in mirrored pairs around a shared logic strip, pin edges toward the strip
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # macro origins on the site and M5 track grid across, and on the M4 track grid up
 set grid_x 0.432
@@ -45,8 +45,8 @@ dict for {lane banks} $lanes {
       set x [expr {floor(($x + 1e-6) / $grid_x) * $grid_x}]
       set orientation R0
     }
-    set y [expr {$core_y0 + $bank * $height}]
-    set y [expr {round($y / $grid_y) * $grid_y}]
+    set y [expr {$core_y1 - ($bank + 1) * $height}]
+    set y [expr {floor(($y + 1e-6) / $grid_y) * $grid_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
   }

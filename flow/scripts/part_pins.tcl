@@ -1,4 +1,4 @@
-# every port on the spine edge (north), in data-flow order from west to east:
+# every port on the spine edge (south), in data-flow order from west to east:
 # downlink, then clock, reset and scan at the middle, then uplink
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -49,12 +49,12 @@ set track 0.048
 set offset 0.012
 set west [expr {[$die xMin] / double($dbu) + 2.0}]
 set east [expr {[$die xMax] / double($dbu) - 2.0}]
-set north [expr {[$die yMax] / double($dbu)}]
+set south [expr {[$die yMin] / double($dbu)}]
 set step [expr {($east - $west) / ([llength $order] - 1)}]
 set index 0
 foreach name $order {
   set x [expr {$west + $index * $step}]
   set x [expr {$offset + round(($x - $offset) / $track) * $track}]
-  place_pin -pin_name $name -layer M5 -location [list $x $north] -force_to_die_boundary
+  place_pin -pin_name $name -layer M5 -location [list $x $south] -force_to_die_boundary
   incr index
 }

@@ -1,6 +1,6 @@
 # partitions in two rows of four along the spine, each column holding the
 # north and south partners of its first merge node (u_part2c, u_part2c+1);
-# the north row is mirrored about x so that both rows face the spine with
+# the south row is mirrored about x so that both rows face the spine with
 # their port edges
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -28,10 +28,10 @@ foreach inst [$block getInsts] {
   set x [expr {round($x / $grid) * $grid}]
   if {$part % 2 == 0} {
     set y $spine_north
-    set orientation MX
+    set orientation R0
   } else {
     set y [expr {$spine_south - $part_height}]
-    set orientation R0
+    set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
