@@ -115,6 +115,7 @@ package pre_model_pkg;
   logic [31:0] next_stamp;
   bit stamp_write_pending;
   logic [31:0] stamp_write_value;
+  bit stamp_write_grace;
   logic [31:0] reject_count;
   reject_event_t reject_events[$];
   logic [31:0] parity_low;
@@ -467,24 +468,9 @@ package pre_model_pkg;
     return 32'h7FFFFFFF;
   endfunction
 
-  // requeue taken on rq_ in cycle; returns the position it matched, -1 if none
-  function automatic int take_requeue(logic [95:0] data, int cycle);
-    int unsigned handle;
-    logic [31:0] stamp;
-    logic [31:0] new_price;
+  function automatic int match_requeue(int unsigned handle, logic [31:0] new_price, int cycle);
     int found;
     int scan;
-    handle = data[95:64];
-    stamp = data[63:32];
-    new_price = data[31:0];
-    if (stamp_write_pending && stamp == stamp_write_value) begin
-      next_stamp = stamp_write_value;
-      stamp_write_pending = 1'b0;
-    end
-    if (stamp !== next_stamp)
-      fail($sformatf("requeue of handle %08x has stamp %08x, expected %08x", handle, stamp, next_stamp));
-    next_stamp = stamp + 32'd1;
-    requeue_count = requeue_count + 1;
     found = -1;
     foreach (expected[i])
       if (expected[i].handle == handle) begin
@@ -514,6 +500,40 @@ package pre_model_pkg;
     for (int i = 0; i <= found; i++)
       void'(expected.pop_front());
     return found;
+  endfunction
+
+  // requeue taken on rq_ in cycle; returns the position it matched, -1 if none
+  function automatic int take_requeue(logic [95:0] data, int cycle);
+    int unsigned handle;
+    logic [31:0] stamp;
+    logic [31:0] new_price;
+    handle = data[95:64];
+    stamp = data[63:32];
+    new_price = data[31:0];
+    if (stamp_write_pending && stamp == stamp_write_value) begin
+      next_stamp = stamp_write_value;
+      stamp_write_pending = 1'b0;
+      stamp_write_grace = 1'b0;
+    end
+    else if (stamp_write_grace) begin
+      stamp_write_grace = 1'b0;
+      if (stamp === next_stamp)
+        next_stamp = stamp_write_value;
+      else if (stamp === stamp_write_value)
+        next_stamp = stamp_write_value + 32'd1;
+      else begin
+        fail($sformatf("requeue of handle %08x offered across a NEXT_STAMP write has stamp %08x, expected %08x",
+                       handle, stamp, next_stamp));
+        next_stamp = stamp_write_value;
+      end
+      requeue_count = requeue_count + 1;
+      return match_requeue(handle, new_price, cycle);
+    end
+    if (stamp !== next_stamp)
+      fail($sformatf("requeue of handle %08x has stamp %08x, expected %08x", handle, stamp, next_stamp));
+    next_stamp = stamp + 32'd1;
+    requeue_count = requeue_count + 1;
+    return match_requeue(handle, new_price, cycle);
   endfunction
 
   // hazard queries
@@ -555,13 +575,13 @@ package pre_model_pkg;
     queries.push_back(query);
     held_count = 0;
     foreach (queries[i])
-      if (!queries[i].answered && queries[i].kind == 1)
+      if (!queries[i].answered && queries[i].kind == 1 && queries[i].holder >= pending)
         held_count++;
     if (held_count > 4)
       fail($sformatf("cycle %0d: %0d queries are held, the store has four places", cycle, held_count));
   endfunction
 
-  function automatic void take_answers(logic [1:0] valid, logic [17:0] data, int cycle);
+  function automatic void take_answers(logic [1:0] valid, logic [17:0] data, int cycle, bit resetting);
     int due;
     int match;
     due = -1;
@@ -572,6 +592,10 @@ package pre_model_pkg;
       end
       else if (queries[i].accepted < cycle - 3)
         break;
+    // the holder may retire before the query is stored, which is only known to be later when
+    // the holder scan still has requeues to send at the answer cycle
+    if (due >= 0 && queries[due].kind == 1 && queries[due].holder < first_pending_scan())
+      queries[due].kind = 2;
     if (valid[0]) begin
       if (due < 0)
         fail($sformatf("cycle %0d: slot 0 answers query %02x, but no query was accepted three cycles before", cycle, data[7:0]));
@@ -588,7 +612,7 @@ package pre_model_pkg;
         queries[due].slot = 0;
       end
     end
-    else if (due >= 0 && queries[due].kind == 0 && !queries[due].answered)
+    else if (due >= 0 && queries[due].kind == 0 && !queries[due].answered && !resetting)
       fail($sformatf("cycle %0d: query %02x (price %0d) is held by no entry and was not answered on slot 0 three cycles after acceptance",
                      cycle, queries[due].id, queries[due].price));
     if (valid[1]) begin
@@ -663,8 +687,11 @@ package pre_model_pkg;
     stamp_write_value = value;
   endfunction
 
-  function automatic void stamp_write_done();
-    if (stamp_write_pending)
+  // a requeue already offered when the write completes keeps its stamp
+  function automatic void stamp_write_done(bit offered);
+    if (stamp_write_pending && offered)
+      stamp_write_grace = 1'b1;
+    else if (stamp_write_pending)
       next_stamp = stamp_write_value;
     stamp_write_pending = 1'b0;
   endfunction
@@ -734,6 +761,7 @@ package pre_model_pkg;
     offset_bound_changed = cycle;
     next_stamp = 32'd0;
     stamp_write_pending = 1'b0;
+    stamp_write_grace = 1'b0;
     reject_count = 32'd0;
     reject_events.delete();
     parity_low = 32'd0;

@@ -1,0 +1,1268 @@
+  // start from both resets asserted at time 0
+  task automatic start_bench(int core_length, int cfg_length);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ref_valid = 1'b0;
+    ref_data = '0;
+    ord_valid = 1'b0;
+    ord_data = '0;
+    hz_valid = 1'b0;
+    hz_data = '0;
+    rq_ready = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    core_low_at = 1;
+    core_high_at = 32'h3FFFFFFF;
+    core_model_reset_due = 1'b1;
+    cfg_low_at = 1;
+    cfg_high_at = 32'h3FFFFFFF;
+    cfg_model_reset_due = 1'b1;
+    first_ready_after_reset = -1;
+    ord_expect = -1;
+    rq_last_cycle = -100;
+    instrument_count = 8;
+    offset_span = 20;
+    insert_percent_moving = 50;
+    rq_mode = 0;
+    for (int i = 0; i < 256; i++) begin
+      book_bid[i] = 32'd10000 + 32'(i * 100);
+      book_ask[i] = book_bid[i] + 32'd2;
+    end
+    fork
+      begin
+        repeat (3) @(core_drive);
+        core_judged = 1'b1;
+        cfg_judged = 1'b1;
+      end
+      begin
+        repeat (core_length - 1) @(core_drive);
+        core_reset_high();
+      end
+      begin
+        repeat (cfg_length - 1) @(cfg_drive);
+        cfg_reset_high();
+      end
+    join
+    if (pre_fault_pkg::instances != MACROS)
+      fail($sformatf("%0d record macros use the bench's macro model, expected %0d", pre_fault_pkg::instances, MACROS));
+    wait_ready(60);
+    note($sformatf("ports ready %0d cycles after the core reset input released", first_ready_after_reset));
+  endtask
+
+  // compaction until the lane's tail slot is free
+  task automatic free_tail(int part, int lane);
+    ord_t op;
+    wait_ops_sent(4000);
+    while (live[part][lane][tail[part][lane]]) begin
+      if (!compaction_op(part, lane, op)) begin
+        fail($sformatf("lane %0d of partition %0d is full", lane, part));
+        return;
+      end
+      send_now(op, 0, 2000);
+    end
+  endtask
+
+  task automatic fresh_core();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready(60);
+  endtask
+
+  // fault hook: flip bits of one bank word that only the named macro holds
+  task automatic inject_fault(int part, int lane, int bank, int slot, logic [63:0] mask);
+    pre_fault_pkg::fault_t fault;
+    logic [63:0] word;
+    int owners;
+    word = bank ? bank1[part][lane][slot] : bank0[part][lane][slot];
+    owners = 0;
+    for (int p = 0; p < NP; p++)
+      for (int l = 0; l < NL; l++)
+        if (written[p][l][slot]) begin
+          if (bank0[p][l][slot] === word)
+            owners++;
+          if (bank1[p][l][slot] === word)
+            owners++;
+        end
+    if (owners != 1)
+      fail($sformatf("fault target partition %0d lane %0d bank %0d slot %0d is not unique (%0d words match)", part, lane, bank, slot, owners));
+    fault.part = 3'(part);
+    fault.lane = 3'(lane);
+    fault.bank = 1'(bank);
+    fault.slot = 8'(slot);
+    fault.word = word;
+    fault.mask = mask;
+    pre_fault_pkg::arm(fault);
+    @(core_drive);
+    pre_fault_pkg::strobe = 1'b1;
+    @(core_drive);
+    pre_fault_pkg::strobe = 1'b0;
+    pre_fault_pkg::disarm();
+    if (pre_fault_pkg::hits != 1)
+      fail($sformatf("fault hook reached %0d macros for partition %0d lane %0d bank %0d slot %0d", pre_fault_pkg::hits, part, lane, bank, slot));
+    if (bank)
+      bank1[part][lane][slot] = word ^ mask;
+    else
+      bank0[part][lane][slot] = word ^ mask;
+  endtask
+
+  // sustained reprice workload
+  task automatic test_workload();
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    int scans_wanted;
+    int idle_cycles;
+    scans_wanted = 16;
+    idle_cycles = 2000;
+    start_bench(20, 10);
+    instrument_count = 16;
+    insert_percent_moving = 30;
+    insert_budget = NP * NL * SLOTS;
+    wait_ops_sent(12000);
+    for (int slot = 0; slot < 64; slot++)
+      for (int part = 0; part < NP; part++)
+        for (int lane = 0; lane < NL; lane++)
+          send(cancel_op(part, lane, slot), 0);
+    wait_ops_sent(4000);
+    if (live_count() != NP * NL * (SLOTS - 64))
+      fail($sformatf("workload fill left %0d live orders", live_count()));
+    note($sformatf("rings filled, %0d live orders", live_count()));
+
+    reset_figures();
+    poll_scans = 1'b1;
+    query_percent = 10;
+    busy_start = $realtime;
+    for (int n = 0; n < scans_wanted; n++) begin
+      while (scans_since_reset() - int'(polled_count) > 1)
+        @(core_drive);
+      send_reference(random_reference());
+      wait_references_sent(4000);
+    end
+    wait_scans_done(8000);
+    busy_end = $realtime;
+    query_percent = 0;
+    settle(4000, "workload");
+    stop_polling();
+    read_scan_figures();
+    check_registers("workload");
+    note($sformatf("%0d scans measured, %0d stalled, %0d requeues, %0d ops", figure_scans, figure_stalled, rq_count, accepted_ops));
+    if (figure_scans != scans_wanted)
+      fail($sformatf("scan figures read for %0d of %0d scans", figure_scans, scans_wanted));
+    if (figure_longest == 0)
+      fail("no scan of the workload ran without a stall");
+
+    idle_start = $realtime;
+    wait_cycles(idle_cycles);
+    idle_end = $realtime;
+    if (rq_count != int'(requeue_count))
+      fail("requeue count changed while idle");
+    $display("FIGURE scan_cycles %0d", figure_longest);
+    $display("FIGURE scan_wait_cycles %0d", figure_wait);
+    $display("FIGURE scan_drain_cycles %0d", figure_drain);
+    $display("FIGURE stalled_scans %0d", figure_stalled);
+    $display("FIGURE busy_start_ns %0.3f", busy_start);
+    $display("FIGURE busy_end_ns %0.3f", busy_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endtask
+
+  // random order traffic with cancels during scans
+  task automatic test_random();
+    start_bench(20, 10);
+    instrument_count = 4;
+    insert_percent_moving = 60;
+    offset_span = 60;
+    insert_budget = 1200;
+    wait_ops_sent(4000);
+    traffic_percent = 70;
+    cancel_percent = 25;
+    query_percent = 30;
+    rq_mode = 1;
+    rq_percent = 70;
+    for (int n = 0; n < 14; n++) begin
+      wait_cycles($urandom_range(40, 300));
+      send_reference(random_reference());
+    end
+    wait_references_sent(4000);
+    wait_cycles(200);
+    settle(10000, "random");
+    check_registers("random");
+    note($sformatf("%0d ops (%0d rejected), %0d requeues, %0d optional requeues dropped", accepted_ops, rejected_ops, rq_count, dropped_optional));
+    if (rejected_ops != 0)
+      fail("the match engine met a rejection in random traffic");
+  endtask
+
+  // requeue back-pressure
+  task automatic test_backpressure();
+    logic [31:0] status;
+    int accepted_before;
+    start_bench(20, 10);
+    instrument_count = 4;
+    insert_percent_moving = 50;
+    insert_budget = 800;
+    wait_ops_sent(4000);
+    reset_figures();
+    poll_scans = 1'b1;
+
+    // eight entries fill the table, the ninth reference waits
+    rq_mode = 2;
+    for (int n = 0; n < 10; n++)
+      send_reference(random_reference());
+    wait_cycles(700);
+    if (scans_since_reset() != 8)
+      fail($sformatf("%0d references accepted with the requeue port stopped, expected 8", scans_since_reset()));
+    if (ref_ready !== 1'b0)
+      fail("ref_ready is high with eight hazard entries in use");
+    query_plan.push_back({take_id(), scans[scan_base].instrument, scans[scan_base].low});
+    wait_cycles(10);
+    axi_read(R_STATUS, status);
+    if (status[3:0] != 4'd8 || status[4] != 1'b1 || status[7:5] != 3'd1)
+      fail($sformatf("STATUS reads %08x with eight entries, a scan in flight and one held query", status));
+    note($sformatf("STATUS %08x with the requeue port stopped", status));
+
+    // trickle, then bursts
+    rq_mode = 1;
+    rq_percent = 20;
+    wait_cycles(1200);
+    rq_percent = 60;
+    wait_cycles(600);
+    for (int n = 0; n < 12; n++) begin
+      rq_mode = 2;
+      wait_cycles($urandom_range(20, 80));
+      rq_mode = 0;
+      wait_cycles($urandom_range(5, 40));
+    end
+    accepted_before = scans_since_reset();
+    for (int n = 0; n < 4; n++)
+      send_reference(random_reference());
+    rq_mode = 1;
+    rq_percent = 35;
+    settle(12000, "backpressure");
+    stop_polling();
+    read_scan_figures();
+    check_registers("backpressure");
+    note($sformatf("%0d scans, %0d stalled (longest stalled %0d cycles), longest unstalled %0d", figure_scans, figure_stalled,
+                   figure_stalled_longest, figure_longest));
+    if (figure_stalled == 0)
+      fail("no scan reported a stall with the requeue port stopped");
+  endtask
+
+  // wait for a query and return whether it was answered on slot 0
+  task automatic send_query(int instrument, logic [31:0] price, output logic [7:0] id);
+    id = take_id();
+    query_plan.push_back({id, 8'(instrument), price});
+  endtask
+
+  task automatic wait_queries_sent();
+    while (query_plan.size() > 0 || hz_valid)
+      @(core_drive);
+  endtask
+
+  task automatic check_query_kind(logic [7:0] id, int kind, string what);
+    for (int i = queries.size() - 1; i >= 0; i--)
+      if (queries[i].id == id) begin
+        if (queries[i].kind != kind)
+          fail($sformatf("%s: query %02x classed %0d by the model, test meant %0d", what, id, queries[i].kind, kind));
+        return;
+      end
+    fail($sformatf("%s: query %02x was never accepted", what, id));
+  endtask
+
+  // hazard queries on and off the band
+  task automatic test_hazard();
+    record_t record;
+    ref_t reference;
+    logic [7:0] id;
+    logic [7:0] held_ids[$];
+    logic [31:0] value;
+    int slot;
+    int release_from;
+    int answers_before;
+    int last_requeue;
+    int accepted_in_stream;
+    start_bench(20, 10);
+    offset_span = 0;
+    book_bid[5] = 32'd9600;
+    book_ask[5] = 32'd9602;
+    book_bid[9] = 32'd40;
+    book_ask[9] = 32'd42;
+    book_bid[10] = 32'hFFFFFF00;
+    book_ask[10] = 32'hFFFFFF02;
+
+    // a resting wide-offset order and moving orders of each instrument used
+    record = order(5, 2'd0, 1'b0, -400, 32'hFFFFFFFF);
+    insert_now(0, 0, record, slot);
+    for (int n = 0; n < 6; n++) begin
+      record = order(5, 2'($urandom_range(0, 2)), 1'($urandom_range(0, 1)), 0, 32'hFFFFFFFF);
+      record.limit = record.side ? 32'd0 : 32'hFFFFFFFF;
+      insert_now(n % NP, 1 + n % (NL - 1), record, slot);
+    end
+    insert_now(3, 2, order(9, 2'd0, 1'b0, 0, 32'hFFFFFFFF), slot);
+    insert_now(4, 2, order(10, 2'd0, 1'b0, 0, 32'hFFFFFFFF), slot);
+    insert_now(5, 2, order(6, 2'd0, 1'b0, 0, 32'hFFFFFFFF), slot);
+    wait_cycles(20);
+    expect_register(R_OFFSET_BOUND, 32'd400, "hazard width");
+
+    // a query in the cycle of its reference is not held by it
+    rq_mode = 2;
+    reference = make_reference(5, 10, 10);
+    send_query(5, 32'd9605, id);
+    send_reference(reference);
+    wait_references_sent(100);
+    wait_queries_sent();
+    if (hz_accept_cycle != ref_accept_cycle)
+      fail($sformatf("reference (cycle %0d) and query (cycle %0d) not taken together", ref_accept_cycle, hz_accept_cycle));
+    check_query_kind(id, 0, "same-cycle query");
+
+    // band edges with W = 400 over 9600 to 9612
+    send_query(5, 32'd9200, id);
+    held_ids.push_back(id);
+    send_query(5, 32'd9199, id);
+    send_query(5, 32'd10012, id);
+    held_ids.push_back(id);
+    send_query(5, 32'd10013, id);
+    send_query(6, 32'd9605, id);
+    wait_queries_sent();
+    wait_cycles(6);
+    foreach (held_ids[i])
+      check_query_kind(held_ids[i], 1, "band edge");
+    axi_read(R_STATUS, value);
+    if (value[3:0] != 4'd1 || value[4] != 1'b1 || value[7:5] != 3'd2)
+      fail($sformatf("STATUS reads %08x with one entry and two held queries", value));
+
+    // a lower MAX_OFFSET does not narrow the band of a resting order
+    axi_write(R_MAX_OFFSET, 32'd50);
+    max_offset = 17'd50;
+    wait_cycles(4);
+    reference = make_reference(5, 10, 10);
+    send_reference(reference);
+    wait_references_sent(100);
+    send_query(5, 32'd10020, id);
+    held_ids.push_back(id);
+    wait_queries_sent();
+    record = order(7, 2'd0, 1'b0, 60, 32'hFFFFFFFF);
+    send_now(insert_op(6, 0, record), 6, 200);
+    wait_cycles(10);
+    expect_register(R_OFFSET_BOUND, 32'd400, "after MAX_OFFSET lowered");
+
+    // a cfg reset does not narrow it either
+    pulse_cfg_reset(CFG_RESET_CYCLES);
+    wait_cycles(4);
+    expect_register(R_MAX_OFFSET, 32'h00008000, "after cfg reset");
+    expect_register(R_OFFSET_BOUND, 32'd400, "after cfg reset");
+    reference = make_reference(5, 10, 10);
+    send_reference(reference);
+    wait_references_sent(100);
+    send_query(5, 32'd10030, id);
+    held_ids.push_back(id);
+    wait_queries_sent();
+    wait_cycles(6);
+    foreach (held_ids[i])
+      check_query_kind(held_ids[i], 1, "after MAX_OFFSET and cfg reset");
+    rq_mode = 0;
+    settle(3000, "hazard band");
+    held_ids.delete();
+
+    // four held queries released together while a query arrives every cycle
+    rq_mode = 2;
+    reference = make_reference(5, 5, 5);
+    send_reference(reference);
+    wait_references_sent(100);
+    wait_cycles(400);
+    for (int n = 0; n < 4; n++) begin
+      send_query(5, book_bid[5] + 32'(n), id);
+      held_ids.push_back(id);
+    end
+    wait_queries_sent();
+    wait_cycles(6);
+    foreach (held_ids[i])
+      check_query_kind(held_ids[i], 1, "store of four");
+    for (int n = 0; n < 24; n++)
+      query_plan.push_back({8'(8'hC0 + n), 8'd3, 32'(n)});
+    wait_cycles(12);
+    if (query_plan.size() != 23 && query_plan.size() != 24)
+      fail($sformatf("queries accepted while four were held (%0d left of 24)", query_plan.size()));
+    answers_before = slot1_answers.size();
+    rq_mode = 0;
+    while (slot1_answers.size() < answers_before + 4 && cycle < watchdog_cycles)
+      @(core_drive);
+    last_requeue = rq_last_cycle;
+    for (int n = 0; n < 4; n++) begin
+      if (slot1_ids[answers_before + n] != held_ids[n])
+        fail($sformatf("released answer %0d is query %02x, expected %02x (oldest first)", n, slot1_ids[answers_before + n], held_ids[n]));
+      if (n > 0 && slot1_answers[answers_before + n] != slot1_answers[answers_before + n - 1] + 1)
+        note($sformatf("released answers not in consecutive cycles: %0d then %0d", slot1_answers[answers_before + n - 1],
+                       slot1_answers[answers_before + n]));
+      if (slot1_answers[answers_before + n] <= last_requeue)
+        fail($sformatf("query %02x released in cycle %0d, not after the last requeue in cycle %0d", held_ids[n],
+                       slot1_answers[answers_before + n], last_requeue));
+      if (slot1_answers[answers_before + n] > last_requeue + 2 + 4)
+        fail($sformatf("query %02x released in cycle %0d, more than four cycles after the retirement (last requeue %0d)",
+                       held_ids[n], slot1_answers[answers_before + n], last_requeue));
+    end
+    release_from = slot1_answers[answers_before];
+    wait_queries_sent();
+    note($sformatf("four held queries released in cycles %0d to %0d after the last requeue in %0d",
+                   release_from, slot1_answers[answers_before + 3], last_requeue));
+    settle(3000, "hazard release");
+    held_ids.delete();
+
+    // references near price 0 and near the top of the range
+    rq_mode = 2;
+    send_reference(make_reference(9, -10, -10));
+    wait_references_sent(100);
+    send_query(9, 32'd0, id);
+    held_ids.push_back(id);
+    send_query(9, 32'd442, id);
+    held_ids.push_back(id);
+    send_query(9, 32'd443, id);
+    send_query(9, 32'hFFFFFF00, id);
+    wait_queries_sent();
+    wait_cycles(6);
+    foreach (held_ids[i])
+      check_query_kind(held_ids[i], 1, "near price 0");
+    rq_mode = 0;
+    settle(3000, "near price 0");
+    held_ids.delete();
+    rq_mode = 2;
+    send_reference(make_reference(10, 10, 10));
+    wait_references_sent(100);
+    send_query(10, 32'hFFFFFFFF, id);
+    held_ids.push_back(id);
+    send_query(10, 32'hFFFFFD70, id);
+    held_ids.push_back(id);
+    send_query(10, 32'hFFFFFD6F, id);
+    send_query(10, 32'd0, id);
+    wait_queries_sent();
+    wait_cycles(6);
+    foreach (held_ids[i])
+      check_query_kind(held_ids[i], 1, "near the top");
+    rq_mode = 0;
+    settle(3000, "near the top");
+
+    // random queries against a stream of scans
+    instrument_count = 8;
+    offset_span = 30;
+    insert_budget = 600;
+    wait_ops_sent(3000);
+    query_percent = 60;
+    rq_mode = 1;
+    rq_percent = 50;
+    for (int n = 0; n < 6; n++) begin
+      send_reference(random_reference());
+      wait_cycles($urandom_range(50, 250));
+    end
+    settle(6000, "hazard stream");
+    check_registers("hazard");
+  endtask
+
+  // register accesses
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] other;
+    bit ok;
+    bit read_ok;
+    int slot;
+    record_t record;
+    logic [11:0] read_only[$];
+    start_bench(20, 10);
+
+    // reset values
+    expect_register(R_ID, {24'h505245, 4'(NL), 4'h1}, "reset");
+    expect_register(R_MAX_OFFSET, 32'h00008000, "reset");
+    for (logic [11:0] address = 12'h008; address <= 12'h038; address += 12'h004)
+      expect_register(address, 32'd0, "reset");
+    expect_register(12'h03C, 32'd0, "unmapped");
+    expect_register(12'h040, 32'd0, "unmapped");
+    expect_register(12'h800, 32'd0, "unmapped");
+    expect_register(12'hFFC, 32'd0, "unmapped");
+
+    // read-only and unmapped writes are ignored
+    read_only = '{R_ID, R_OFFSET_BOUND, R_STATUS, R_LAST_TAG, R_SCAN_COUNT, R_REQUEUE_COUNT, R_SCAN_CYCLES, R_SCAN_WAIT, R_SCAN_DRAIN};
+    foreach (read_only[i])
+      axi_write(read_only[i], 32'hFFFFFFFF);
+    axi_write(12'h03C, 32'hFFFFFFFF);
+    axi_write(12'hFFC, 32'hFFFFFFFF);
+    expect_register(R_ID, {24'h505245, 4'(NL), 4'h1}, "ID after a write");
+    for (int i = 1; i < read_only.size(); i++)
+      expect_register(read_only[i], 32'd0, "read-only after a write");
+    expect_register(12'h03C, 32'd0, "unmapped after a write");
+    expect_register(12'hFFC, 32'd0, "unmapped after a write");
+
+    // MAX_OFFSET width, strobes and address decode
+    axi_write(R_MAX_OFFSET, 32'hFFFFFFFF);
+    expect_register(R_MAX_OFFSET, 32'h0001FFFF, "MAX_OFFSET width");
+    axi_write_strobe(R_MAX_OFFSET, 32'h00000034, 4'b0001, 0, ok);
+    expect_register(R_MAX_OFFSET, 32'h0001FF34, "MAX_OFFSET byte 0");
+    axi_write_strobe(R_MAX_OFFSET, 32'h00000000, 4'b0100, 1, ok);
+    expect_register(R_MAX_OFFSET, 32'h0000FF34, "MAX_OFFSET byte 2, address first");
+    axi_write_strobe(12'h006, 32'h00001200, 4'b0010, 2, ok);
+    expect_register(12'h007, 32'h00001234, "MAX_OFFSET byte 1 through address bits 1:0, data first");
+    max_offset = 17'h01234;
+    axi_bready_delay = 3;
+    axi_rready_delay = 3;
+    axi_write(R_MAX_OFFSET, 32'h00008000);
+    max_offset = 17'h08000;
+    expect_register(R_MAX_OFFSET, 32'h00008000, "delayed bready and rready");
+    axi_bready_delay = 0;
+    axi_rready_delay = 0;
+
+    // NEXT_STAMP write, read and use, with wrap
+    axi_write(R_NEXT_STAMP, 32'hFFFFFFFE);
+    expect_register(R_NEXT_STAMP, 32'hFFFFFFFE, "NEXT_STAMP");
+    instrument_count = 2;
+    insert_percent_moving = 100;
+    insert_budget = 200;
+    wait_ops_sent(2000);
+    send_reference(make_reference(0, 3, 3));
+    settle(3000, "stamp wrap");
+    check_registers("after a scan");
+
+    // write and read accepted in the same cycle
+    axi_access(2, R_NEXT_STAMP, 32'h00500000, 4'hF, 0, "", value, ok, read_ok);
+    if (!ok || !read_ok)
+      fail("AXI write and read in the same cycle not both completed");
+    if (value != next_stamp && value != 32'h00500000)
+      fail($sformatf("read beside a NEXT_STAMP write returned %08x", value));
+    next_stamp = 32'h00500000;
+    expect_register(R_NEXT_STAMP, 32'h00500000, "after the write beside a read");
+
+    // NEXT_STAMP written while requeues stream
+    rq_mode = 1;
+    rq_percent = 60;
+    send_reference(make_reference(1, 4, 4));
+    wait_cycles(60);
+    while (rq_count == 0 || cycle - rq_last_cycle > 2)
+      @(core_drive);
+    axi_write(R_NEXT_STAMP, 32'h12340000);
+    settle(4000, "stamp write while requeueing");
+    check_registers("after a stamp write in a stream");
+
+    // NEXT_STAMP with a requeue offered and waiting: the offered one keeps its stamp, the written value is next
+    rq_mode = 2;
+    send_reference(make_reference(1, 4, 4));
+    wait_cycles(400);
+    if (rq_valid !== 1'b1)
+      fail("no requeue offered with the requeue port stopped");
+    else if (rq_data[63:32] !== next_stamp)
+      fail($sformatf("offered requeue has stamp %08x, expected %08x", rq_data[63:32], next_stamp));
+    expect_register(R_NEXT_STAMP, next_stamp + 32'd1, "NEXT_STAMP with one requeue offered");
+    axi_write(R_NEXT_STAMP, 32'h00700000);
+    rq_mode = 0;
+    settle(4000, "stamp write with a requeue offered");
+
+    // rejections and the sticky register
+    send_now(make_op(OP_ILLEGAL, 2, 1, '0), 1, 200);
+    record = make_record(0, 1'b1);
+    send_now(insert_op(3, 6, record), 2, 200);
+    wait_cycles(10);
+    expect_register(R_REJECT_COUNT, 32'd2, "two rejections");
+    expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'd1, 2'd3, 3'd2, 3'd1}, "first rejection");
+    axi_write(R_REJECT_INFO, 32'h7FFFFFFF);
+    expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'd1, 2'd3, 3'd2, 3'd1}, "REJECT_INFO after writing 0 to bit 31");
+    axi_write_strobe(R_REJECT_INFO, 32'h80000000, 4'b0111, 0, ok);
+    expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'd1, 2'd3, 3'd2, 3'd1}, "REJECT_INFO without byte 3 strobe");
+    axi_write_strobe(R_REJECT_INFO, 32'h80000000, 4'b1000, 0, ok);
+    clear_reject_info();
+    expect_register(R_REJECT_INFO, 32'd0, "REJECT_INFO cleared");
+    axi_write_strobe(R_REJECT_COUNT, 32'h00000005, 4'b0001, 0, ok);
+    reject_count = 32'd0;
+    expect_register(R_REJECT_COUNT, 32'd0, "REJECT_COUNT cleared by any write");
+    send_now(make_op(OP_MOVE, 4, 2, {112'd0, 8'd200, 8'd200}), 8, 200);
+    wait_cycles(10);
+    expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'd8, 2'd2, 3'd4, 3'd2}, "latched again after clear");
+
+    // parity registers
+    record = order(1, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(6, 2, record, slot);
+    wait_cycles(10);
+    inject_fault(6, 2, 0, slot, 64'h0000000000000100);
+    send_reference(make_reference(1, 2, 2));
+    settle(3000, "parity register");
+    expect_register(R_PARITY_COUNT, 32'd1, "one parity failure");
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b01, 2'b00, 3'd6, 3'd2, 8'(slot)}, "parity failure latched");
+    axi_write_strobe(R_PARITY_INFO, 32'h80000000, 4'b0111, 0, ok);
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b01, 2'b00, 3'd6, 3'd2, 8'(slot)}, "PARITY_INFO without byte 3 strobe");
+    clear_infos();
+    check_registers("after clearing");
+    send_now(cancel_op(6, 2, slot), 0, 200);
+
+    // status while a scan waits on the requeue port
+    rq_mode = 2;
+    send_reference(make_reference(0, 5, 5));
+    wait_references_sent(100);
+    wait_cycles(20);
+    axi_read(R_STATUS, value);
+    if (value[3:0] != 4'd1 || value[4] != 1'b1)
+      fail($sformatf("STATUS reads %08x with a scan waiting on the requeue port", value));
+    rq_mode = 0;
+    settle(3000, "status");
+    axi_read(R_SCAN_WAIT, value);
+    axi_read(R_SCAN_DRAIN, other);
+    note($sformatf("last scan: wait %0d, drain %0d", value, other));
+    check_registers("axi end");
+  endtask
+
+  // every rejection rule, with the lane state and the sticky register
+  task automatic expect_rejection(ord_t op, int code, string what);
+    int before_count;
+    clear_infos();
+    send_now(op, code, 300);
+    wait_cycles(12);
+    expect_register(R_REJECT_COUNT, code == 0 ? 32'd0 : 32'd1, what);
+    if (code != 0)
+      expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'(code), op.op, op.part, op.lane}, what);
+    else
+      expect_register(R_REJECT_INFO, 32'd0, what);
+  endtask
+
+  // the lane state must match the mirror: an order placed after the rejection lands where the mirror says
+  task automatic probe_lane(int part, int lane, int instrument);
+    record_t marker;
+    record_t kept;
+    int slot;
+    marker = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    free_tail(part, lane);
+    insert_now(part, lane, marker, slot);
+    send_now(cancel_op(part, lane, slot), 0, 300);
+    kept = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    free_tail(part, lane);
+    insert_now(part, lane, kept, slot);
+  endtask
+
+  task automatic test_errors();
+    record_t record;
+    record_t corrupt;
+    logic [127:0] image;
+    ord_t op;
+    int slot;
+    int source;
+    int corrupt_slot;
+    int moved_slot;
+    start_bench(20, 10);
+    offset_span = 0;
+
+    // codes 1 and 2
+    expect_rejection(make_op(OP_ILLEGAL, 1, 0, '1), 1, "code 1");
+    expect_rejection(make_op(OP_ILLEGAL, 1, 6, '1), 1, "code 1 beats 2");
+    record = make_record(2, 1'b1);
+    expect_rejection(insert_op(2, NL, record), 2, "code 2 insert");
+    expect_rejection(cancel_op(5, 7, 3), 2, "code 2 cancel");
+    expect_rejection(move_op(7, NL + 1, 0, 1, 32'd5), 2, "code 2 move");
+    image = record_image(make_record(2, 1'b1));
+    image[5] = ~image[5];
+    expect_rejection(make_op(OP_INSERT, 2, 5, image), 2, "code 2 beats 3");
+    probe_lane(2, 1, 2);
+
+    // codes 3 to 6
+    image = record_image(make_record(2, 1'b1));
+    image[7] = ~image[7];
+    expect_rejection(make_op(OP_INSERT, 2, 1, image), 3, "code 3 bank 0");
+    image = record_image(make_record(2, 1'b1));
+    image[100] = ~image[100];
+    expect_rejection(make_op(OP_INSERT, 2, 1, image), 3, "code 3 bank 1");
+    image = record_image(make_record(2, 1'b1));
+    image[127] = ~image[127];
+    expect_rejection(make_op(OP_INSERT, 2, 1, image), 3, "code 3 parity bit");
+    record = make_record(2, 1'b1);
+    record.reserved = 3'b100;
+    image = record_image(record);
+    image[90] = ~image[90];
+    expect_rejection(make_op(OP_INSERT, 2, 1, image), 3, "code 3 beats 4");
+    expect_rejection(make_op(OP_INSERT, 2, 1, record_image(record)), 4, "code 4");
+    record.peg = 2'd3;
+    expect_rejection(make_op(OP_INSERT, 2, 1, record_image(record)), 4, "code 4 beats 5");
+    record = make_record(2, 1'b1);
+    record.peg = 2'd3;
+    record.offset = 16'h8000;
+    axi_write(R_MAX_OFFSET, 32'd100);
+    max_offset = 17'd100;
+    wait_cycles(4);
+    expect_rejection(make_op(OP_INSERT, 2, 1, record_image(record)), 5, "code 5 beats 6");
+    record = make_record(2, 1'b1);
+    record.offset = 16'(-101);
+    expect_rejection(insert_op(2, 1, record), 6, "code 6 at -101");
+    record = make_record(2, 1'b1);
+    record.offset = 16'd101;
+    expect_rejection(insert_op(2, 1, record), 6, "code 6 at 101");
+    record = make_record(2, 1'b1);
+    record.offset = 16'(-100);
+    expect_rejection(insert_op(2, 1, record), 0, "offset -100 accepted");
+    axi_write(R_MAX_OFFSET, 32'd32767);
+    max_offset = 17'd32767;
+    wait_cycles(4);
+    record = make_record(2, 1'b1);
+    record.offset = 16'h8000;
+    expect_rejection(insert_op(2, 1, record), 6, "code 6 at -32768");
+    axi_write(R_MAX_OFFSET, 32'h00008000);
+    max_offset = 17'h08000;
+    wait_cycles(4);
+    record = make_record(2, 1'b1);
+    record.offset = 16'h8000;
+    expect_rejection(insert_op(2, 1, record), 0, "-32768 accepted at 32768");
+    expect_register(R_OFFSET_BOUND, 32'h00008000, "W after -32768");
+    probe_lane(2, 1, 2);
+
+    // code 7: wrap lane (1, 2) with one resting order at slot 0
+    record = order(3, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(1, 2, record, slot);
+    for (int n = 1; n < SLOTS; n++) begin
+      send(insert_op(1, 2, make_record(3, 1'b0)), 0);
+      send(cancel_op(1, 2, n), 0);
+    end
+    wait_ops_sent(3000);
+    axi_write(R_MAX_OFFSET, 32'd100);
+    max_offset = 17'd100;
+    wait_cycles(4);
+    record = make_record(3, 1'b1);
+    record.offset = 16'd101;
+    expect_rejection(insert_op(1, 2, record), 6, "code 6 beats 7");
+    axi_write(R_MAX_OFFSET, 32'h00008000);
+    max_offset = 17'h08000;
+    wait_cycles(4);
+    expect_rejection(insert_op(1, 2, make_record(3, 1'b1)), 7, "code 7");
+    send_now(move_op(1, 2, 0, 1, ring_seq[1][2][0]), 0, 300);
+    probe_lane(1, 2, 3);
+
+    // codes 8 and 9, same slot and ignored payload bits
+    record = order(3, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(4, 0, record, slot);
+    insert_now(4, 0, make_record(3, 1'b1), source);
+    expect_rejection(move_op(4, 0, 200, tail[4][0], 32'd7), 8, "code 8");
+    expect_rejection(move_op(4, 0, slot, source, 32'd7), 9, "code 9");
+    expect_rejection(move_op(4, 0, slot, slot, 32'd7), 9, "code 9 on itself");
+    expect_rejection(move_op(4, 0, 201, 201, 32'd7), 8, "code 8 on itself");
+    op = cancel_op(4, 0, 150);
+    op.payload[127:8] = '1;
+    expect_rejection(op, 0, "cancel of a dead slot, stray payload bits");
+    op = move_op(4, 0, source, tail[4][0], next_seq());
+    op.payload[127:48] = '1;
+    expect_rejection(op, 0, "move with stray payload bits");
+    probe_lane(4, 0, 3);
+    send_reference(make_reference(3, 7, 7));
+    settle(3000, "rejections");
+    check_registers("rejections");
+
+    // parity: a skipped record in each bank and in both, then a dead one
+    clear_infos();
+    corrupt = order(4, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(3, 1, corrupt, corrupt_slot);
+    insert_now(3, 1, order(4, 2'd0, 1'b0, 0, 32'hFFFFFFFF), slot);
+    wait_cycles(10);
+    inject_fault(3, 1, 1, corrupt_slot, 64'h0000000000000200);
+    send_reference(make_reference(4, 3, 3));
+    settle(3000, "parity bank 1");
+    expect_register(R_PARITY_COUNT, 32'd1, "parity bank 1");
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b10, 2'b00, 3'd3, 3'd1, 8'(corrupt_slot)}, "parity bank 1");
+    clear_infos();
+    inject_fault(3, 1, 0, slot, 64'h0000000000000003);
+    inject_fault(3, 1, 0, corrupt_slot, 64'h0000000000010000);
+    send_reference(make_reference(4, 3, 3));
+    settle(3000, "parity both banks");
+    expect_register(R_PARITY_COUNT, 32'd1, "parity both banks and an even flip");
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b11, 2'b00, 3'd3, 3'd1, 8'(corrupt_slot)}, "parity both banks");
+    check_registers("parity");
+
+    // a MOVE of the corrupted record keeps it failing
+    clear_infos();
+    moved_slot = tail[3][1];
+    send_now(move_op(3, 1, corrupt_slot, moved_slot, next_seq()), 0, 300);
+    wait_cycles(20);
+    expect_register(R_PARITY_COUNT, 32'd1, "MOVE of a corrupted record");
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b11, 2'b00, 3'd3, 3'd1, 8'(corrupt_slot)}, "MOVE source reported");
+    clear_infos();
+    send_reference(make_reference(4, 3, 3));
+    settle(3000, "moved corrupted record");
+    expect_register(R_PARITY_COUNT, 32'd1, "copy still fails");
+    expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b11, 2'b00, 3'd3, 3'd1, 8'(moved_slot)}, "copy reported at its slot");
+
+    // a dead slot is not checked
+    clear_infos();
+    send_now(cancel_op(3, 1, moved_slot), 0, 300);
+    send_reference(make_reference(4, 3, 3));
+    settle(3000, "dead corrupted record");
+    expect_register(R_PARITY_COUNT, 32'd0, "dead corrupted slot");
+    check_registers("errors end");
+  endtask
+
+  // traffic for the reset runs
+  task automatic start_traffic();
+    instrument_count = 4;
+    insert_percent_moving = 50;
+    traffic_percent = 60;
+    cancel_percent = 20;
+    query_percent = 20;
+    rq_mode = 1;
+    rq_percent = 70;
+  endtask
+
+  task automatic reference_stream(int count, int low, int high);
+    for (int n = 0; n < count; n++) begin
+      send_reference(random_reference());
+      wait_cycles($urandom_range(low, high));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit ok;
+    start_bench(20, 10);
+    insert_budget = 1000;
+    instrument_count = 4;
+    wait_ops_sent(4000);
+    start_traffic();
+    reference_stream(3, 100, 200);
+
+    // mid-traffic, with a write and a read of core registers inside it
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES + 8);
+      begin
+        wait_cycles(3);
+        axi_write_strobe(R_NEXT_STAMP, 32'h00001234, 4'hF, 0, ok);
+        if (!ok)
+          fail("NEXT_STAMP write in core reset got no response");
+        if (core_rst_n)
+          note("NEXT_STAMP write completed after the core reset, not a test of a write in reset");
+        axi_read(R_STATUS, value);
+        if (value[8] !== 1'b1)
+          fail($sformatf("STATUS reads %08x in core reset", value));
+      end
+    join
+    send_reference(random_reference());
+    query_plan.push_back(random_query());
+    while (core_rst_n && cycle <= core_high_at + 40 && first_ready_after_reset < 0)
+      @(core_drive);
+    note($sformatf("readies rose %0d cycles after the core reset input released", first_ready_after_reset));
+    reference_stream(4, 80, 200);
+
+    // longer reset while scans run
+    fork
+      pulse_core_reset(20);
+      begin
+        wait_cycles(25);
+        send_reference(random_reference());
+      end
+    join
+    wait_ready(60);
+    reference_stream(3, 80, 200);
+    settle(8000, "after core resets");
+    check_registers("after core resets");
+
+    // from idle with gates closed: every ring must come back empty
+    wait_cycles(300);
+    fresh_core();
+    for (int instrument = 0; instrument < 4; instrument++)
+      send_reference(random_reference());
+    settle(4000, "rings after idle reset");
+    if (requeue_count != 32'd0)
+      fail("requeues after a core reset from idle");
+    check_registers("after idle reset");
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    logic [31:0] old_stamp;
+    bit ok;
+    start_bench(20, 10);
+    insert_budget = 800;
+    instrument_count = 4;
+    wait_ops_sent(4000);
+    axi_write(R_MAX_OFFSET, 32'd200);
+    max_offset = 17'd200;
+    start_traffic();
+    reference_stream(2, 100, 200);
+
+    // mid-traffic with a read in flight, then an access in the first cycle after
+    fork
+      begin
+        axi_try_read(R_SCAN_COUNT, value, ok);
+      end
+      begin
+        @(cfg_drive);
+        pulse_cfg_reset(CFG_RESET_CYCLES);
+      end
+    join
+    axi_try_read(R_MAX_OFFSET, value, ok);
+    if (!ok || value != 32'h00008000)
+      fail($sformatf("first read after cfg reset: ok %b MAX_OFFSET %08x", ok, value));
+    reference_stream(3, 80, 200);
+
+    // with a NEXT_STAMP write in flight: applied once or dropped, never late
+    settle(8000, "before the stamp writes");
+    for (int offset = 0; offset < 6; offset++) begin
+      old_stamp = next_stamp;
+      fork
+        begin
+          axi_write_strobe(R_NEXT_STAMP, 32'h00A00000 + 32'(offset), 4'hF, 0, ok);
+        end
+        begin
+          repeat (offset) @(cfg_drive);
+          pulse_cfg_reset(CFG_RESET_CYCLES);
+        end
+      join
+      wait_cycles(4);
+      axi_read(R_NEXT_STAMP, value);
+      if (value != old_stamp && value != 32'h00A00000 + 32'(offset))
+        fail($sformatf("NEXT_STAMP %08x after a cfg reset at offset %0d, expected %08x or %08x", value, offset, old_stamp,
+                       32'h00A00000 + offset));
+      wait_cycles(30);
+      expect_register(R_NEXT_STAMP, value, "NEXT_STAMP stable after cfg reset");
+      next_stamp = value;
+    end
+    start_traffic();
+    reference_stream(3, 80, 200);
+    settle(8000, "after cfg resets");
+    check_registers("after cfg resets");
+  endtask
+
+  // one NEXT_STAMP write with a reset landing a number of core cycles after its start
+  task automatic reset_in_transfer(int mode, int offset, int length_core, int length_cfg);
+    logic [31:0] value;
+    logic [31:0] written_value;
+    logic [31:0] old_stamp;
+    bit ok;
+    written_value = 32'h00C00000 + 32'(mode * 256 + offset);
+    old_stamp = next_stamp;
+    fork
+      begin
+        axi_write_strobe(R_NEXT_STAMP, written_value, 4'hF, 0, ok);
+      end
+      begin
+        repeat (offset + 1) @(core_drive);
+        fork
+          if (mode != 2)
+            pulse_core_reset(length_core);
+          if (mode != 1)
+            pulse_cfg_reset(length_cfg);
+        join
+      end
+    join
+    wait_ready(60);
+    wait_cycles(4);
+    axi_read(R_NEXT_STAMP, value);
+    if (mode != 2 && value != 32'd0)
+      fail($sformatf("NEXT_STAMP %08x after %s reset %0d cycles into a write, expected 0", value, mode == 1 ? "core" : "both", offset));
+    if (mode == 2 && value != old_stamp && value != written_value)
+      fail($sformatf("NEXT_STAMP %08x after a cfg reset %0d cycles into a write, expected %08x or %08x", value, offset, old_stamp, written_value));
+    wait_cycles(24);
+    expect_register(R_NEXT_STAMP, value, "NEXT_STAMP stable after the reset");
+    next_stamp = value;
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] value;
+    bit ok;
+    int response_cycles;
+    int start;
+    start_bench(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+    check_registers("after both resets from the start state");
+    insert_budget = 600;
+    instrument_count = 4;
+    wait_ops_sent(3000);
+    start_traffic();
+    reference_stream(2, 100, 200);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      pulse_cfg_reset(CFG_RESET_CYCLES);
+    join
+    wait_ready(60);
+    reference_stream(2, 100, 200);
+    settle(6000, "after both resets in traffic");
+    check_registers("after both resets in traffic");
+
+    // length of the transfer between the clocks
+    start = cycle;
+    axi_write(R_NEXT_STAMP, 32'h00000100);
+    response_cycles = cycle - start;
+    note($sformatf("NEXT_STAMP write took %0d core cycles", response_cycles));
+    for (int offset = 0; offset <= response_cycles + 2; offset++)
+      for (int mode = 0; mode < 3; mode++)
+        reset_in_transfer(mode, offset, CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+
+    // the engine still works, with stamps from the last value
+    insert_budget = 200;
+    wait_ops_sent(2000);
+    reference_stream(3, 50, 150);
+    settle(4000, "after transfer resets");
+    check_registers("reset_both end");
+  endtask
+
+  // scan cycles of the last completed scan against the goal
+  task automatic expect_scan_cycles(string what, bit allow_stall);
+    logic [31:0] value;
+    axi_read(R_SCAN_CYCLES, value);
+    note($sformatf("%s: SCAN_CYCLES %0d, stall %0d", what, value[15:0], value[31]));
+    if (value[31] && !allow_stall)
+      fail($sformatf("%s: scan stalled", what));
+    if (!value[31] && value[15:0] > SCAN_GOAL)
+      fail($sformatf("%s: scan took %0d cycles, goal %0d", what, value[15:0], SCAN_GOAL));
+  endtask
+
+  // a live moving buy of the instrument at or beyond a ring position
+  function automatic int late_mover(int part, int lane, int instrument, int position);
+    record_t record;
+    int slot;
+    for (int step = SLOTS - 1; step >= position; step--) begin
+      slot = wrapped[part][lane] ? (tail[part][lane] + step) % SLOTS : step;
+      if (!live[part][lane][slot])
+        continue;
+      record = image_record({bank1[part][lane][slot], bank0[part][lane][slot]});
+      if (record.instrument == 8'(instrument) && !record.side && record.limit == 32'hFFFFFFFF)
+        return slot;
+    end
+    fail($sformatf("no moving order beyond ring position %0d in lane %0d of partition %0d", position, lane, part));
+    return 0;
+  endfunction
+
+  task automatic test_priority();
+    record_t record;
+    record_t m_order;
+    record_t k_order;
+    int slot;
+    int m_slot;
+    int k_slot;
+    int x_slot;
+    int lane_slots[$];
+    int unsigned handle;
+    int unsigned y_handle;
+    int y_slot;
+    int start;
+    logic [31:0] value;
+    start_bench(20, 10);
+    offset_span = 0;
+
+    // R1: forty orders over the lanes, sparse and empty rings
+    for (int n = 0; n < 40; n++)
+      send(insert_op((n % (NP * NL)) / NL, n % NL, order(0, 2'($urandom_range(0, 2)), 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(400);
+    send_reference(make_reference(0, 4, 4));
+    settle(2000, "sparse rings");
+    expect_scan_cycles("sparse rings", 1'b0);
+
+    // R1: lane 0 with its first 200 slots cancelled beside a busy lane 1
+    fresh_core();
+    for (int n = 0; n < 220; n++) begin
+      send(insert_op(0, 0, order(1, 2'd0, 1'b0, 0, n < 200 ? 32'hFFFFFFFF : 32'd2000)), 0);
+      if (n < 150)
+        send(insert_op(0, 1, order(1, 2'd0, 1'b0, 0, n % 2 == 0 ? 32'hFFFFFFFF : 32'd2000)), 0);
+    end
+    for (int n = 0; n < 200; n++)
+      send(cancel_op(0, 0, n), 0);
+    wait_ops_sent(2000);
+    send_reference(make_reference(1, 3, 3));
+    settle(2000, "cancelled lane beside a busy one");
+    expect_scan_cycles("cancelled lane beside a busy one", 1'b0);
+
+    // second review 1: a CANCEL for the slot that a queued INSERT fills
+    fresh_core();
+    for (int n = 0; n < 200; n++)
+      send(insert_op(0, 1, order(1, 2'd0, 1'b0, 0, (n >= 180 && n % 4 == 0) ? 32'hFFFFFFFF : 32'd2000)), 0);
+    wait_ops_sent(1000);
+    send_reference(make_reference(2, 1, 1));
+    wait_references_sent(100);
+    wait_cycles(20);
+    x_slot = tail[0][1];
+    send(insert_op(0, 1, order(1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    send(cancel_op(0, 1, x_slot), 0);
+    wait_ops_sent(200);
+    settle(2000, "cancel of a queued insert");
+
+    // and for the slot that a queued MOVE fills, of an order late in the pass
+    free_tail(0, 1);
+    y_slot = late_mover(0, 1, 1, 150);
+    y_handle = handle_at(0, 1, y_slot);
+    send_reference(make_reference(1, 2, 2));
+    wait_references_sent(100);
+    wait_cycles(10);
+    slot = tail[0][1];
+    send(move_op(0, 1, y_slot, slot, next_seq()), 0);
+    send(cancel_op(0, 1, slot), 0);
+    wait_ops_sent(100);
+    if (cycle - ref_accept_cycle > 60)
+      fail($sformatf("cancel of a queued move sent %0d cycles after the reference", cycle - ref_accept_cycle));
+    forbid(y_handle);
+    settle(2000, "cancel of a queued move");
+    send_reference(make_reference(1, 2, 2));
+    settle(2000, "after the cancel of a queued move");
+
+    // R10 and second review 3: inserts held for a busy lane, cancels to other lanes, then a reference
+    fresh_core();
+    for (int n = 0; n < 200; n++)
+      send(insert_op(1, n % NL, order(2, 2'd0, 1'b0, 0, 32'd2000)), 0);
+    for (int lane = 0; lane < NL; lane++)
+      send(insert_op(2, lane, order(2, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(1000);
+    send_reference(make_reference(2, 1, 1));
+    wait_references_sent(100);
+    wait_cycles(12);
+    for (int n = 0; n < 5; n++)
+      send(insert_op(1, 0, order(2, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(400);
+    start = cycle;
+    send(cancel_op(2, 1, 0), 0);
+    send(cancel_op(1, 2, 3), 0);
+    wait_ops_sent(400);
+    note($sformatf("cancels to other lanes behind a held insert took %0d cycles", cycle - start));
+    if (cycle - start > 20)
+      fail($sformatf("cancels to other lanes waited %0d cycles behind a held insert", cycle - start));
+    send_reference(make_reference(2, 1, 1));
+    settle(3000, "held inserts then a reference");
+
+    // R2: M and K, second move requeued K then M, and a reference in the window
+    fresh_core();
+    book_bid[3] = 32'd1000;
+    book_ask[3] = 32'd1010;
+    m_order = order(3, 2'd1, 1'b0, 0, 32'hFFFFFFFF);
+    k_order = order(3, 2'd2, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(5, 0, m_order, m_slot);
+    insert_now(5, 1, k_order, k_slot);
+    send_reference(make_reference(3, 2, 0));
+    settle(1000, "M moves alone");
+    send_reference(make_reference(3, 2, 2));
+    settle(1000, "K then M");
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(3, 2, 0));
+    wait_scans_done(1000);
+    send_reference(make_reference(3, 2, 2));
+    wait_references_sent(100);
+    hold_requeue_moves = 1'b0;
+    settle(1000, "reference in the window before the MOVE");
+
+    // R4: a resting order and 300 later inserts in its lane
+    fresh_core();
+    record = order(4, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+    insert_now(6, 2, record, slot);
+    handle = record.handle;
+    for (int n = 0; n < 300; n++) begin
+      if (live[6][2][tail[6][2]])
+        while (live[6][2][tail[6][2]]) begin
+          ord_t op;
+          void'(compaction_op(6, 2, op));
+          send_now(op, 0, 200);
+        end
+      insert_now(6, 2, make_record(4, 1'b0), slot);
+      if (n % 8 != 7)
+        send_now(cancel_op(6, 2, slot), 0, 200);
+    end
+    wait_ops_sent(1000);
+    if (!where.exists(handle))
+      fail("the resting order was lost in compaction");
+    send_reference(make_reference(4, 5, 5));
+    settle(2000, "resting order after 300 inserts");
+    expect_register(R_REJECT_COUNT, 32'd0, "compaction");
+
+    // second review 4: a large scan with every order moving, requeue port independent of the order path
+    fresh_core();
+    instrument_count = 1;
+    insert_percent_moving = 100;
+    insert_budget = 1500;
+    wait_ops_sent(3000);
+    rq_mode = 1;
+    rq_percent = 80;
+    send_reference(make_reference(0, 3, 3));
+    send_reference(make_reference(0, 3, 3));
+    settle(12000, "large scans");
+    check_registers("large scans");
+
+    // second review 5: a lane whose sequences lie above its partner's
+    fresh_core();
+    for (int n = 0; n < 200; n++)
+      send(insert_op(7, 0, order(5, 2'd0, 1'b0, 0, 32'd2000)), 0);
+    for (int n = 0; n < 200; n++)
+      send(insert_op(7, 1, order(5, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(1000);
+    send_reference(make_reference(5, 4, 4));
+    settle(3000, "separated sequence ranges");
+    expect_scan_cycles("separated sequence ranges (known limit)", 1'b1);
+    check_registers("priority end");
+  endtask
+
+  // each test runs in a process of its own, which keeps every elaborated process small
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hazard") begin
+      test_hazard();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "axi") begin
+      test_axi();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "priority") begin
+      test_priority();
+      test_finished = 1'b1;
+    end
+  end
