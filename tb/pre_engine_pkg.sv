@@ -12,51 +12,51 @@ package pre_engine_pkg;
 
   planned_op_t explicit_ops[$];
   int unsigned requeue_moves[$];
-  bit hold_requeue_moves;
-  bit ord_taken;
-  int ord_expect;
-  int ord_accept_cycle;
+  bit hold_requeue_moves = '0;
+  bit ord_taken = '0;
+  int ord_expect = '0;
+  int ord_accept_cycle = '0;
   ord_t last_op;
-  int last_code;
-  int accepted_ops;
-  int rejected_ops;
+  int last_code = '0;
+  int accepted_ops = '0;
+  int rejected_ops = '0;
   logic [31:0] seq_counter = 32'd1;
   int unsigned handle_counter = 32'h00000100;
-  int insert_lane;
-  int dropped_moves;
+  int insert_lane = '0;
+  int dropped_moves = '0;
 
   // random traffic
-  int insert_budget;
-  int insert_percent_moving;
-  int traffic_percent;
-  int cancel_percent;
-  int instrument_count;
-  int offset_span;
+  int insert_budget = '0;
+  int insert_percent_moving = '0;
+  int traffic_percent = '0;
+  int cancel_percent = '0;
+  int instrument_count = '0;
+  int offset_span = '0;
 
   // references
   ref_t ref_plan[$];
-  bit ref_taken;
-  int ref_accept_cycle;
+  bit ref_taken = '0;
+  int ref_accept_cycle = '0;
   logic [23:0] tag_counter = 24'h000001;
   logic [31:0] book_bid [256];
   logic [31:0] book_ask [256];
 
   // requeue port
-  int rq_mode;
-  int rq_percent;
-  bit rq_taken;
-  int rq_last_cycle;
-  int rq_count;
-  bit rq_was_waiting;
-  logic [95:0] rq_was_data;
+  int rq_mode = '0;
+  int rq_percent = '0;
+  bit rq_taken = '0;
+  int rq_last_cycle = '0;
+  int rq_count = '0;
+  bit rq_was_waiting = '0;
+  logic [95:0] rq_was_data = '0;
 
   // hazard queries
   logic [47:0] query_plan[$];
-  bit hz_taken;
-  int hz_accept_cycle;
+  bit hz_taken = '0;
+  int hz_accept_cycle = '0;
   bit id_busy [256];
-  logic [7:0] id_next;
-  int query_percent;
+  logic [7:0] id_next = '0;
+  int query_percent = '0;
   int slot1_answers[$];
   logic [7:0] slot1_ids[$];
 

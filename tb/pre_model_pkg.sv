@@ -109,27 +109,27 @@ package pre_model_pkg;
 
   // registers
   logic [16:0] max_offset = 17'h08000;
-  logic [16:0] offset_bound;
-  logic [16:0] offset_bound_before;
+  logic [16:0] offset_bound = '0;
+  logic [16:0] offset_bound_before = '0;
   int offset_bound_changed = -1000;
-  logic [31:0] next_stamp;
-  bit stamp_write_pending;
-  logic [31:0] stamp_write_value;
-  bit stamp_write_grace;
-  logic [31:0] reject_count;
+  logic [31:0] next_stamp = '0;
+  bit stamp_write_pending = '0;
+  logic [31:0] stamp_write_value = '0;
+  bit stamp_write_grace = '0;
+  logic [31:0] reject_count = '0;
   reject_event_t reject_events[$];
-  logic [31:0] parity_low;
-  logic [31:0] parity_high;
+  logic [31:0] parity_low = '0;
+  logic [31:0] parity_high = '0;
   parity_event_t parity_events[$];
-  logic [31:0] requeue_count;
-  logic [31:0] seq_high;
+  logic [31:0] requeue_count = '0;
+  logic [31:0] seq_high = '0;
 
   // scans, requeue stream and queries
   scan_t scans[$];
-  int scan_base;
+  int scan_base = '0;
   expect_t expected[$];
   query_t queries[$];
-  int dropped_optional;
+  int dropped_optional = '0;
 
   string errors[$];
 
@@ -730,6 +730,26 @@ package pre_model_pkg;
     if (scans.size() == scan_base)
       return 32'd0;
     return {8'h80, scans[scans.size() - 1].tag};
+  endfunction
+
+  // state at time zero, before any reset
+  function automatic void initialize();
+    for (int part = 0; part < NP; part++)
+      for (int lane = 0; lane < NL; lane++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          written[part][lane][slot] = 1'b0;
+          bank0[part][lane][slot] = 'x;
+          bank1[part][lane][slot] = 'x;
+          owner[part][lane][slot] = 0;
+          ring_seq[part][lane][slot] = 32'd0;
+        end
+    scans.delete();
+    queries.delete();
+    errors.delete();
+    scan_base = 0;
+    seq_high = 32'd0;
+    max_offset = 17'h08000;
+    core_reset(0);
   endfunction
 
   // resets

@@ -112,13 +112,13 @@ module pre_tb;
   // run state
   string test_name;
   real period_ns;
-  int cycle;
-  int cfg_cycle;
-  int error_count;
-  int watchdog_cycles;
-  bit finished;
-  bit test_started;
-  bit test_finished;
+  int cycle = '0;
+  int cfg_cycle = '0;
+  int error_count = '0;
+  int watchdog_cycles = '0;
+  bit finished = '0;
+  bit test_started = '0;
+  bit test_finished = '0;
 
   event core_sample;
   event core_drive;

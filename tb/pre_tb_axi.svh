@@ -1,8 +1,8 @@
   // AXI4-Lite master on cfg_clk
-  bit axi_busy;
-  bit cfg_judged;
-  int axi_bready_delay;
-  int axi_rready_delay;
+  bit axi_busy = '0;
+  bit cfg_judged = '0;
+  int axi_bready_delay = '0;
+  int axi_rready_delay = '0;
   int axi_timeout = 400;
 
   initial begin
@@ -153,11 +153,11 @@
   } axi_request_t;
 
   axi_request_t axi_requests[$];
-  int axi_issued;
-  int axi_served;
-  logic [31:0] axi_result_data;
-  bit axi_result_ok;
-  bit axi_result_read_ok;
+  int axi_issued = '0;
+  int axi_served = '0;
+  logic [31:0] axi_result_data = '0;
+  bit axi_result_ok = '0;
+  bit axi_result_read_ok = '0;
 
   // kinds: 0 write, 1 read, 2 write and read together, 3 read and compare, 4 write seen by the model
   initial begin
@@ -298,17 +298,17 @@
   endtask
 
   // scan figures, read after every completed scan
-  bit poll_scans;
-  bit poll_active;
-  int figure_scans;
-  int figure_stalled;
-  int figure_longest;
-  int figure_wait;
-  int figure_drain;
-  int figure_stalled_longest;
-  int figure_over_goal;
-  logic [31:0] polled_tag;
-  logic [31:0] polled_count;
+  bit poll_scans = '0;
+  bit poll_active = '0;
+  int figure_scans = '0;
+  int figure_stalled = '0;
+  int figure_longest = '0;
+  int figure_wait = '0;
+  int figure_drain = '0;
+  int figure_stalled_longest = '0;
+  int figure_over_goal = '0;
+  logic [31:0] polled_tag = '0;
+  logic [31:0] polled_count = '0;
 
   task automatic read_scan_figures();
     logic [31:0] tag;
@@ -432,8 +432,8 @@
   } service_t;
 
   service_t services[$];
-  int service_issued;
-  int service_done;
+  int service_issued = '0;
+  int service_done = '0;
 
   initial begin
     service_t request;

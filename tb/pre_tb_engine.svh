@@ -1,15 +1,15 @@
   // reset bookkeeping, in core and cfg sample counts
-  int core_low_at;
-  int core_high_at;
-  bit core_model_reset_due;
-  int cfg_low_at;
-  int cfg_high_at;
-  bit cfg_model_reset_due;
-  bit core_judged;
-  bit core_quiet;
-  bit cfg_quiet;
-  int first_ready_after_reset;
-  bit trace;
+  int core_low_at = '0;
+  int core_high_at = '0;
+  bit core_model_reset_due = '0;
+  int cfg_low_at = '0;
+  int cfg_high_at = '0;
+  bit cfg_model_reset_due = '0;
+  bit core_judged = '0;
+  bit core_quiet = '0;
+  bit cfg_quiet = '0;
+  int first_ready_after_reset = '0;
+  bit trace = '0;
 
   initial trace = $test$plusargs("trace");
 
@@ -28,6 +28,7 @@
     if (core_model_reset_due && cycle >= core_low_at + 3) begin
       core_reset(cycle);
       clear_engine();
+      ord_expect = -1;
       core_model_reset_due = 1'b0;
       rq_was_waiting = 1'b0;
     end

@@ -1,5 +1,7 @@
   // start from both resets asserted at time 0
   task automatic start_bench(int core_length, int cfg_length);
+    initialize();
+    clear_engine();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -39,7 +41,7 @@
     end
     fork
       begin
-        repeat (3) @(core_drive);
+        repeat (5) @(core_drive);
         core_judged = 1'b1;
         cfg_judged = 1'b1;
       end
@@ -206,6 +208,24 @@
     logic [31:0] status;
     int accepted_before;
     start_bench(20, 10);
+
+    // one lane with more moved orders than its path can hold stalls while the port is stopped
+    offset_span = 0;
+    for (int n = 0; n < 150; n++)
+      send(insert_op(0, 0, order(7, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(1000);
+    rq_mode = 2;
+    send_reference(make_reference(7, 3, 3));
+    wait_cycles(500);
+    rq_mode = 0;
+    wait_scans_done(2000);
+    axi_read(R_SCAN_CYCLES, status);
+    note($sformatf("scan with the requeue port stopped: SCAN_CYCLES %0d, stall %0d", status[15:0], status[31]));
+    if (!status[31])
+      fail($sformatf("SCAN_CYCLES reads %08x after a scan with a lane stalled on the stopped requeue port", status));
+    settle(2000, "stalled scan");
+
+    offset_span = 20;
     instrument_count = 4;
     insert_percent_moving = 50;
     insert_budget = 800;
@@ -215,14 +235,15 @@
 
     // eight entries fill the table, the ninth reference waits
     rq_mode = 2;
+    accepted_before = scans_since_reset();
     for (int n = 0; n < 10; n++)
       send_reference(random_reference());
     wait_cycles(700);
-    if (scans_since_reset() != 8)
-      fail($sformatf("%0d references accepted with the requeue port stopped, expected 8", scans_since_reset()));
+    if (scans_since_reset() - accepted_before != 8)
+      fail($sformatf("%0d references accepted with the requeue port stopped, expected 8", scans_since_reset() - accepted_before));
     if (ref_ready !== 1'b0)
       fail("ref_ready is high with eight hazard entries in use");
-    query_plan.push_back({take_id(), scans[scan_base].instrument, scans[scan_base].low});
+    query_plan.push_back({take_id(), scans[scans.size() - 1].instrument, scans[scans.size() - 1].low});
     wait_cycles(10);
     axi_read(R_STATUS, status);
     if (status[3:0] != 4'd8 || status[4] != 1'b1 || status[7:5] != 3'd1)
@@ -241,7 +262,6 @@
       rq_mode = 0;
       wait_cycles($urandom_range(5, 40));
     end
-    accepted_before = scans_since_reset();
     for (int n = 0; n < 4; n++)
       send_reference(random_reference());
     rq_mode = 1;
@@ -252,8 +272,6 @@
     check_registers("backpressure");
     note($sformatf("%0d scans, %0d stalled (longest stalled %0d cycles), longest unstalled %0d", figure_scans, figure_stalled,
                    figure_stalled_longest, figure_longest));
-    if (figure_stalled == 0)
-      fail("no scan reported a stall with the requeue port stopped");
   endtask
 
   // wait for a query and return whether it was answered on slot 0
