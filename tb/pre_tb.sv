@@ -169,16 +169,18 @@ module pre_tb;
 
   // assertions for the simulator; the same relations are checked in the sampling code
   property slot0_latency;
-    @(posedge core_clk) disable iff (!core_judged)
+    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
       hz_ans_valid[0] |-> $past(hz_valid && hz_ready, 3) && hz_ans_data[7:0] == $past(hz_data[47:40], 3);
   endproperty
-  assert property (slot0_latency);
+  assert property (slot0_latency)
+    else fail("slot 0 answer not three cycles after its query (assertion)");
 
   property requeue_held;
-    @(posedge core_clk) disable iff (!core_judged || core_quiet)
+    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
       rq_valid && !rq_ready |=> rq_valid && $stable(rq_data);
   endproperty
-  assert property (requeue_held);
+  assert property (requeue_held)
+    else fail("rq_valid or rq_data changed before the transfer (assertion)");
 
   // watchdog
   initial begin

@@ -357,7 +357,7 @@
     if (value[3:0] != 4'd1 || value[4] != 1'b1 || value[7:5] != 3'd2)
       fail($sformatf("STATUS reads %08x with one entry and two held queries", value));
 
-    // a lower MAX_OFFSET does not narrow the band of a resting order
+    // R5: a lower MAX_OFFSET does not narrow the band of a resting order
     axi_write(R_MAX_OFFSET, 32'd50);
     max_offset = 17'd50;
     wait_cycles(4);
@@ -390,7 +390,7 @@
     settle(3000, "hazard band");
     held_ids.delete();
 
-    // four held queries released together while a query arrives every cycle
+    // R3: four held queries released together while a query arrives every cycle
     rq_mode = 2;
     reference = make_reference(5, 5, 5);
     send_reference(reference);
@@ -770,7 +770,7 @@
     settle(3000, "rejections");
     check_registers("rejections");
 
-    // parity: a skipped record in each bank and in both, then a dead one
+    // R11: a skipped record in each bank and in both, then a dead one
     clear_infos();
     corrupt = order(4, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
     insert_now(3, 1, corrupt, corrupt_slot);
@@ -790,7 +790,7 @@
     expect_register(R_PARITY_INFO, {1'b1, 13'd0, 2'b11, 2'b00, 3'd3, 3'd1, 8'(corrupt_slot)}, "parity both banks");
     check_registers("parity");
 
-    // a MOVE of the corrupted record keeps it failing
+    // S6: a MOVE of the corrupted record keeps it failing
     clear_infos();
     moved_slot = tail[3][1];
     send_now(move_op(3, 1, corrupt_slot, moved_slot, next_seq()), 0, 300);
@@ -875,7 +875,7 @@
     settle(8000, "after core resets");
     check_registers("after core resets");
 
-    // from idle with gates closed: every ring must come back empty
+    // R6: from idle with gates closed, every ring must come back empty
     wait_cycles(300);
     fresh_core();
     for (int instrument = 0; instrument < 4; instrument++)
@@ -1080,7 +1080,7 @@
     settle(2000, "cancelled lane beside a busy one");
     expect_scan_cycles("cancelled lane beside a busy one", 1'b0);
 
-    // second review 1: a CANCEL for the slot that a queued INSERT fills
+    // S1: a CANCEL for the slot that a queued INSERT fills
     fresh_core();
     for (int n = 0; n < 200; n++)
       send(insert_op(0, 1, order(1, 2'd0, 1'b0, 0, (n >= 180 && n % 4 == 0) ? 32'hFFFFFFFF : 32'd2000)), 0);
@@ -1112,7 +1112,7 @@
     send_reference(make_reference(1, 2, 2));
     settle(2000, "after the cancel of a queued move");
 
-    // R10 and second review 3: inserts held for a busy lane, cancels to other lanes, then a reference
+    // R10 and S3: inserts held for a busy lane, cancels to other lanes, then a reference
     fresh_core();
     for (int n = 0; n < 200; n++)
       send(insert_op(1, n % NL, order(2, 2'd0, 1'b0, 0, 32'd2000)), 0);
@@ -1178,7 +1178,7 @@
     settle(2000, "resting order after 300 inserts");
     expect_register(R_REJECT_COUNT, 32'd0, "compaction");
 
-    // second review 4: a large scan with every order moving, requeue port independent of the order path
+    // S4: a large scan with every order moving, requeue port independent of the order path
     fresh_core();
     instrument_count = 1;
     insert_percent_moving = 100;
@@ -1191,7 +1191,7 @@
     settle(12000, "large scans");
     check_registers("large scans");
 
-    // second review 5: a lane whose sequences lie above its partner's
+    // S5: a lane whose sequences lie above its partner's
     fresh_core();
     for (int n = 0; n < 200; n++)
       send(insert_op(7, 0, order(5, 2'd0, 1'b0, 0, 32'd2000)), 0);
