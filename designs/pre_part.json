@@ -42,6 +42,7 @@
       "rtl/top/top_merge.sv",
       "tb/pre_fault_pkg.sv",
       "tb/pre_model_pkg.sv",
+      "tb/pre_engine_pkg.sv",
       "tb/pre_tb.sv"
     ],
     "inc": [

@@ -54,6 +54,7 @@
     "files": [
       "tb/pre_fault_pkg.sv",
       "tb/pre_model_pkg.sv",
+      "tb/pre_engine_pkg.sv",
       "tb/pre_tb.sv"
     ],
     "inc": [
