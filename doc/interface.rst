@@ -4,7 +4,9 @@ Margao-PRE interface
 
 ``pre_top`` faces the book unit and order entry on its west edge, the
 match engine on its east edge and software on its AXI4-Lite port on the
-north edge.
+north edge, with clocks, resets and scan on the south edge.
+Each of its eight ``pre_part`` partitions has every port on its own south
+edge, which faces the top's spine in both rows of partitions.
 The record, reference, requeue, hazard and partition link formats, the
 pricing rules and the internal rules of lanes, merge and hazard table are
 given in the Margao-PRE specification.
@@ -91,13 +93,13 @@ Ports of pre_top
      - in
      - N
      - per chain
-     - 3 ns in ``shift``
-     - chain inputs, bits 0 to 31 the top's own, then 32 for each partition
+     - 357 ps, 3 ns in ``shift``
+     - chain inputs, the top's own chains first, then each partition's
    * - ``scan_out``
      - out
      - N
      - per chain
-     - 3 ns in ``shift``
+     - 357 ps, 3 ns in ``shift``
      - chain outputs, same order
    * - ``ref_valid``
      - in
@@ -244,15 +246,17 @@ Ports of pre_top
      - 715 ps
      - read data, response always OKAY (0)
 
-``N`` is ``pre_pkg::TOP_CHAINS + pre_pkg::PARTS * pre_pkg::PART_CHAINS``,
-288 with 32 chains for the top and 32 for each partition.
+``N`` is ``pre_pkg::SCAN_PORTS``, which is
+``TOP_CHAINS + PARTS * PART_CHAINS`` or 40 + 8 x 32 = 296.
+Bits 0 to 39 are the top's own chains, of which bit 39 is timed against
+``cfg_clk`` and the others against ``core_clk``.
+Partition p uses the 32 bits from bit 40 + 32p up.
 The AXI4-Lite port has no PROT signals.
 
 
 Ports of pre_part
 =================
 
-Every port is on the partition's spine edge.
 Every input but ``up_ready`` is registered at the pin, and every output,
 ``dn_ready`` included, comes from a register.
 
@@ -288,7 +292,7 @@ Every input but ``up_ready`` is registered at the pin, and every output,
      - in, out
      - C, C
      - ``core_clk``
-     - 3 ns in ``shift``
+     - 428 ps, 3 ns in ``shift``
      - chain ends, ``C = pre_pkg::PART_CHAINS``
    * - ``dn_valid``
      - in
@@ -566,7 +570,8 @@ throughput as stated.
    order.
    A lane with no dead slot is full.
 #. ``rq_ready`` never depends on ``ord_ready``, and the engine can hold the
-   MOVEs of a whole scan, up to 8,192, while it waits to send them.
+   MOVEs of a whole scan, one for every order that the engine holds, while
+   it waits to send them.
    A scan waits only for the requeue port and the order path waits for the
    scan, so a requeue port that waits for the order path deadlocks.
 #. At most four INSERT or MOVE ops go to one lane while its pass runs.
@@ -588,16 +593,10 @@ Requests that meet
 
    * - requests
      - outcome
-   * - CANCEL against the scan read of the same slot
-     - The live bit is cleared at once. A record of the slot that would
-       enter the lane's output FIFO after the cycle in which the cancel
-       reaches the lane is dropped. One already in the output FIFO or
-       beyond is requeued, and the engine discards it. Held ops and queued
-       writes make that cycle unknown to the engine, so either outcome can
-       occur.
-   * - CANCEL against a record of a slot read before the cancel arrived
-     - As above, dropped if it has not reached the output FIFO, else
-       requeued.
+   * - CANCEL and a scan's read of its slot
+     - A CANCEL accepted before the scan's reference applies before the
+       pass, so the order is not requeued. For one accepted after the
+       reference, the specification's section Read pass gives the outcome.
    * - CANCEL against a queued INSERT or MOVE that fills its slot
      - The trace-back of the lane slot rule applies, and the queued op is
        written dead.
@@ -619,24 +618,23 @@ Requests that meet
      - The op is ahead of the reference's scan start.
    * - op accepted after a reference
      - Written after that reference's pass in its lane. While the reference
-       is still queued, the op waits in the intake and ``ord_ready`` falls
-       after three such ops, as the specification's section Scan
-       sequencing and figures states.
+       is still queued, the op waits in the intake, and ``ord_ready`` can
+       fall as the specification's section Scan sequencing and figures
+       states.
    * - reference and hazard query accepted in the same cycle
      - The query is not held by that reference's entry.
-   * - query and the retirement of an entry that holds it
-     - If every holding entry retires before the query is stored, it is
-       answered on slot 0 with held 0 like an unheld query, else on slot 1
-       with held 1 when released. Both answers follow the completion of
-       the holding scans' requeue.
+   * - query and the completion of a scan whose entry holds it
+     - Held or not as the cycle rules of the specification's section
+       Hazard table state. Either answer follows the completion of the
+       holding scans' requeue.
    * - released query and a new answer in the same cycle
      - Separate slots. Slot 1 carries the released query and slot 0 the new
        one, both in that cycle.
    * - several queries released together
      - Slot 1 answers them one a cycle, oldest first.
-   * - AXI write of ``NEXT_STAMP`` and a requeue in the same cycle
-     - The requeue takes the old value and the written value is the next
-       stamp.
+   * - AXI write of ``NEXT_STAMP`` and requeues in flight
+     - As the stamp rule in the specification's section Requeue and
+       stamps states.
    * - AXI write of ``MAX_OFFSET`` and ops in flight
      - Ops accepted after the write response are checked against the new
        value. Ops accepted before it may be checked against either.
@@ -665,6 +663,10 @@ Every reset value is given in the register table.
 Core reset
 ----------
 
+The readies and valids of the core ports (``ref_ready``, ``ord_ready``,
+``hz_ready``, ``rq_valid`` and ``hz_ans_valid``) are low from 3 cycles
+after ``core_rst_n`` falls until at least 5 cycles after it rises.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -672,15 +674,15 @@ Core reset
    * - port
      - behaviour
    * - ``ref_ready``, ``ord_ready``, ``hz_ready``
-     - Fall when the synchronized core reset asserts, within two cycles
-       of ``core_rst_n`` falling. A transfer accepted before then is
-       discarded with the rest of the core state. They rise eight cycles
-       after the synchronized reset releases, after the partitions have
-       left reset, that is in cycle x + 10 when the edge that ends cycle x
-       is the first to sample ``core_rst_n`` high.
+     - A transfer accepted before they fall is discarded with the rest of
+       the core state. They rise in cycle x + 10, after the partitions have
+       left reset, when the edge that ends cycle x is the first to sample
+       ``core_rst_n`` high.
    * - ``rq_valid``, ``hz_ans_valid``
-     - Fall with the synchronized reset. A requeue offered and not taken is
-       withdrawn. Queries accepted before the reset are never answered.
+     - A requeue or answer due in the first 2 cycles after ``core_rst_n``
+       falls may be presented or withdrawn. A requeue offered and not
+       taken when they fall is withdrawn, and no other query accepted
+       before the reset is answered.
    * - ``dn_ready``, ``up_valid``, ``up_error_valid``
      - Low while the partition is in reset.
    * - AXI4-Lite
@@ -706,11 +708,11 @@ Cfg reset
    * - port
      - behaviour
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - Low from the cycle in which the synchronized cfg reset asserts,
-       within two ``cfg_clk`` cycles of ``cfg_rst_n`` falling, and high
-       again in the first ``cfg_clk`` cycle after it releases.
+     - Low from 3 ``cfg_clk`` cycles after ``cfg_rst_n`` falls until at
+       least the cycle in which it rises, and high again in the first
+       ``cfg_clk`` cycle after the synchronized cfg reset releases.
    * - ``axi_bvalid``, ``axi_rvalid``
-     - Fall with the synchronized reset. An access accepted and not
+     - Low over the same cycles as the readies. An access accepted and not
        completed gets no response. A core-register write already applied
        by the core keeps its effect, and one not yet applied is dropped.
    * - core ports
@@ -767,7 +769,9 @@ specification's sections Read pass and Scan sequencing and figures.
    * - path
      - latency
    * - order op or reference accepted to the lane
-     - not fixed, because of held ops and queued writes
+     - not fixed, because of held ops, queued references and queued
+       writes (the bound for a CANCEL is in the specification's section
+       Read pass)
    * - AXI read address accepted in cycle t
      - ``axi_rvalid`` in cycle t + 2
    * - AXI write to ``MAX_OFFSET`` or a cfg-domain address, the later of
@@ -801,7 +805,7 @@ reset value by the core reset only.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50524541 at four lanes
+     - 0x50524531 at three lanes
      - [31:8] 0x505245, [7:4] ``LANES``, [3:0] version 1
    * - 0x004
      - ``MAX_OFFSET``
@@ -813,8 +817,8 @@ reset value by the core reset only.
      - ``NEXT_STAMP``
      - RW, core
      - 0
-     - [31:0] stamp of the next requeue, incremented modulo 2^32 for each
-       requeue
+     - [31:0] next requeue stamp, modulo 2^32, read and written as the
+       specification's section Requeue and stamps states
    * - 0x00C
      - ``OFFSET_BOUND``
      - RO, core
