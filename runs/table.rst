@@ -114,6 +114,26 @@ RTL is the commit whose ``rtl/`` was built.
      - not routed
      - 141,973
      - Top placement
+   * - part-l3-c
+     - ``1b35d6f``
+     - placed
+     - +12.2
+     - 0
+     - not judged
+     - 0.10
+     - not routed
+     - 10,464
+     - Port edge to the south
+   * - top-f
+     - ``1b35d6f``
+     - placed
+     - -5.1
+     - -10.1
+     - not judged
+     - 0.10
+     - not routed
+     - 141,989
+     - Port edge to the south
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
