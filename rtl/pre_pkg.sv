@@ -94,7 +94,7 @@ package pre_pkg;
 
   // scan start latency, queue exit to the downlink pins and pins to the lane queue
   localparam int TOP_DOWNLINK_CYCLES = 2;
-  localparam int PART_DOWNLINK_CYCLES = 2;
+  localparam int PART_DOWNLINK_CYCLES = 3;
   localparam int BROADCAST_CYCLES = TOP_DOWNLINK_CYCLES + PART_DOWNLINK_CYCLES;
 
   // record image <-> data and parity

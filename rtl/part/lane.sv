@@ -4,6 +4,11 @@ module lane
   input  logic         clk,
   input  logic         rst_n,
 
+  // slots of the op in the downlink's dispatch register
+  input  logic         look_valid,
+  input  logic [7:0]   look_source,
+  input  logic [7:0]   look_dest,
+
   // op from the downlink
   input  logic         op_valid,
   input  logic [1:0]   op,
@@ -122,10 +127,69 @@ module lane
   logic head_alive;
   logic head_advance;
   logic [127:0] head_payload;
+  logic write_start;
+  logic write_commit;
+
+  // live bits looked up a cycle early, while the op sat in the dispatch
+  // register, which keeps the 256-way select off the rejection path; the
+  // live changes of that cycle are registered beside them and applied here
+  logic       source_seen;
+  logic       dest_seen;
+  logic [1:0] tail_seen;
+  logic       tail_seen_low;
+  logic       change_write;
+  logic [7:0] change_dest;
+  logic       change_alive;
+  logic       change_move;
+  logic [7:0] change_source;
+  logic       change_clear;
+  logic [7:0] change_clear_slot;
+  logic       tail_live;
+
+  always_ff @(posedge clk) begin
+    source_seen <= live[look_source];
+    dest_seen <= live[look_dest];
+    tail_seen[0] <= live[tail_projected];
+    tail_seen[1] <= live[tail_projected + 8'd1];
+    tail_seen_low <= tail_projected[0];
+    change_dest <= head_dest;
+    change_alive <= head_alive;
+    change_move <= head_move;
+    change_source <= head_source;
+    change_clear_slot <= clear_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_write <= 1'b0;
+      change_clear <= 1'b0;
+    end else begin
+      change_write <= write_commit;
+      change_clear <= clear_valid;
+    end
+  end
+
+  function automatic logic live_now(input logic seen, input logic [7:0] slot);
+    logic result;
+    result = seen;
+    if (change_write && change_dest == slot) begin
+      result = change_alive;
+    end
+    if (change_write && change_move && change_source == slot) begin
+      result = 1'b0;
+    end
+    if (change_clear && change_clear_slot == slot) begin
+      result = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // the projected tail moves by one slot at most in a cycle
+  assign tail_live = (tail_projected[0] == tail_seen_low) ? tail_seen[0] : tail_seen[1];
 
   assign first_slot = (op == OP_INSERT) ? tail_projected : move_source;
-  assign first_live = first_hit ? first_queued_live : live[first_slot];
-  assign second_live = second_hit ? second_queued_live : live[move_dest];
+  assign first_live = first_hit ? first_queued_live : ((op == OP_INSERT) ? live_now(tail_live, tail_projected) : live_now(source_seen, move_source));
+  assign second_live = second_hit ? second_queued_live : live_now(dest_seen, move_dest);
 
   // enqueue-time rejection, lowest code wins
   logic reject;
@@ -163,6 +227,7 @@ module lane
     .first_live(first_queued_live),
     .second_hit(second_hit),
     .second_live(second_queued_live),
+    .offer(is_insert || is_move),
     .push(push),
     .push_move(is_move),
     .push_dest(is_insert ? tail_projected : move_dest),
@@ -208,8 +273,6 @@ module lane
   assign pipe_empty = !(a_token || m_token || d_token || p1_token || p2_token);
 
   // write engine start, only outside a pass and ahead of a queued scan
-  logic write_start;
-  logic write_commit;
 
   assign write_start = (write_state == WRITE_IDLE) && (pass_state == PASS_IDLE) && (queue_count != '0) && !(scan_pending && scan_ahead == '0) && pipe_empty;
   assign write_commit = (write_state == WRITE_INSERT) || (write_state == WRITE_MOVE_COPY);
@@ -682,7 +745,7 @@ module lane
   );
 
   // activity for the lane clock gate
-  assign busy = op_valid || (queue_count != '0) || scan_pending || counting || (pass_state != PASS_IDLE) || (write_state != WRITE_IDLE) || mem_ce || m_read || !pipe_empty || out_valid || (reject_event.count != '0) || (parity_event.count != '0);
+  assign busy = look_valid || op_valid || (queue_count != '0) || scan_pending || counting || (pass_state != PASS_IDLE) || (write_state != WRITE_IDLE) || mem_ce || m_read || !pipe_empty || out_valid || (reject_event.count != '0) || (parity_event.count != '0);
 
   // invariants
   one_source : assert property (@(posedge clk) disable iff (!rst_n) !(exit_parity_fail && copy_fail));

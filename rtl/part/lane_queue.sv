@@ -12,7 +12,8 @@ module lane_queue
   output logic         second_hit,
   output logic         second_live,
 
-  // accepted INSERT or MOVE
+  // INSERT or MOVE offered, and accepted when push is high
+  input  logic         offer,
   input  logic         push,
   input  logic         push_move,
   input  logic [7:0]   push_dest,
@@ -108,6 +109,9 @@ module lane_queue
   assign push_index = (INDEX_W + 1)'(count) - (INDEX_W + 1)'(pop);
   assign push_ancestors = (push_move && first_hit && first_live) ? (ancestors[first_index] | (N'(1) << first_index)) : '0;
 
+  // entry fields are written for every offered op, so that their enables do
+  // not wait for the rejection decode; a rejected op leaves them in a free
+  // place, because count and wr_ptr move only on push
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       if (pop && i + 1 < N) begin
@@ -117,7 +121,7 @@ module lane_queue
         advance[i] <= advance[i + 1];
         ancestors[i] <= ancestors[i + 1] >> 1;
       end
-      if (push && int'(push_index) == i) begin
+      if (offer && int'(push_index) == i) begin
         is_move[i] <= push_move;
         dest[i] <= push_dest;
         source[i] <= push_source;
@@ -168,7 +172,7 @@ module lane_queue
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (offer) begin
       payload[wr_ptr] <= push_payload;
     end
   end
@@ -181,7 +185,8 @@ module lane_queue
   assign head_advance = advance[0];
   assign head_payload = payload[rd_ptr];
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || ((int'(count) < N) || pop));
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !offer || (int'(count) < N));
+  push_offered : assert property (@(posedge clk) disable iff (!rst_n) !push || offer);
   no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !pop || (count != '0));
 
 endmodule

@@ -13,6 +13,9 @@ module part_downlink
 
   // dispatch to the lanes
   input  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count [LANES],
+  output logic [LANES-1:0]   look_valid,
+  output logic [7:0]         look_source,
+  output logic [7:0]         look_dest,
   output logic [LANES-1:0]   lane_valid,
   output logic [1:0]         lane_op,
   output logic [127:0]       lane_payload,
@@ -73,12 +76,20 @@ module part_downlink
     end
   end
 
-  // queue space, counting an op already in the dispatch register
+  // queue space, counting the ops in the dispatch and lane registers
+  logic [LANES-1:0] dispatch_valid;
+  logic [1:0]       dispatch_op;
+  logic [127:0]     dispatch_payload;
   logic [LANES-1:0] space;
+  logic             dispatch_queued;
+  logic             lane_queued;
+
+  assign dispatch_queued = (dispatch_op == OP_INSERT) || (dispatch_op == OP_MOVE);
+  assign lane_queued = (lane_op == OP_INSERT) || (lane_op == OP_MOVE);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      space[l] = (int'(queue_count[l]) + int'(lane_valid[l] && (lane_op == OP_INSERT || lane_op == OP_MOVE))) < QUEUE_DEPTH;
+      space[l] = (int'(queue_count[l]) + int'(dispatch_valid[l] && dispatch_queued) + int'(lane_valid[l] && lane_queued)) < QUEUE_DEPTH;
     end
   end
 
@@ -142,23 +153,44 @@ module part_downlink
   // dispatch register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      dispatch_valid <= '0;
     end else if (held_go) begin
-      lane_valid <= lane_select(held_lane);
+      dispatch_valid <= lane_select(held_lane);
     end else if (in_dispatch) begin
-      lane_valid <= (in_op == OP_SCAN) ? '1 : lane_select(in_lane);
+      dispatch_valid <= (in_op == OP_SCAN) ? '1 : lane_select(in_lane);
     end else begin
-      lane_valid <= '0;
+      dispatch_valid <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (held_go) begin
-      lane_op <= held_op;
-      lane_payload <= held_payload;
+      dispatch_op <= held_op;
+      dispatch_payload <= held_payload;
     end else if (in_dispatch) begin
-      lane_op <= in_op;
-      lane_payload <= in_data[127:0];
+      dispatch_op <= in_op;
+      dispatch_payload <= in_data[127:0];
+    end
+  end
+
+  // the lanes look up the live bits of these slots while the op waits here
+  assign look_valid = dispatch_valid;
+  assign look_source = dispatch_payload[7:0];
+  assign look_dest = dispatch_payload[15:8];
+
+  // lane register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= dispatch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch_valid != '0) begin
+      lane_op <= dispatch_op;
+      lane_payload <= dispatch_payload;
     end
   end
 
@@ -182,7 +214,7 @@ module part_downlink
     end
   end
 
-  assign busy = in_valid || spare_valid || held_valid || (lane_valid != '0);
+  assign busy = in_valid || spare_valid || held_valid || (dispatch_valid != '0) || (lane_valid != '0);
 
   ready_free : assert property (@(posedge clk) disable iff (!rst_n) !dn_ready || !spare_valid);
   legal_lane : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));

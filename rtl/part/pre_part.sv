@@ -58,6 +58,9 @@ module pre_part
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   logic [COUNT_W-1:0] queue_count [LANES];
+  logic [LANES-1:0]   look_valid;
+  logic [7:0]         look_source;
+  logic [7:0]         look_dest;
   logic [LANES-1:0]   lane_valid;
   logic [1:0]         lane_op;
   logic [127:0]       lane_payload;
@@ -73,6 +76,9 @@ module pre_part
     .dn_lane(dn_lane),
     .dn_data(dn_data),
     .queue_count(queue_count),
+    .look_valid(look_valid),
+    .look_source(look_source),
+    .look_dest(look_dest),
     .lane_valid(lane_valid),
     .lane_op(lane_op),
     .lane_payload(lane_payload),
@@ -118,6 +124,9 @@ module pre_part
     lane u_lane (
       .clk(lane_clk),
       .rst_n(rst_n),
+      .look_valid(look_valid[l]),
+      .look_source(look_source),
+      .look_dest(look_dest),
       .op_valid(lane_valid[l]),
       .op(lane_op),
       .payload(lane_payload),
