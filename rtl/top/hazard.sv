@@ -239,12 +239,13 @@ module hazard
   assign hz_ans_valid = {answer_valid[1] && rst_n, answer_valid[0] && rst_n};
   assign hz_ans_data = {1'b1, answer_id[1], 1'b0, answer_id[0]};
 
-  // a query accepted in the next cycle may find every in-flight query held
+  // a query accepted in the next cycle may find every in-flight query held,
+  // and a query released now still counts as held in the cycle of its answer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       query_open <= 1'b0;
     end else begin
-      query_open <= ports_open && held_next + {2'd0, query_accept} + {2'd0, accepted_valid} < 3'(PLACES);
+      query_open <= ports_open && held_next + {2'd0, release_any} + {2'd0, query_accept} + {2'd0, accepted_valid} < 3'(PLACES);
     end
   end
 
