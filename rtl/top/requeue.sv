@@ -34,10 +34,12 @@ module requeue
   logic out_valid;
   logic [95:0] out_data;
   logic spare_valid;
-  logic [95:0] spare_data;
+  logic [63:0] spare_data;
   logic out_free;
+  logic out_load;
   logic order_take;
-  logic [95:0] stamped;
+  logic order_leave;
+  logic [63:0] unstamped;
   logic [16:0] cycles_sum;
   logic [15:0] drain_count;
 
@@ -54,16 +56,19 @@ module requeue
   assign root_ready = root_item.marker ? !out_valid && !spare_valid : !spare_valid;
   assign order_take = root_valid && !root_item.marker && !spare_valid;
   assign scan_retire = root_valid && root_item.marker && !out_valid && !spare_valid;
-  assign stamped = {root_item.handle, next_stamp, root_item.price};
+  assign unstamped = {root_item.handle, root_item.price};
   assign out_free = !out_valid || rq_ready;
+  assign out_load = out_free && (spare_valid || order_take);
+  assign order_leave = out_valid && rq_ready;
 
-  // output skid
+  // output skid; an order takes its stamp when it is offered on rq_, so
+  // the spare holds it unstamped
   always_ff @(posedge requeue_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= 96'd0;
       spare_valid <= 1'b0;
-      spare_data <= 96'd0;
+      spare_data <= 64'd0;
     end else begin
       if (out_free) begin
         out_valid <= spare_valid || order_take;
@@ -72,12 +77,12 @@ module requeue
         spare_valid <= 1'b1;
       end
       if (out_free && spare_valid) begin
-        out_data <= spare_data;
+        out_data <= {spare_data[63:32], next_stamp, spare_data[31:0]};
       end else if (out_free && order_take) begin
-        out_data <= stamped;
+        out_data <= {unstamped[63:32], next_stamp, unstamped[31:0]};
       end
       if (!out_free && order_take) begin
-        spare_data <= stamped;
+        spare_data <= unstamped;
       end
     end
   end
@@ -85,7 +90,7 @@ module requeue
   assign rq_valid = out_valid && rst_n;
   assign rq_data = out_data;
 
-  // a write in the cycle of a requeue gives the requeue the old stamp
+  // a write in the cycle in which an order is offered gives it the old stamp
   always_ff @(posedge requeue_clk) begin
     if (!rst_n) begin
       next_stamp <= 32'd0;
@@ -93,10 +98,10 @@ module requeue
     end else begin
       if (stamp_write) begin
         next_stamp <= stamp_value;
-      end else if (order_take) begin
+      end else if (out_load) begin
         next_stamp <= next_stamp + 32'd1;
       end
-      if (order_take) begin
+      if (order_leave) begin
         requeue_count <= requeue_count + 32'd1;
       end
     end
