@@ -204,6 +204,6 @@ module merge_node
   end
 
   // link rules
-  one_winner : assert property (@(posedge clk) disable iff (!rst_n) !(a_wins && b_wins));
+  one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(a_wins && b_wins));
 
 endmodule

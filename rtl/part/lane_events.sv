@@ -30,6 +30,6 @@ module lane_events
     end
   end
 
-  taken_when_pending : assert property (@(posedge clk) disable iff (!rst_n) !taken || (pending.count != '0));
+  taken_when_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !taken || (pending.count != '0));
 
 endmodule

@@ -52,6 +52,6 @@ module lane_fifo
   end
 
   // the lane reserves an entry before it reads, so a push never meets a full buffer
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || ((count != (PTR_W + 1)'(DEPTH)) || pop));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || ((count != (PTR_W + 1)'(DEPTH)) || pop));
 
 endmodule

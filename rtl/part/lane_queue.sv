@@ -185,8 +185,8 @@ module lane_queue
   assign head_advance = advance[0];
   assign head_payload = payload[rd_ptr];
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !offer || (int'(count) < N));
-  push_offered : assert property (@(posedge clk) disable iff (!rst_n) !push || offer);
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !pop || (count != '0));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !offer || (int'(count) < N));
+  push_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || offer);
+  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || (count != '0));
 
 endmodule

@@ -216,7 +216,7 @@ module part_downlink
 
   assign busy = in_valid || spare_valid || held_valid || (dispatch_valid != '0) || (lane_valid != '0);
 
-  ready_free : assert property (@(posedge clk) disable iff (!rst_n) !dn_ready || !spare_valid);
-  legal_lane : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
+  ready_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dn_ready || !spare_valid);
+  legal_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
 
 endmodule

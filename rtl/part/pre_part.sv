@@ -228,6 +228,6 @@ module pre_part
   assign active = busy || (settle_count != '0);
 
   // the top raises dn_wake two cycles ahead of any transfer
-  woken : assert property (@(posedge core_clk) disable iff (!rst_n) !dn_valid || root_enable);
+  woken : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !dn_valid || root_enable);
 
 endmodule

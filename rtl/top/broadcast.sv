@@ -63,11 +63,7 @@ module broadcast
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        part_rst_n[p] <= 1'b0;
-      end else begin
-        part_rst_n[p] <= part_reset_early;
-      end
+      part_rst_n[p] <= rst_n && part_reset_early;
     end
 
     // three places, place 0 drives the pins
@@ -121,7 +117,7 @@ module broadcast
     assign dn_data[p] = place[0].data;
 
     always_ff @(posedge clk) begin
-      if (rst_n && send_valid[p]) begin
+      if (rst_n === 1'b1 && send_valid[p] === 1'b1) begin
         assert (shifted_count < 2'(PLACES));
       end
     end

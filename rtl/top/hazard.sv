@@ -252,7 +252,7 @@ module hazard
   assign hz_ready = query_open && rst_n;
 
   always_ff @(posedge clk) begin
-    if (rst_n && store) begin
+    if (rst_n === 1'b1 && store === 1'b1) begin
       assert (kept_count < 3'(PLACES));
     end
   end

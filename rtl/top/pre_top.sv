@@ -139,13 +139,10 @@ module pre_top
     .sync_rst_n(cfg_sync_n)
   );
 
-  // first partition reset stage, the second sits at each column
+  // first partition reset stage, the second sits at each column; plain
+  // data flops, so that an unknown reset stays unknown in four-state runs
   always_ff @(posedge core_clk) begin
-    if (!core_sync_n) begin
-      part_reset_early <= 1'b0;
-    end else begin
-      part_reset_early <= 1'b1;
-    end
+    part_reset_early <= core_sync_n;
   end
 
   // ports open eight cycles after the synchronized reset releases
