@@ -97,16 +97,16 @@ module broadcast
     always_ff @(posedge column_clk) begin
       if (!rst_n) begin
         place_valid <= '0;
-        for (int k = 0; k < PLACES; k++) begin
-          place[k] <= '0;
-        end
         handed <= 1'b0;
       end else begin
         place_valid <= next_valid;
-        for (int k = 0; k < PLACES; k++) begin
-          place[k] <= next_place[k];
-        end
         handed <= head_leave;
+      end
+    end
+
+    always_ff @(posedge column_clk) begin
+      for (int k = 0; k < PLACES; k++) begin
+        place[k] <= next_place[k];
       end
     end
 

@@ -95,28 +95,19 @@ module cfg_regs
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       address_held <= 1'b0;
-      address <= 10'd0;
       data_held <= 1'b0;
-      data <= 32'd0;
-      strobe <= 4'd0;
       response_valid <= 1'b0;
       write_issued <= 1'b0;
       write_request <= 1'b0;
-      write_index <= 4'd0;
-      write_data <= 32'd0;
-      write_strobe <= 4'd0;
       max_offset <= MAX_OFFSET_RESET;
     end else begin
       if (axi_awvalid && axi_awready) begin
         address_held <= 1'b1;
-        address <= axi_awaddr[11:2];
       end else if (write_done) begin
         address_held <= 1'b0;
       end
       if (axi_wvalid && axi_wready) begin
         data_held <= 1'b1;
-        data <= axi_wdata;
-        strobe <= axi_wstrb;
       end else if (write_done) begin
         data_held <= 1'b0;
       end
@@ -132,9 +123,6 @@ module cfg_regs
       end
       if (write_go && core_target) begin
         write_request <= !write_request;
-        write_index <= address[3:0];
-        write_data <= data;
-        write_strobe <= strobe;
       end
       if (write_go && address == ADDR_MAX_OFFSET) begin
         if (strobe[0]) begin
@@ -147,6 +135,22 @@ module cfg_regs
           max_offset[16] <= data[16];
         end
       end
+    end
+  end
+
+  // write address, data and the request to the core
+  always_ff @(posedge cfg_clk) begin
+    if (axi_awvalid && axi_awready) begin
+      address <= axi_awaddr[11:2];
+    end
+    if (axi_wvalid && axi_wready) begin
+      data <= axi_wdata;
+      strobe <= axi_wstrb;
+    end
+    if (write_go && core_target) begin
+      write_index <= address[3:0];
+      write_data <= data;
+      write_strobe <= strobe;
     end
   end
 
@@ -166,22 +170,27 @@ module cfg_regs
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       read_held <= 1'b0;
-      read_address <= 10'd0;
       read_valid <= 1'b0;
-      read_data <= 32'd0;
     end else begin
       if (axi_arvalid && axi_arready) begin
         read_held <= 1'b1;
-        read_address <= axi_araddr[11:2];
       end else if (read_held && !read_valid) begin
         read_held <= 1'b0;
       end
       if (read_held && !read_valid) begin
         read_valid <= 1'b1;
-        read_data <= read_word;
       end else if (axi_rready) begin
         read_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (axi_arvalid && axi_arready) begin
+      read_address <= axi_araddr[11:2];
+    end
+    if (read_held && !read_valid) begin
+      read_data <= read_word;
     end
   end
 

@@ -111,20 +111,21 @@ module core_regs
   always_ff @(posedge errors_clk) begin
     if (!rst_n) begin
       report_valid <= '0;
-      report <= '0;
       own_reject_valid <= 1'b0;
-      own_reject <= 12'd0;
     end else begin
       report_valid <= error_valid;
-      for (int p = 0; p < PARTS; p++) begin
-        if (error_valid[p]) begin
-          report[p] <= error_data[p];
-        end
-      end
       own_reject_valid <= reject_valid;
-      if (reject_valid) begin
-        own_reject <= {reject_reason, reject_op, reject_part, reject_lane};
+    end
+  end
+
+  always_ff @(posedge errors_clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (error_valid[p]) begin
+        report[p] <= error_data[p];
       end
+    end
+    if (reject_valid) begin
+      own_reject <= {reject_reason, reject_op, reject_part, reject_lane};
     end
   end
 

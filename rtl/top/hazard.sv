@@ -93,21 +93,23 @@ module hazard
   always_ff @(posedge hazard_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_instrument[e] <= 8'd0;
-        entry_low[e] <= 32'd0;
-        entry_high[e] <= 32'd0;
-      end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_valid && alloc_index == 3'(e)) begin
           entry_valid[e] <= 1'b1;
-          entry_instrument[e] <= alloc_instrument;
-          entry_low[e] <= alloc_low;
-          entry_high[e] <= alloc_high;
         end else if (retire_hit[e]) begin
           entry_valid[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge hazard_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid && alloc_index == 3'(e)) begin
+        entry_instrument[e] <= alloc_instrument;
+        entry_low[e] <= alloc_low;
+        entry_high[e] <= alloc_high;
       end
     end
   end
@@ -120,33 +122,27 @@ module hazard
   always_ff @(posedge hazard_clk) begin
     if (!rst_n) begin
       accepted_valid <= 1'b0;
-      accepted_id <= 8'd0;
-      accepted_instrument <= 8'd0;
-      accepted_price <= 32'd0;
       tested_valid <= 1'b0;
-      tested_id <= 8'd0;
-      tested_instrument <= 8'd0;
-      tested_upper <= 33'd0;
-      tested_lower_negative <= 1'b0;
-      tested_lower <= 32'd0;
-      tested_eligible <= '0;
     end else begin
       accepted_valid <= query_accept;
-      if (query_accept) begin
-        accepted_id <= hz_data[47:40];
-        accepted_instrument <= hz_data[39:32];
-        accepted_price <= hz_data[31:0];
-      end
       tested_valid <= accepted_valid;
-      if (accepted_valid) begin
-        tested_id <= accepted_id;
-        tested_instrument <= accepted_instrument;
-        tested_upper <= accepted_upper;
-        tested_lower_negative <= accepted_lower[32];
-        tested_lower <= accepted_lower[31:0];
-        // entries valid now were accepted before the query's cycle
-        tested_eligible <= entry_valid;
-      end
+    end
+  end
+
+  always_ff @(posedge hazard_clk) begin
+    if (query_accept) begin
+      accepted_id <= hz_data[47:40];
+      accepted_instrument <= hz_data[39:32];
+      accepted_price <= hz_data[31:0];
+    end
+    if (accepted_valid) begin
+      tested_id <= accepted_id;
+      tested_instrument <= accepted_instrument;
+      tested_upper <= accepted_upper;
+      tested_lower_negative <= accepted_lower[32];
+      tested_lower <= accepted_lower[31:0];
+      // entries valid now were accepted before the query's cycle
+      tested_eligible <= entry_valid;
     end
   end
 
@@ -211,28 +207,25 @@ module hazard
   always_ff @(posedge hazard_clk) begin
     if (!rst_n) begin
       place_valid <= '0;
-      for (int k = 0; k < PLACES; k++) begin
-        place_id[k] <= 8'd0;
-        place_mask[k] <= '0;
-      end
       answer_valid[0] <= 1'b0;
       answer_valid[1] <= 1'b0;
-      answer_id[0] <= 8'd0;
-      answer_id[1] <= 8'd0;
     end else begin
       place_valid <= next_valid;
-      for (int k = 0; k < PLACES; k++) begin
-        place_id[k] <= next_id[k];
-        place_mask[k] <= next_mask[k];
-      end
       answer_valid[0] <= tested_valid && holding == '0;
-      if (tested_valid) begin
-        answer_id[0] <= tested_id;
-      end
       answer_valid[1] <= release_any;
-      if (release_any) begin
-        answer_id[1] <= place_id[release_place];
-      end
+    end
+  end
+
+  always_ff @(posedge hazard_clk) begin
+    for (int k = 0; k < PLACES; k++) begin
+      place_id[k] <= next_id[k];
+      place_mask[k] <= next_mask[k];
+    end
+    if (tested_valid) begin
+      answer_id[0] <= tested_id;
+    end
+    if (release_any) begin
+      answer_id[1] <= place_id[release_place];
     end
   end
 

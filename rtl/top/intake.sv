@@ -155,22 +155,23 @@ module intake
   always_ff @(posedge order_clk) begin
     if (!rst_n) begin
       order_head_valid <= 1'b0;
-      order_head <= '0;
       order_spare_valid <= 1'b0;
-      order_spare <= '0;
     end else begin
       order_spare_valid <= order_spare_valid_next;
       if (order_head_free) begin
         order_head_valid <= order_spare_valid || order_accept;
       end
-      if (order_head_free && order_spare_valid) begin
-        order_head <= order_spare;
-      end else if (order_head_free && order_accept) begin
-        order_head <= '{epoch: ref_epoch, data: ord_data};
-      end
-      if (!order_head_free && order_accept) begin
-        order_spare <= '{epoch: ref_epoch, data: ord_data};
-      end
+    end
+  end
+
+  always_ff @(posedge order_clk) begin
+    if (order_head_free && order_spare_valid) begin
+      order_head <= order_spare;
+    end else if (order_head_free && order_accept) begin
+      order_head <= '{epoch: ref_epoch, data: ord_data};
+    end
+    if (!order_head_free && order_accept) begin
+      order_spare <= '{epoch: ref_epoch, data: ord_data};
     end
   end
 
@@ -222,14 +223,18 @@ module intake
   assign reject_lane = head_lane;
 
   always_ff @(posedge order_clk) begin
+    if (order_head_pop && !head_rejected) begin
+      checked <= order_head;
+    end
+  end
+
+  always_ff @(posedge order_clk) begin
     if (!rst_n) begin
       checked_valid <= 1'b0;
-      checked <= '0;
       offset_bound <= 17'd0;
     end else begin
       if (order_head_pop && !head_rejected) begin
         checked_valid <= 1'b1;
-        checked <= order_head;
       end else if (order_send) begin
         checked_valid <= 1'b0;
       end
@@ -246,15 +251,18 @@ module intake
     if (!rst_n) begin
       ref_epoch <= 5'd0;
       ref_hold_valid <= 1'b0;
-      ref_hold <= '0;
-      ref_hold_epoch <= 5'd0;
     end else begin
       ref_hold_valid <= ref_accept;
       if (ref_accept) begin
         ref_epoch <= ref_epoch + 5'd1;
-        ref_hold <= ref_data;
-        ref_hold_epoch <= ref_epoch;
       end
+    end
+  end
+
+  always_ff @(posedge ref_clk) begin
+    if (ref_accept) begin
+      ref_hold <= ref_data;
+      ref_hold_epoch <= ref_epoch;
     end
   end
 
@@ -290,14 +298,7 @@ module intake
       head_index <= 3'd0;
       entries_used <= 4'd0;
       scan_active <= 1'b0;
-      started_wait <= 16'd0;
       scan_wait <= 16'd0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_tag[e] <= 24'd0;
-        entry_ref[e] <= 136'd0;
-        entry_epoch[e] <= 5'd0;
-        entry_wait[e] <= 16'd0;
-      end
     end else begin
       entries_used <= entries_used_next;
       if (ref_hold_valid) begin
@@ -308,7 +309,6 @@ module intake
       end
       if (scan_start) begin
         scan_active <= 1'b1;
-        started_wait <= entry_wait[head_index];
       end else if (scan_retire) begin
         scan_active <= 1'b0;
         scan_wait <= started_wait;
@@ -316,15 +316,26 @@ module intake
       for (int e = 0; e < ENTRIES; e++) begin
         if (ref_hold_valid && tail_index == 3'(e)) begin
           entry_valid[e] <= 1'b1;
-          entry_tag[e] <= ref_hold[159:136];
-          entry_ref[e] <= ref_hold[135:0];
-          entry_epoch[e] <= ref_hold_epoch;
-          entry_wait[e] <= 16'd2;
         end else if (scan_retire && head_index == 3'(e)) begin
           entry_valid[e] <= 1'b0;
-        end else if (entry_valid[e] && !(scan_active && head_index == 3'(e)) && entry_wait[e] != 16'hffff) begin
-          entry_wait[e] <= entry_wait[e] + 16'd1;
         end
+      end
+    end
+  end
+
+  // entry contents and wait counts, meaningful only while the entry is valid
+  always_ff @(posedge ref_clk) begin
+    if (scan_start) begin
+      started_wait <= entry_wait[head_index];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (ref_hold_valid && tail_index == 3'(e)) begin
+        entry_tag[e] <= ref_hold[159:136];
+        entry_ref[e] <= ref_hold[135:0];
+        entry_epoch[e] <= ref_hold_epoch;
+        entry_wait[e] <= 16'd2;
+      end else if (entry_valid[e] && !(scan_active && head_index == 3'(e)) && entry_wait[e] != 16'hffff) begin
+        entry_wait[e] <= entry_wait[e] + 16'd1;
       end
     end
   end
@@ -388,20 +399,20 @@ module intake
   always_ff @(posedge send_clk) begin
     if (!rst_n) begin
       send_valid <= '0;
-      send_op <= 2'd0;
-      send_lane <= 3'd0;
-      send_data <= 136'd0;
     end else begin
       send_valid <= send_target;
-      if (scan_start) begin
-        send_op <= OP_SCAN;
-        send_lane <= 3'd0;
-        send_data <= entry_ref[head_index];
-      end else if (order_send) begin
-        send_op <= checked.data[135:134];
-        send_lane <= checked.data[130:128];
-        send_data <= {8'd0, checked.data[127:0]};
-      end
+    end
+  end
+
+  always_ff @(posedge send_clk) begin
+    if (scan_start) begin
+      send_op <= OP_SCAN;
+      send_lane <= 3'd0;
+      send_data <= entry_ref[head_index];
+    end else if (order_send) begin
+      send_op <= checked.data[135:134];
+      send_lane <= checked.data[130:128];
+      send_data <= {8'd0, checked.data[127:0]};
     end
   end
 

@@ -28,10 +28,8 @@ module link_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_item <= '0;
       main_known <= 1'b0;
       spare_valid <= 1'b0;
-      spare_item <= '0;
     end else begin
       if (main_free) begin
         out_valid <= spare_valid || in_valid;
@@ -40,16 +38,19 @@ module link_slice
       end else if (in_valid && !spare_valid) begin
         spare_valid <= 1'b1;
       end
-      if (main_free && spare_valid) begin
-        out_item <= spare_item;
-      end else if (main_free && in_valid) begin
-        out_item <= in_item;
-      end else if (main_free) begin
-        out_item.seq <= in_bound.seq;
-      end
-      if (!main_free && in_valid && !spare_valid) begin
-        spare_item <= in_item;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free && spare_valid) begin
+      out_item <= spare_item;
+    end else if (main_free && in_valid) begin
+      out_item <= in_item;
+    end else if (main_free) begin
+      out_item.seq <= in_bound.seq;
+    end
+    if (!main_free && in_valid && !spare_valid) begin
+      spare_item <= in_item;
     end
   end
 

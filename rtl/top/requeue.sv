@@ -66,9 +66,7 @@ module requeue
   always_ff @(posedge requeue_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= 96'd0;
       spare_valid <= 1'b0;
-      spare_data <= 64'd0;
     end else begin
       if (out_free) begin
         out_valid <= spare_valid || order_take;
@@ -76,14 +74,17 @@ module requeue
       end else if (order_take) begin
         spare_valid <= 1'b1;
       end
-      if (out_free && spare_valid) begin
-        out_data <= {spare_data[63:32], next_stamp, spare_data[31:0]};
-      end else if (out_free && order_take) begin
-        out_data <= {unstamped[63:32], next_stamp, unstamped[31:0]};
-      end
-      if (!out_free && order_take) begin
-        spare_data <= unstamped;
-      end
+    end
+  end
+
+  always_ff @(posedge requeue_clk) begin
+    if (out_free && spare_valid) begin
+      out_data <= {spare_data[63:32], next_stamp, spare_data[31:0]};
+    end else if (out_free && order_take) begin
+      out_data <= {unstamped[63:32], next_stamp, unstamped[31:0]};
+    end
+    if (!out_free && order_take) begin
+      spare_data <= unstamped;
     end
   end
 
