@@ -39,6 +39,11 @@ for level in pre_part pre_top; do
   step "front_$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/ci/signoff/$level-front"
 done
 
+# mutants, caught by the bench
+for level in pre_part pre_top; do
+  step "mutants_$level" signoff run "signoff/$level.toml" --only mutants -j 8 --out "build/ci/signoff/$level-mutants"
+done
+
 # the flow at full size, as far as it goes
 step flow make place-part views-part place-top
 
