@@ -3,6 +3,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 -include models/model.mk
+include $(sort $(wildcard scripts/*.mk))
 
 .PHONY: doc-pictures all ci front floorplan-check floorplan-check-top floorplan-check-fault early equiv-part equiv-top clean
 
