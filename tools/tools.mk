@@ -13,3 +13,11 @@ SYNTHESIZE = mkdir -p $(2) && \
 
 # equivalence of a netlist with the RTL: $(EQUIVALENCE) top netlist out_dir 'black boxes' -- sources
 EQUIVALENCE := $(TOOLS_DIR)/equiv.sh
+
+# four-state simulation, compiled and run in one call:
+# $(call SIMULATE,bench top,file list,defines,plusargs); netlists on the kit's cell models add SIMULATE_GATES
+SIMULATOR_EXE ?= poppy
+SIMULATION_THREADS ?= 4
+SIMULATE = $(SIMULATOR_EXE) sim -f $(2) --top $(1) $(addprefix -D ,$(3)) --threads $(SIMULATION_THREADS) \
+	--seed 1 --timescale 1ns/1ps $(4)
+SIMULATE_GATES := -nospecify
