@@ -1,0 +1,98 @@
+.PHONY: scan-shift-part scan-shift-top scan-shift-fault
+
+SCAN_WORK := $(BUILD_DIR)/scanwork
+CHECK_PART_NETLIST ?= $(BUILD_DIR)/pre_part/final/pre_part.v
+CHECK_TOP_NETLIST ?= $(BUILD_DIR)/pre_top/final/pre_top.v
+
+SCAN_PARTS = $(shell sed -n 's/.*localparam int PARTS = \([0-9]*\);.*/\1/p' $(PACKAGE))
+SCAN_PART_PORTS = $(shell expr $(SCAN_PARTS) \* $(PART_SCAN_CHAINS))
+SCAN_PORT_COUNT = $(shell expr $(TOP_SCAN_CHAINS) + $(SCAN_PART_PORTS))
+SCAN_TOP_CORE_CHAINS = $(shell expr $(TOP_SCAN_CHAINS) - 1)
+
+PROJECT_PATH = $(patsubst $(PROJECT_DIR)/%,%,$(abspath $(1)))
+
+# cell models of every flavor, renamed from the kit's RVT views
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_MODEL_LIST := $(SCAN_WORK)/cells/cells.f
+$(CELL_MODEL_LIST): $(CELL_MODELS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for model in $(CELL_MODELS); do \
+		for flavor in R L SL; do \
+			copy=$(@D)/$$(basename $$model .v)_$$flavor.v; \
+			sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $$copy && echo $$copy >> $@.part; \
+		done; \
+	done
+	@mv $@.part $@
+
+# bench files around a design, package first: $(call SCAN_BENCH_FILES,list,cell models,design files,bench)
+SCAN_BENCH_FILES = mkdir -p $(dir $(1)) && printf '%s\n' $(2) $(PROJECT_DIR)/tb/pre_fault_pkg.sv \
+	$(PROJECT_DIR)/tb/fakeram_256x64.sv $(3) $(PROJECT_DIR)/tb/$(4) > $(1)
+
+# the main build rewrites its netlists, so each run reads its own copy
+# $(call SCAN_COPY_NETLIST,source,copy,check name)
+SCAN_COPY_NETLIST = if [ ! -s $(1) ]; then echo "$(3): no netlist $(1), FAIL"; exit 1; fi; \
+	mkdir -p $(dir $(2)) && cp $(1) $(2)
+
+# a step that passes only with a zero exit and a PASS line; its lines go to the log
+# $(call SCAN_CHECKED,command,log,line prefix)
+SCAN_CHECKED = { $(1); } > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3).*PASS$$' $(2); then \
+		grep '^$(3)' $(2) || tail -n 20 $(2); echo "$(3): exit $$status, see $(2), FAIL"; exit 1; fi
+
+# chain tables from the netlists' connectivity
+SCAN_TRACE = python3 $(PROJECT_DIR)/scripts/scan_chains.py --limit 400
+PART_TRACE = $(SCAN_TRACE) --top pre_part --chains $(PART_SCAN_CHAINS) --domain core_clk:0:$(PART_SCAN_CHAINS)
+TOP_TRACE = $(SCAN_TRACE) --top pre_top --chains $(SCAN_PORT_COUNT) --part-chains $(PART_SCAN_CHAINS) \
+	--part-ports $(TOP_SCAN_CHAINS) --domain core_clk:0:$(SCAN_TOP_CORE_CHAINS) --domain cfg_clk:$(SCAN_TOP_CORE_CHAINS):1 \
+	--domain core_clk:$(TOP_SCAN_CHAINS):$(SCAN_PART_PORTS)
+
+# scan shift at 100 MHz through every chain of the flow's netlist
+SCAN_PART_DIR := $(SCAN_WORK)/pre_part
+scan-shift-part: $(CELL_MODEL_LIST)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_PART_NETLIST),$(SCAN_PART_DIR)/pre_part.v,scan shift pre_part)
+	@$(call SCAN_CHECKED,$(PART_TRACE) --netlist $(SCAN_PART_DIR)/pre_part.v \
+		--table $(SCAN_PART_DIR)/chains.txt --report $(SCAN_PART_DIR)/chains.rpt,$(SCAN_PART_DIR)/trace.log,scan trace)
+	@$(call SCAN_BENCH_FILES,$(SCAN_PART_DIR)/shift.f,-f $(CELL_MODEL_LIST),$(PACKAGE) $(SCAN_PART_DIR)/pre_part.v,scan_shift_tb.sv)
+	@$(call SCAN_CHECKED,$(call SIMULATE,scan_shift_tb,$(SCAN_PART_DIR)/shift.f,,$(SIMULATE_GATES) \
+		+chains=$(SCAN_PART_DIR)/chains.txt +label=$(call PROJECT_PATH,$(CHECK_PART_NETLIST))),$(SCAN_PART_DIR)/shift.log,scan shift)
+	@grep '^scan shift' $(SCAN_PART_DIR)/shift.log
+
+# the top with every partition instance on the partition's netlist, simulated flat
+SCAN_TOP_DIR := $(SCAN_WORK)/pre_top
+scan-shift-top: $(CELL_MODEL_LIST)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_PART_NETLIST),$(SCAN_TOP_DIR)/pre_part.v,scan shift pre_top)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_TOP_NETLIST),$(SCAN_TOP_DIR)/pre_top.v,scan shift pre_top)
+	@$(call SCAN_CHECKED,$(TOP_TRACE) --netlist $(SCAN_TOP_DIR)/pre_top.v --part-netlist $(SCAN_TOP_DIR)/pre_part.v \
+		--table $(SCAN_TOP_DIR)/chains.txt --report $(SCAN_TOP_DIR)/chains.rpt,$(SCAN_TOP_DIR)/trace.log,scan trace)
+	@$(call SCAN_BENCH_FILES,$(SCAN_TOP_DIR)/shift.f,-f $(CELL_MODEL_LIST),$(PACKAGE) $(SCAN_TOP_DIR)/pre_part.v $(SCAN_TOP_DIR)/pre_top.v,scan_shift_tb.sv)
+	@$(call SCAN_CHECKED,$(call SIMULATE,scan_shift_tb,$(SCAN_TOP_DIR)/shift.f,SCAN_TOP,$(SIMULATE_GATES) \
+		+chains=$(SCAN_TOP_DIR)/chains.txt +label=$(call PROJECT_PATH,$(CHECK_TOP_NETLIST))),$(SCAN_TOP_DIR)/shift.log,scan shift)
+	@grep '^scan shift' $(SCAN_TOP_DIR)/shift.log
+
+# a copy of the partition netlist with the scan inputs of two chains' middle flops swapped must fail
+# both the trace and the shift against the good copy's chain table
+SCAN_FAULT_DIR := $(SCAN_WORK)/fault
+SCAN_FAULT_CHAINS := 3 20
+scan-shift-fault: $(CELL_MODEL_LIST)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_PART_NETLIST),$(SCAN_FAULT_DIR)/pre_part.v,scan shift fault)
+	@$(call SCAN_CHECKED,$(PART_TRACE) --netlist $(SCAN_FAULT_DIR)/pre_part.v --table $(SCAN_FAULT_DIR)/chains.txt,$(SCAN_FAULT_DIR)/good_trace.log,scan trace)
+	@python3 $(PROJECT_DIR)/scripts/scan_fault.py --netlist $(SCAN_FAULT_DIR)/pre_part.v --top pre_part \
+		--chains $(PART_SCAN_CHAINS) --swap $(SCAN_FAULT_CHAINS) --out $(SCAN_FAULT_DIR)/swapped.v > $(SCAN_FAULT_DIR)/swap.log
+	@if $(PART_TRACE) --netlist $(SCAN_FAULT_DIR)/swapped.v > $(SCAN_FAULT_DIR)/trace.log 2>&1; then \
+		echo "scan shift fault: the trace passes the swapped netlist, FAIL"; exit 1; fi
+	@set -- $(SCAN_FAULT_CHAINS); for pair in "$$1 $$2" "$$2 $$1"; do set -- $$pair; \
+		if ! grep -q "^scan trace pre_part: chain $$1 ends at scan_out\[$$2\]" $(SCAN_FAULT_DIR)/trace.log; then \
+			cat $(SCAN_FAULT_DIR)/trace.log; echo "scan shift fault: the trace does not lead chain $$1 to scan_out[$$2], FAIL"; exit 1; fi; \
+	done
+	@$(call SCAN_BENCH_FILES,$(SCAN_FAULT_DIR)/shift.f,-f $(CELL_MODEL_LIST),$(PACKAGE) $(SCAN_FAULT_DIR)/swapped.v,scan_shift_tb.sv)
+	@if $(call SIMULATE,scan_shift_tb,$(SCAN_FAULT_DIR)/shift.f,,$(SIMULATE_GATES) +chains=$(SCAN_FAULT_DIR)/chains.txt \
+		+label=swapped) > $(SCAN_FAULT_DIR)/shift.log 2>&1; then \
+		echo "scan shift fault: the shift passes the swapped netlist, FAIL"; exit 1; fi
+	@set -- $(SCAN_FAULT_CHAINS); for pair in "$$1 $$2" "$$2 $$1"; do set -- $$pair; \
+		if ! grep -q "^scan shift pre_part: chain $$1 expected .* the pattern of chain $$2 arrives" $(SCAN_FAULT_DIR)/shift.log; then \
+			tail -n 20 $(SCAN_FAULT_DIR)/shift.log; echo "scan shift fault: chain $$1 does not carry the pattern of chain $$2, FAIL"; exit 1; fi; \
+	done
+	@if [ $$(grep -c "^scan shift pre_part: chain .*, FAIL" $(SCAN_FAULT_DIR)/shift.log) -ne 2 ]; then \
+		grep "^scan shift" $(SCAN_FAULT_DIR)/shift.log; echo "scan shift fault: other chains fail too, FAIL"; exit 1; fi
+	@echo "scan shift fault: chains $(SCAN_FAULT_CHAINS) swapped mid-chain, trace and shift both fail on exactly those, PASS"
