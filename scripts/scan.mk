@@ -1,4 +1,4 @@
-.PHONY: scan-shift-part scan-shift-top scan-shift-fault
+.PHONY: scan-shift-part scan-shift-top scan-shift-fault reset-x reset-x-fault
 
 SCAN_WORK := $(BUILD_DIR)/scanwork
 CHECK_PART_NETLIST ?= $(BUILD_DIR)/pre_part/final/pre_part.v
@@ -96,3 +96,37 @@ scan-shift-fault: $(CELL_MODEL_LIST)
 	@if [ $$(grep -c "^scan shift pre_part: chain .*, FAIL" $(SCAN_FAULT_DIR)/shift.log) -ne 2 ]; then \
 		grep "^scan shift" $(SCAN_FAULT_DIR)/shift.log; echo "scan shift fault: other chains fail too, FAIL"; exit 1; fi
 	@echo "scan shift fault: chains $(SCAN_FAULT_CHAINS) swapped mid-chain, trace and shift both fail on exactly those, PASS"
+
+# four-state reset from unknown state: RTL and the flow's netlist at both levels
+RESET_DIR := $(SCAN_WORK)/reset
+RESET_CELLS := $(SCAN_WORK)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_R.v
+reset-x: $(CELL_MODEL_LIST)
+	@$(call SCAN_BENCH_FILES,$(RESET_DIR)/part_rtl.f,$(RESET_CELLS),$(PART_RTL),reset_x_tb.sv)
+	@$(call SCAN_BENCH_FILES,$(RESET_DIR)/top_rtl.f,$(RESET_CELLS),$(TOP_RTL),reset_x_tb.sv)
+	@$(call SCAN_CHECKED,$(call SIMULATE,reset_x_tb,$(RESET_DIR)/part_rtl.f,,+label=rtl),$(RESET_DIR)/part_rtl.log,reset x)
+	@$(call SCAN_CHECKED,$(call SIMULATE,reset_x_tb,$(RESET_DIR)/top_rtl.f,RESET_TOP,+label=rtl),$(RESET_DIR)/top_rtl.log,reset x)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_PART_NETLIST),$(RESET_DIR)/pre_part.v,reset x)
+	@$(call SCAN_COPY_NETLIST,$(CHECK_TOP_NETLIST),$(RESET_DIR)/pre_top.v,reset x)
+	@$(call SCAN_BENCH_FILES,$(RESET_DIR)/part_netlist.f,-f $(CELL_MODEL_LIST),$(PACKAGE) $(RESET_DIR)/pre_part.v,reset_x_tb.sv)
+	@$(call SCAN_BENCH_FILES,$(RESET_DIR)/top_netlist.f,-f $(CELL_MODEL_LIST),$(PACKAGE) $(RESET_DIR)/pre_part.v $(RESET_DIR)/pre_top.v,reset_x_tb.sv)
+	@$(call SCAN_CHECKED,$(call SIMULATE,reset_x_tb,$(RESET_DIR)/part_netlist.f,,$(SIMULATE_GATES) \
+		+label=$(call PROJECT_PATH,$(CHECK_PART_NETLIST))),$(RESET_DIR)/part_netlist.log,reset x)
+	@$(call SCAN_CHECKED,$(call SIMULATE,reset_x_tb,$(RESET_DIR)/top_netlist.f,RESET_TOP,$(SIMULATE_GATES) \
+		+label=$(call PROJECT_PATH,$(CHECK_TOP_NETLIST))),$(RESET_DIR)/top_netlist.log,reset x)
+	@echo "reset x: pre_part and pre_top, RTL and $(call PROJECT_PATH,$(CHECK_PART_NETLIST)) $(call PROJECT_PATH,$(CHECK_TOP_NETLIST))," \
+		"$$(grep -ho '[0-9]* control outputs' $(RESET_DIR)/part_rtl.log $(RESET_DIR)/top_rtl.log | awk '{total += $$1} END {print total}')" \
+		"control outputs, none unknown after reset, PASS"
+
+# a copy of the RTL with the reset of the AXI4-Lite read valid dropped must fail on axi_rvalid
+RESET_FAULT_DIR := $(SCAN_WORK)/reset_fault
+reset-x-fault: $(CELL_MODEL_LIST)
+	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR) && cp -r $(RTL_DIR) $(RESET_FAULT_DIR)/rtl
+	@python3 $(PROJECT_DIR)/scripts/reset_x_fault.py --file $(RESET_FAULT_DIR)/rtl/top/cfg_regs.sv --register read_valid \
+		> $(RESET_FAULT_DIR)/fault.log
+	@$(call SCAN_BENCH_FILES,$(RESET_FAULT_DIR)/top_rtl.f,$(RESET_CELLS),$(subst $(RTL_DIR)/,$(RESET_FAULT_DIR)/rtl/,$(TOP_RTL)),reset_x_tb.sv)
+	@if $(call SIMULATE,reset_x_tb,$(RESET_FAULT_DIR)/top_rtl.f,RESET_TOP,+label=fault) > $(RESET_FAULT_DIR)/top_rtl.log 2>&1; then \
+		echo "reset x fault: the run passes the RTL without the read valid's reset, FAIL"; exit 1; fi
+	@if ! grep -q "^reset x pre_top fault: axi_rvalid unknown" $(RESET_FAULT_DIR)/top_rtl.log \
+		|| [ $$(grep -c "^reset x pre_top fault: .* unknown in" $(RESET_FAULT_DIR)/top_rtl.log) -ne 1 ]; then \
+		tail -n 20 $(RESET_FAULT_DIR)/top_rtl.log; echo "reset x fault: not failed on axi_rvalid alone, FAIL"; exit 1; fi
+	@echo "reset x fault: read_valid without reset in a copy of cfg_regs, axi_rvalid unknown after reset, PASS"
