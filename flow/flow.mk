@@ -71,15 +71,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_SCAN_CHAINS=$(PART_SCAN_CHAINS) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_PART = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_part/config.mk WORK_HOME=$(PART_WORK) \
-	DESIGN_SDC=$(PART_SDC) MEMORY_MK=$(MEMORY_MK)
+	DESIGN_SDC=$(PART_SDC) MEMORY_MK=$(MEMORY_MK) \
+	CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)'
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_WORK) \
 	DESIGN_SDC=$(TOP_SDC) MEMORY_MK=$(MEMORY_MK) PART_ABSTRACT_LEF=$(PART_ABSTRACT_LEF) \
-	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB)
+	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB) CORNERS='slow fast' \
+	SLOW_LIB_FILES='$(SLOW_LIBS) $(PART_ABSTRACT_LIB)' FAST_LIB_FILES='$(FAST_LIBS) $(PART_VIEW_DIR)/pre_part_fast.lib'
 
-# a new netlist starts the layout afresh
+# A new netlist, constraint or flow setting starts the layout afresh; the
+# stamp follows their content, not their dates.
+PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(FLOW_DIR)/flow.mk $(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl))
+TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(FLOW_DIR)/flow.mk $(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl))
 define start_layout
-	if ! cmp -s $(1) $(2)/1_2_yosys.v || ! cmp -s $(3) $(2)/1_2_yosys.sdc; then \
-		rm -rf $(4) && mkdir -p $(2) && cp $(1) $(2)/1_2_yosys.v && cp $(3) $(2)/1_2_yosys.sdc; fi
+	stamp=$$(cat $(1) $(3) $(5) | sha1sum | cut -c1-40); \
+	if [ "$$stamp" != "$$(cat $(2)/layout.stamp 2>/dev/null)" ]; then \
+		rm -rf $(4) && mkdir -p $(2) && cp $(1) $(2)/1_2_yosys.v && cp $(3) $(2)/1_2_yosys.sdc && \
+		echo $$stamp > $(2)/layout.stamp; fi
 endef
 
 .PHONY: synth-part synth-top place-part place-top
@@ -94,32 +101,54 @@ $(PART_NETLIST): $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK)
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK) $(PART_ABSTRACT_LIB)
 	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB))
 
-$(PART_PLACED_ODB): $(PART_NETLIST) $(PART_SDC)
-	$(call start_layout,$(PART_NETLIST),$(PART_RESULTS),$(PART_SDC),$(PART_WORK))
+$(PART_PLACED_ODB): $(PART_NETLIST) $(PART_SDC) $(PART_SETTINGS)
+	$(call start_layout,$(PART_NETLIST),$(PART_RESULTS),$(PART_SDC),$(PART_WORK),$(PART_SETTINGS))
 	$(ORFS_PART) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc place
 
 $(PART_PLACED_DEF): $(PART_PLACED_ODB)
 	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_part/write_def.log 2>&1
 
-# partition views for the top, one corner a session
-PART_VIEW = VIEW_DB=$(PART_PLACED_ODB) VIEW_DIR=$(PART_VIEW_DIR) VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/part_views.tcl
-$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) &: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+# the routed partition: clock tree, routing, fill, parasitics and GDS
+PART_FINAL_ODB := $(PART_RESULTS)/6_final.odb
+PART_FINAL_DIR := $(BUILD_DIR)/pre_part/final
+PART_FINAL := $(addprefix $(PART_FINAL_DIR)/pre_part,.def .gds .v .spef .sdc)
+$(PART_FINAL_ODB): $(PART_PLACED_ODB)
+	$(ORFS_PART) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc finish
+$(PART_FINAL) &: $(PART_FINAL_ODB)
+	mkdir -p $(PART_FINAL_DIR)
+	for kind in def gds v spef sdc; do cp $(PART_RESULTS)/6_final.$$kind $(PART_FINAL_DIR)/pre_part.$$kind; done
+
+# partition views for the top from the routed database, one corner a session
+PART_VIEW = VIEW_DB=$(PART_FINAL_ODB) VIEW_SPEF=$(PART_RESULTS)/6_final.spef VIEW_DIR=$(PART_VIEW_DIR) \
+	VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/part_views.tcl
+$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) &: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl
 	VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_slow.log 2>&1
-$(PART_VIEW_DIR)/pre_part_typical.lib: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+$(PART_VIEW_DIR)/pre_part_typical.lib: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl
 	VIEW_CORNER=typical VIEW_LIBS='$(TYPICAL_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_typical.log 2>&1
-$(PART_VIEW_DIR)/pre_part_fast.lib: $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+$(PART_VIEW_DIR)/pre_part_fast.lib: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl
 	VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_fast.log 2>&1
 
-.PHONY: views-part
+.PHONY: views-part final-part final-top
 views-part: $(PART_VIEWS)
+final-part: $(PART_FINAL)
 
-$(TOP_PLACED_ODB): $(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)
-	$(call start_layout,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC),$(TOP_WORK))
+$(TOP_PLACED_ODB): $(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(PART_VIEWS)
+	$(call start_layout,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC),$(TOP_WORK),$(TOP_SETTINGS) $(PART_VIEWS))
 	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 
 $(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
 	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_top/write_def.log 2>&1
+
+# the routed top
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DIR := $(BUILD_DIR)/pre_top/final
+TOP_FINAL := $(addprefix $(TOP_FINAL_DIR)/pre_top,.def .gds .v .spef .sdc)
+$(TOP_FINAL_ODB): $(TOP_PLACED_ODB)
+	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
+$(TOP_FINAL) &: $(TOP_FINAL_ODB)
+	mkdir -p $(TOP_FINAL_DIR)
+	for kind in def gds v spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/pre_top.$$kind; done
+final-top: $(TOP_FINAL)
 
 # any stage of the stock flow by hand, as make orfs-part-clean_place
 orfs-part-%:

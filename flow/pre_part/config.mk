@@ -36,6 +36,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS_core_clk = 0 32
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
-# clock tree: port budgets are read again behind it
+# clock tree: root gate at the pin, macros a stage ahead of their lane, port
+# budgets read again behind it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/part_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 6
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/part_post_cts.tcl

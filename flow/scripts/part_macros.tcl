@@ -11,6 +11,10 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set grid_x 0.432
 set grid_y 0.048
 
+# Stacked banks keep a gap of 21 M4 tracks, because pins near the shared edge
+# left spacing faults against the other bank's obstruction when they abutted.
+set bank_gap 1.008
+
 set lanes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,7 +49,7 @@ dict for {lane banks} $lanes {
       set x [expr {floor(($x + 1e-6) / $grid_x) * $grid_x}]
       set orientation R0
     }
-    set y [expr {$core_y1 - ($bank + 1) * $height}]
+    set y [expr {$core_y1 - ($bank + 1) * $height - $bank * $bank_gap}]
     set y [expr {floor(($y + 1e-6) / $grid_y) * $grid_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

@@ -1,4 +1,4 @@
-# Views of the placed partition for the top, one corner a session, because
+# Views of the routed partition for the top, one corner a session, because
 # with several corners loaded every view takes the slow clock to output.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -16,8 +16,9 @@ puts $copy [join $lines \n]
 close $copy
 read_sdc $::env(VIEW_DIR)/views_$::env(VIEW_CORNER).sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the routed tree and the extracted wires
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name pre_part_$::env(VIEW_CORNER) $::env(VIEW_DIR)/pre_part_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef $::env(VIEW_DIR)/pre_part.lef
