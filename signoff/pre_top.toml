@@ -21,3 +21,11 @@ model = ["tb/fakeram_256x64.sv"]
 name = "pre_part"
 lef = "build/pre_part/abstract/pre_part.lef"
 lib = { slow = "build/pre_part/abstract/pre_part_slow.lib", typical = "build/pre_part/abstract/pre_part_typical.lib", fast = "build/pre_part/abstract/pre_part_fast.lib" }
+
+# scan flops and chains are stitched after synthesis, so the netlists are
+# compared with the shift held off and the chain outputs left out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
