@@ -21,3 +21,7 @@ SIMULATION_THREADS ?= 4
 SIMULATE = $(SIMULATOR_EXE) sim -f $(2) --top $(1) $(addprefix -D ,$(3)) --threads $(SIMULATION_THREADS) \
 	--seed 1 --timescale 1ns/1ps $(4)
 SIMULATE_GATES := -nospecify
+
+# switching activity of one scope (bench.instance) as SAIF, from a start in ps to the end of
+# the run, added to the plusargs of SIMULATE: $(call SIMULATE_ACTIVITY,file,scope,start)
+SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
