@@ -30,8 +30,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# inferred gates beside the RTL's own, each for a word of 8 bits or more
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# inferred gates beside the RTL's own, each for a word of 8 bits or more;
+# registers that load from input ports keep their enable multiplexer, because
+# a gate's enable must settle before the gate's early clock
+set ungated {}
+if {[info exists ::env(SYNTH_UNGATED)]} {
+  set ungated $::env(SYNTH_UNGATED)
+}
+if {[llength $ungated] > 0} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except $ungated
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

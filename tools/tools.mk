@@ -3,10 +3,10 @@ SYNTHESIS_EXE ?= gatesyn
 PLACE_ROUTE_EXE ?= /usr/local/bin/laypnr
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# $(call SYNTHESIZE,top,output folder,sources,constraints,black boxes,their views)
+# $(call SYNTHESIZE,top,output folder,sources,constraints,black boxes,their views,ungated registers)
 # reads SLOW_LIBS (macros last), CELL_LEFS, TECH_LEF, PLATFORM_DIR and FLOW_THREADS
 SYNTHESIZE = mkdir -p $(2) && \
-	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_BLACKBOXES='$(5)' \
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_UNGATED='$(7)' \
 	SYNTH_LIBS='$(SLOW_LIBS) $(6)' SYNTH_LEFS='$(CELL_LEFS)' TECH_LEF='$(TECH_LEF)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	$(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1
