@@ -73,7 +73,7 @@ module hazard
   logic answer_valid [2];
   logic [7:0] answer_id [2];
 
-  assign hazard_enable = hz_valid || accepted_valid || tested_valid || place_valid != '0
+  assign hazard_enable = accepted_valid || tested_valid || place_valid != '0
                       || answer_valid[0] || answer_valid[1] || alloc_valid || retire_valid || !rst_n;
 
   clock_gate u_hazard_gate (
@@ -119,22 +119,32 @@ module hazard
   assign accepted_upper = {1'b0, accepted_price} + {16'd0, offset_bound};
   assign accepted_lower = {1'b0, accepted_price} - {16'd0, offset_bound};
 
-  always_ff @(posedge hazard_clk) begin
+  // The query register runs on the free clock and loads the port every
+  // cycle, so the gate's enable never waits for hz_valid; it is read only in
+  // the cycle after an acceptance.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_valid <= 1'b0;
-      tested_valid <= 1'b0;
     end else begin
       accepted_valid <= query_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_id <= hz_data[47:40];
+    accepted_instrument <= hz_data[39:32];
+    accepted_price <= hz_data[31:0];
+  end
+
+  always_ff @(posedge hazard_clk) begin
+    if (!rst_n) begin
+      tested_valid <= 1'b0;
+    end else begin
       tested_valid <= accepted_valid;
     end
   end
 
   always_ff @(posedge hazard_clk) begin
-    if (query_accept) begin
-      accepted_id <= hz_data[47:40];
-      accepted_instrument <= hz_data[39:32];
-      accepted_price <= hz_data[31:0];
-    end
     if (accepted_valid) begin
       tested_id <= accepted_id;
       tested_instrument <= accepted_instrument;

@@ -79,7 +79,11 @@ module intake
   order_t order_spare;
   logic order_spare_valid_next;
   logic order_head_pop;
-  logic order_head_free;
+  logic [1:0] slot_valid;
+  order_t slot [2];
+  logic read_slot;
+  logic write_slot;
+  logic [1:0] slots_used_next;
 
   logic checked_valid;
   order_t checked;
@@ -112,6 +116,14 @@ module intake
   logic [3:0] entries_used_next;
   logic [2:0] next_index;
   logic next_pending;
+  logic [ENTRIES-1:0] entry_valid_next;
+  logic [4:0] entry_epoch_next [ENTRIES];
+  logic [2:0] head_index_next;
+  logic scan_active_next;
+  logic [2:0] next_index_next;
+  logic head_pending;
+  logic [4:0] head_epoch;
+  logic [4:0] next_epoch;
 
   logic [1:0] credit [PARTS];
   logic [PARTS-1:0] can_send;
@@ -122,8 +134,8 @@ module intake
   logic [PARTS-1:0] send_target;
 
   // clock gates
-  assign order_enable = ord_valid || order_head_valid || order_spare_valid || checked_valid || !rst_n;
-  assign ref_enable = ref_valid || ref_hold_valid || entries_used != 4'd0 || !rst_n;
+  assign order_enable = order_head_valid || checked_valid || !rst_n;
+  assign ref_enable = ref_hold_valid || entries_used != 4'd0 || !rst_n;
   assign send_enable = checked_valid || scan_wake || send_valid != '0 || !rst_n;
 
   clock_gate u_order_gate (
@@ -147,31 +159,39 @@ module intake
     .gated_clk(send_clk)
   );
 
-  // order port skid
+  // Order port skid: two slots on the free clock, the older one at
+  // read_slot. An empty slot loads the port every cycle, so neither a gate
+  // enable nor a data select waits for ord_valid.
   assign order_accept = ord_valid && ord_ready;
-  assign order_head_free = !order_head_valid || order_head_pop;
-  assign order_spare_valid_next = !order_head_free && (order_spare_valid || order_accept);
+  assign order_head_valid = slot_valid[read_slot];
+  assign order_head = slot[read_slot];
+  assign order_spare_valid = slot_valid[!read_slot];
+  assign order_spare = slot[!read_slot];
+  assign slots_used_next = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, order_accept} - {1'b0, order_head_pop};
+  assign order_spare_valid_next = slots_used_next == 2'd2;
 
-  always_ff @(posedge order_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head_valid <= 1'b0;
-      order_spare_valid <= 1'b0;
+      slot_valid <= 2'b00;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
-      order_spare_valid <= order_spare_valid_next;
-      if (order_head_free) begin
-        order_head_valid <= order_spare_valid || order_accept;
+      if (order_accept) begin
+        slot_valid[write_slot] <= 1'b1;
+        write_slot <= !write_slot;
+      end
+      if (order_head_pop) begin
+        slot_valid[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
       end
     end
   end
 
-  always_ff @(posedge order_clk) begin
-    if (order_head_free && order_spare_valid) begin
-      order_head <= order_spare;
-    end else if (order_head_free && order_accept) begin
-      order_head <= '{epoch: ref_epoch, data: ord_data};
-    end
-    if (!order_head_free && order_accept) begin
-      order_spare <= '{epoch: ref_epoch, data: ord_data};
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!slot_valid[i]) begin
+        slot[i] <= '{epoch: ref_epoch, data: ord_data};
+      end
     end
   end
 
@@ -247,7 +267,9 @@ module intake
   // reference register
   assign ref_accept = ref_valid && ref_ready;
 
-  always_ff @(posedge ref_clk) begin
+  // The port side runs on the free clock, and the hold register loads the
+  // port every cycle; it is read only in the cycle after an acceptance.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_epoch <= 5'd0;
       ref_hold_valid <= 1'b0;
@@ -259,11 +281,9 @@ module intake
     end
   end
 
-  always_ff @(posedge ref_clk) begin
-    if (ref_accept) begin
-      ref_hold <= ref_data;
-      ref_hold_epoch <= ref_epoch;
-    end
+  always_ff @(posedge clk) begin
+    ref_hold <= ref_data;
+    ref_hold_epoch <= ref_epoch;
   end
 
   // band of the new entry
@@ -287,7 +307,6 @@ module intake
 
   // scan queue
   assign next_index = head_index + {2'd0, scan_active};
-  assign next_pending = entry_valid[next_index];
   assign entries_used_next = entries_used + {3'd0, ref_hold_valid} - {3'd0, scan_retire};
   assign head_tag = entry_tag[head_index];
 
@@ -313,14 +332,42 @@ module intake
         scan_active <= 1'b0;
         scan_wait <= started_wait;
       end
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (ref_hold_valid && tail_index == 3'(e)) begin
-          entry_valid[e] <= 1'b1;
-        end else if (scan_retire && head_index == 3'(e)) begin
-          entry_valid[e] <= 1'b0;
-        end
+      entry_valid <= entry_valid_next;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_valid_next[e] = entry_valid[e];
+      entry_epoch_next[e] = entry_epoch[e];
+      if (ref_hold_valid && tail_index == 3'(e)) begin
+        entry_valid_next[e] = 1'b1;
+        entry_epoch_next[e] = ref_hold_epoch;
+      end else if (scan_retire && head_index == 3'(e)) begin
+        entry_valid_next[e] = 1'b0;
       end
     end
+  end
+
+  // The head and next entries' state is registered a cycle ahead, so the
+  // op ordering below starts from flops rather than from an entry select.
+  assign head_index_next = head_index + {2'd0, scan_retire};
+  assign scan_active_next = scan_start ? 1'b1 : scan_retire ? 1'b0 : scan_active;
+  assign next_index_next = head_index_next + {2'd0, scan_active_next};
+
+  always_ff @(posedge ref_clk) begin
+    if (!rst_n) begin
+      head_pending <= 1'b0;
+      next_pending <= 1'b0;
+    end else begin
+      head_pending <= entry_valid_next[head_index_next];
+      next_pending <= entry_valid_next[next_index_next];
+    end
+  end
+
+  always_ff @(posedge ref_clk) begin
+    head_epoch <= entry_epoch_next[head_index_next];
+    next_epoch <= entry_epoch_next[next_index_next];
   end
 
   // entry contents and wait counts, meaningful only while the entry is valid
@@ -361,20 +408,20 @@ module intake
 
   always_comb begin
     order_ahead = 1'b0;
-    if (order_head_valid && !epoch_after(order_head.epoch, entry_epoch[head_index])) begin
+    if (order_head_valid && !epoch_after(order_head.epoch, head_epoch)) begin
       order_ahead = 1'b1;
     end
-    if (order_spare_valid && !epoch_after(order_spare.epoch, entry_epoch[head_index])) begin
+    if (order_spare_valid && !epoch_after(order_spare.epoch, head_epoch)) begin
       order_ahead = 1'b1;
     end
-    if (checked_valid && !epoch_after(checked.epoch, entry_epoch[head_index])) begin
+    if (checked_valid && !epoch_after(checked.epoch, head_epoch)) begin
       order_ahead = 1'b1;
     end
   end
 
   // an op accepted after a queued reference waits for that scan start
-  assign order_behind = next_pending && epoch_after(checked.epoch, entry_epoch[next_index]);
-  assign scan_start = !scan_active && entry_valid[head_index] && !order_ahead && can_send == '1;
+  assign order_behind = next_pending && epoch_after(checked.epoch, next_epoch);
+  assign scan_start = !scan_active && head_pending && !order_ahead && can_send == '1;
   assign order_send = checked_valid && !order_behind && can_send[checked.data[133:131]];
 
   always_comb begin
