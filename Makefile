@@ -5,7 +5,7 @@ include flow/flow.mk
 -include models/model.mk
 include $(sort $(wildcard scripts/*.mk))
 
-.PHONY: doc-pictures all ci front floorplan-check floorplan-check-top floorplan-check-fault early equiv-part equiv-top clean
+.PHONY: bumps doc-pictures all ci front floorplan-check floorplan-check-top floorplan-check-fault early equiv-part equiv-top clean
 
 all: place-part place-top
 
@@ -58,3 +58,7 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(PART_ABSTRACT_LEF)
 		openroad -exit $(FLOW_DIR)/scripts/picture.tcl > $(BUILD_DIR)/$*/doc_picture.log 2>&1
 
 doc-pictures: doc/images/pre_top_placed.png doc/images/pre_part_placed.png
+
+# power sources of the top for sign-off, from its routed grid
+bumps: $(TOP_FINAL_DIR)/pre_top.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< > signoff/pre_top.bumps.toml
