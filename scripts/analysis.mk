@@ -192,8 +192,11 @@ IDLE_START_NS = $(shell echo "$(IDLE_START_CYCLE) * $(IDLE_PERIOD_NS)" | bc -l)
 IDLE_END_NS = $(shell echo "($(IDLE_START_CYCLE) + $(IDLE_CYCLES)) * $(IDLE_PERIOD_NS)" | bc -l)
 BENCH_FILES := $(addprefix $(PROJECT_DIR)/tb/,pre_fault_pkg.sv pre_model_pkg.sv pre_engine_pkg.sv fakeram_256x64.sv pre_tb.sv)
 
-# the bench's workload and the idle bench on the netlists; $(call idle_power_run,folder)
+# The bench's workload and the idle bench on the netlists. The cell models are
+# made by the scan fragment, which make reads after this one.
+# $(call idle_power_run,folder)
 define idle_power_run
+	@$(MAKE) --no-print-directory -s $(CELL_MODEL_LIST)
 	@printf '%s\n' -I$(PROJECT_DIR)/tb -f $(CELL_MODEL_LIST) $(PACKAGE) $(BENCH_FILES) $(PROJECT_DIR)/tb/pre_activity_window.sv \
 		$(1)/inputs/pre_part.v $(1)/inputs/pre_top.v > $(1)/workload.f
 	@printf '%s\n' -f $(CELL_MODEL_LIST) $(PACKAGE) $(PROJECT_DIR)/tb/pre_fault_pkg.sv $(PROJECT_DIR)/tb/fakeram_256x64.sv \
@@ -215,7 +218,7 @@ define idle_power_run
 endef
 IDLE_POWER_ENVIRONMENT = IDLE_POWER_LIMIT=$(IDLE_POWER_LIMIT) WORKLOAD_SCOPE=pre_tb/dut IDLE_SCOPE=pre_idle_tb/dut
 
-idle-power: $(CELL_MODEL_LIST)
+idle-power:
 	$(call analysis_inputs,$(IDLE_POWER_DIR),idle-power)
 	$(call idle_power_run,$(IDLE_POWER_DIR))
 	@$(call analysis_check,$(ANALYSIS_ENVIRONMENT) $(IDLE_POWER_ENVIRONMENT) ANALYSIS_INPUTS=$(IDLE_POWER_DIR)/inputs ANALYSIS_REPORTS=$(IDLE_POWER_DIR) \
@@ -225,7 +228,7 @@ idle-power: $(CELL_MODEL_LIST)
 # A partition netlist whose root and lane gates never close must fail. The
 # gates that synthesis inferred stay, because they stand for load enables.
 IDLE_POWER_FAULT_DIR := $(ANALYSIS_DIR)/idle-power-fault
-idle-power-fault: $(CELL_MODEL_LIST)
+idle-power-fault:
 	$(call analysis_inputs,$(IDLE_POWER_FAULT_DIR),idle-power)
 	@sed -E '/_gate\.u_icg /s/\.ENA\([^)]*\)/.ENA(1'"'"'b1)/' $(IDLE_POWER_FAULT_DIR)/inputs/pre_part.v > $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v
 	@if [ $$(grep -c "ENA(1'b1)" $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v) -eq 0 ]; then \

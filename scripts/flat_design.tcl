@@ -20,11 +20,6 @@ if {![link_design -hier pre_top -no_black_boxes]} {
   puts "$flat_target: FAIL, the netlists do not link"
   exit 1
 }
-read_sdc $::env(ANALYSIS_SDC)
-if {$::env(ANALYSIS_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
 # parasitics of each level, the partition's once for every instance
 read_spef $inputs/pre_top.spef
 set partitions [get_cells -filter "is_hierarchical && ref_name =~ pre_part*"]
@@ -34,6 +29,17 @@ if {[llength $partitions] != 8} {
 }
 foreach partition $partitions {
   read_spef -path [get_full_name $partition] $inputs/pre_part.spef
+}
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take from the built trees only where the flag below is set
+# before they are read.
+if {$::env(ANALYSIS_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(ANALYSIS_SDC)
+if {$::env(ANALYSIS_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
 
 # A driver without parasitics counts only where its net has a load and the
