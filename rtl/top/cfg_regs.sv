@@ -3,6 +3,7 @@ module cfg_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   input  logic axi_awvalid,
@@ -77,12 +78,12 @@ module cfg_regs
     .gated_clk(cfg_clk)
   );
 
-  assign axi_awready = rst_n && !address_held;
-  assign axi_wready = rst_n && !data_held;
-  assign axi_arready = rst_n && !read_held;
-  assign axi_bvalid = rst_n && response_valid;
+  assign axi_awready = port_rst_n && !address_held;
+  assign axi_wready = port_rst_n && !data_held;
+  assign axi_arready = port_rst_n && !read_held;
+  assign axi_bvalid = port_rst_n && response_valid;
   assign axi_bresp = 2'b00;
-  assign axi_rvalid = rst_n && read_valid;
+  assign axi_rvalid = port_rst_n && read_valid;
   assign axi_rdata = read_data;
   assign axi_rresp = 2'b00;
 

@@ -3,6 +3,7 @@ module hazard
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic ports_open,
 
@@ -239,7 +240,7 @@ module hazard
     end
   end
 
-  assign hz_ans_valid = {answer_valid[1] && rst_n, answer_valid[0] && rst_n};
+  assign hz_ans_valid = {answer_valid[1] && port_rst_n, answer_valid[0] && port_rst_n};
   assign hz_ans_data = {1'b1, answer_id[1], 1'b0, answer_id[0]};
 
   // a query accepted in the next cycle may find every in-flight query held,
@@ -252,7 +253,7 @@ module hazard
     end
   end
 
-  assign hz_ready = query_open && rst_n;
+  assign hz_ready = query_open && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (rst_n === 1'b1 && store === 1'b1) begin

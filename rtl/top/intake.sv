@@ -3,6 +3,7 @@ module intake
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic ports_open,
   input  logic [16:0] max_offset,
@@ -203,7 +204,7 @@ module intake
     end
   end
 
-  assign ord_ready = ord_open && rst_n;
+  assign ord_ready = ord_open && port_rst_n;
 
   // record checks
   assign head_op = order_head.data[135:134];
@@ -236,11 +237,22 @@ module intake
   assign head_rejected = head_reason != 4'd0;
   assign order_head_pop = order_head_valid && (head_rejected || !checked_valid || order_send);
 
-  assign reject_valid = order_head_pop && head_rejected;
-  assign reject_reason = head_reason;
-  assign reject_op = head_op;
-  assign reject_part = head_part;
-  assign reject_lane = head_lane;
+  // rejections reach the status registers a cycle later, so that the error
+  // counters' gate enable starts from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reject_valid <= 1'b0;
+    end else begin
+      reject_valid <= order_head_pop && head_rejected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reject_reason <= head_reason;
+    reject_op <= head_op;
+    reject_part <= head_part;
+    reject_lane <= head_lane;
+  end
 
   always_ff @(posedge order_clk) begin
     if (order_head_pop && !head_rejected) begin
@@ -286,15 +298,16 @@ module intake
     ref_hold_epoch <= ref_epoch;
   end
 
-  // band of the new entry
-  always_comb begin
+  // band of the new entry; each bid and ask pair is ordered as it arrives,
+  // so that the cycle after acceptance keeps one compare and the offset
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (ref_hold[127-64*i -: 32] < ref_hold[95-64*i -: 32]) begin
-        pair_low[i] = ref_hold[127-64*i -: 32];
-        pair_high[i] = ref_hold[95-64*i -: 32];
+      if (ref_data[127-64*i -: 32] < ref_data[95-64*i -: 32]) begin
+        pair_low[i] <= ref_data[127-64*i -: 32];
+        pair_high[i] <= ref_data[95-64*i -: 32];
       end else begin
-        pair_low[i] = ref_hold[95-64*i -: 32];
-        pair_high[i] = ref_hold[127-64*i -: 32];
+        pair_low[i] <= ref_data[95-64*i -: 32];
+        pair_high[i] <= ref_data[127-64*i -: 32];
       end
     end
   end
@@ -397,7 +410,7 @@ module intake
     end
   end
 
-  assign ref_ready = ref_open && rst_n;
+  assign ref_ready = ref_open && port_rst_n;
 
   // downlink credits, three places per partition between the intake and the pin
   always_comb begin

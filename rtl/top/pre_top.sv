@@ -50,6 +50,10 @@ module pre_top
 
   logic core_sync_n;
   logic cfg_sync_n;
+  logic core_port_n;
+  logic cfg_port_n;
+  logic [PARTS*PART_CHAINS-1:0] part_scan_in;
+  logic [PARTS*PART_CHAINS-1:0] part_scan_out;
   logic part_reset_early;
   logic [2:0] settle;
   logic ports_open;
@@ -130,13 +134,15 @@ module pre_top
   reset_sync u_core_reset (
     .clk(core_clk),
     .async_rst_n(core_rst_n),
-    .sync_rst_n(core_sync_n)
+    .sync_rst_n(core_sync_n),
+    .port_rst_n(core_port_n)
   );
 
   reset_sync u_cfg_reset (
     .clk(cfg_clk),
     .async_rst_n(cfg_rst_n),
-    .sync_rst_n(cfg_sync_n)
+    .sync_rst_n(cfg_sync_n),
+    .port_rst_n(cfg_port_n)
   );
 
   // first partition reset stage, the second sits at each column; plain
@@ -159,6 +165,7 @@ module pre_top
   intake u_intake (
     .clk(core_clk),
     .rst_n(core_sync_n),
+    .port_rst_n(core_port_n),
     .scan_en(scan_en),
     .ports_open(ports_open),
     .max_offset(max_offset),
@@ -220,8 +227,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[0*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[0*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[0]),
     .dn_ready(dn_ready[0]),
     .dn_op(dn_op[0]),
@@ -244,8 +251,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[1*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[1*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[1]),
     .dn_ready(dn_ready[1]),
     .dn_op(dn_op[1]),
@@ -268,8 +275,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[2*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[2*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[2]),
     .dn_ready(dn_ready[2]),
     .dn_op(dn_op[2]),
@@ -292,8 +299,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[3*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[3*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[3]),
     .dn_ready(dn_ready[3]),
     .dn_op(dn_op[3]),
@@ -316,8 +323,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 4*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 4*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[4*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[4*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[4]),
     .dn_ready(dn_ready[4]),
     .dn_op(dn_op[4]),
@@ -340,8 +347,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 5*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 5*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[5*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[5*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[5]),
     .dn_ready(dn_ready[5]),
     .dn_op(dn_op[5]),
@@ -364,8 +371,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 6*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 6*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[6*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[6*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[6]),
     .dn_ready(dn_ready[6]),
     .dn_op(dn_op[6]),
@@ -388,8 +395,8 @@ module pre_top
     .core_clk(core_clk),
     .core_rst_n(part_rst_n[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 7*PART_CHAINS +: PART_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 7*PART_CHAINS +: PART_CHAINS]),
+    .scan_in(part_scan_in[7*PART_CHAINS +: PART_CHAINS]),
+    .scan_out(part_scan_out[7*PART_CHAINS +: PART_CHAINS]),
     .dn_valid(dn_valid[7]),
     .dn_ready(dn_ready[7]),
     .dn_op(dn_op[7]),
@@ -431,6 +438,7 @@ module pre_top
   requeue u_requeue (
     .clk(core_clk),
     .rst_n(core_sync_n),
+    .port_rst_n(core_port_n),
     .scan_en(scan_en),
     .root_valid(root_valid),
     .root_ready(root_ready),
@@ -455,6 +463,7 @@ module pre_top
   hazard u_hazard (
     .clk(core_clk),
     .rst_n(core_sync_n),
+    .port_rst_n(core_port_n),
     .scan_en(scan_en),
     .ports_open(ports_open),
     .hz_valid(hz_valid),
@@ -511,6 +520,7 @@ module pre_top
   cfg_regs u_cfg_regs (
     .clk(cfg_clk),
     .rst_n(cfg_sync_n),
+    .port_rst_n(cfg_port_n),
     .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -537,6 +547,11 @@ module pre_top
     .write_acknowledge(write_acknowledge),
     .core_words(core_words)
   );
+
+  // Partition chains pass the top only while scan_en is high, so in mission
+  // mode their pins are constant and no path runs between them and the ports.
+  assign part_scan_in = scan_in[SCAN_PORTS-1:TOP_CHAINS] & {PARTS*PART_CHAINS{scan_en}};
+  assign scan_out[SCAN_PORTS-1:TOP_CHAINS] = part_scan_out & {PARTS*PART_CHAINS{scan_en}};
 
   // own chains are stitched after synthesis
   assign scan_out[TOP_CHAINS-1:0] = '0;

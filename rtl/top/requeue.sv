@@ -3,6 +3,7 @@ module requeue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   input  logic root_valid,
@@ -88,7 +89,7 @@ module requeue
     end
   end
 
-  assign rq_valid = out_valid && rst_n;
+  assign rq_valid = out_valid && port_rst_n;
   assign rq_data = out_data;
 
   // a write in the cycle in which an order is offered gives it the old stamp
