@@ -77,12 +77,6 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in[39]]
 set_output_delay {*}$cfg_outside -max 357 [get_ports scan_out[39]]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[39]]
 
-# With scan_en held low every scan flop takes its data input, so the scan
-# inputs reach no register in this mode, which the equivalence check of the
-# netlist against the RTL proves with scan_en held at 0. The partitions'
-# timing views keep their shift arcs, which the shift mode times at 10 ns.
-set_false_path -setup -hold -from [get_ports {scan_in[*]}] -to [get_pins {u_part*/scan_in[*]}]
-
 # south: resets
 # Both resets are asynchronous and reach only their two-flop synchronizers,
 # so each is bounded to one core period from the pin, without clock latency.

@@ -152,6 +152,8 @@ def kind_of(cell):
         return "gate"
     if re.match(r"DFF\w*_ASAP7", cell):
         return "plain"
+    if re.match(r"AND2\w*_ASAP7", cell):
+        return "and"
     return "other"
 
 
@@ -187,6 +189,16 @@ class Netlist:
                     for bit, net in zip(bits, nets):
                         self.pin_nets[(instance.name, bit)] = net
         self.clock_memo = {}
+        self.scan_enable = set()
+        pending = ["scan_en"]
+        while pending:
+            current = pending.pop()
+            if current in self.scan_enable:
+                continue
+            self.scan_enable.add(current)
+            for instance, pin in self.loads.get(current, []):
+                if kind_of(instance.cell) == "buffer" and pin == "A":
+                    pending.append(self.net(instance, "Y"))
 
     def net(self, instance, pin):
         return self.pin_nets.get((instance.name, pin))
@@ -207,6 +219,9 @@ class Netlist:
                 kind = kind_of(instance.cell)
                 if kind in ("buffer", "inverter") and pin == "A":
                     pending.append((self.net(instance, "Y"), flipped ^ (kind == "inverter")))
+                elif kind == "and" and pin in ("A", "B") and self.net(instance, "B" if pin == "A" else "A") in self.scan_enable:
+                    # the top passes partition chains only while scan_en is high
+                    pending.append((self.net(instance, "Y"), flipped))
                 elif kind == "scan" and pin == "SI":
                     ends.append(("flop", instance, flipped))
                 elif instance.cell in self.blocks and pin.startswith("scan_in["):
