@@ -80,8 +80,10 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_W
 
 # A new netlist, constraint or flow setting starts the layout afresh; the
 # stamp follows their content, not their dates.
-PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(FLOW_DIR)/flow.mk $(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl))
-TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(FLOW_DIR)/flow.mk $(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl))
+LAYOUT_SCRIPTS := $(filter-out %/part_views.tcl %/picture.tcl %/write_def.tcl %/write_netlist.tcl, \
+	$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
+PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(filter-out %/top_clock.tcl %/top_post_cts.tcl %/top_partitions.tcl %/top_pdn.tcl %/top_pins.tcl, $(LAYOUT_SCRIPTS))
+TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(filter-out %/part_clock.tcl %/part_post_cts.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
 define start_layout
 	stamp=$$(cat $(1) $(3) $(5) | sha1sum | cut -c1-40); \
 	if [ "$$stamp" != "$$(cat $(2)/layout.stamp 2>/dev/null)" ]; then \
@@ -95,8 +97,11 @@ synth-top: $(TOP_NETLIST)
 place-part: $(PART_PLACED_DEF)
 place-top: $(TOP_PLACED_DEF)
 
+# the downlink's input skid loads from the pins, so it keeps its multiplexers
+# behind the root gate that dn_wake opens
+PART_UNGATED := u_downlink.in_* u_downlink.spare_*
 $(PART_NETLIST): $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK)
-	$(call SYNTHESIZE,pre_part,$(PART_SYNTH_DIR),$(PART_RTL),$(PART_SDC),)
+	$(call SYNTHESIZE,pre_part,$(PART_SYNTH_DIR),$(PART_RTL),$(PART_SDC),,,$(PART_UNGATED))
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK) $(PART_ABSTRACT_LIB)
 	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB))
@@ -172,3 +177,7 @@ $(PART_PLACED_NETLIST): $(PART_PLACED_ODB) $(FLOW_DIR)/scripts/write_netlist.tcl
 	NETLIST_SOURCE=$< NETLIST_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_netlist.tcl > $(BUILD_DIR)/pre_part/write_netlist.log 2>&1
 $(TOP_PLACED_NETLIST): $(TOP_PLACED_ODB) $(FLOW_DIR)/scripts/write_netlist.tcl
 	NETLIST_SOURCE=$< NETLIST_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_netlist.tcl > $(BUILD_DIR)/pre_top/write_netlist.log 2>&1
+
+# a make variable, for scripts run by hand
+print-%:
+	@echo $($*)

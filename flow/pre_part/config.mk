@@ -15,8 +15,8 @@ export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 
 # floorplan: outline from the synthesis at three lanes (part_outline.tcl 6251 3)
-export DIE_AREA = 0 0 132.840 125.820
-export CORE_AREA = 2.160 2.160 130.680 123.660
+export DIE_AREA = 0 0 136.782 121.770
+export CORE_AREA = 2.160 2.160 134.622 119.610
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -36,9 +36,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS_core_clk = 0 32
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
-# clock tree: root gate at the pin, macros a stage ahead of their lane, port
-# budgets read again behind it
+# clock tree: root gate at the pin, skew held to 30 ps, macros a stage ahead
+# of their lane, port budgets read again behind it
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/part_clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/part_post_cts.tcl

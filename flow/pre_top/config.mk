@@ -13,12 +13,12 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PART_ABSTRACT_LEF)
 export ADDITIONAL_LIBS = $(PART_ABSTRACT_LIB)
 
-# Floorplan, in um: a 2:1 die of two rows of four partitions (132.84 x 125.82)
-# with 8 um channels across, 4.86 um channels at the edges and the 24.3 um
-# spine between the rows, where alone rows of cells stay.
-export DIE_AREA = 0 0 571.32 285.66
-export CORE_AREA = 2.16 2.16 569.16 283.5
-export TOP_SPINE_HEIGHT = 24.3
+# Floorplan, in um: a 2:1 die of two rows of four partitions (136.782 x
+# 121.77) with 8 um channels across, 4.7 um channels at the edges and the
+# 40.5 um spine between the rows, where alone rows of cells stay.
+export DIE_AREA = 0 0 586.98 293.49
+export CORE_AREA = 2.16 2.16 584.82 291.33
+export TOP_SPINE_HEIGHT = 40.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -40,6 +40,14 @@ export SCAN_CHAINS_core_clk = 0 $(shell expr $(TOP_SCAN_CHAINS) - 1)
 export SCAN_CHAINS_cfg_clk = $(shell expr $(TOP_SCAN_CHAINS) - 1) 1
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
-# clock tree: port budgets are read again behind it
+# Clock tree: the core_clk trunk from the spine centre to the columns, skew
+# held to 30 ps, the cfg_clk root delayed to meet the core_clk registers, and
+# port budgets read again behind it.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 6
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# final report: resistance of the power-only layers
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

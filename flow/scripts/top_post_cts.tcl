@@ -1,0 +1,42 @@
+# cfg_clk is balanced against core_clk where the two clocks meet: its root
+# gets a buffer chain at the port until the mean arrival at the cfg_clk
+# registers is that at the top's own core_clk registers
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {[string match {*u_icg/CLK} $name] || [string match {clockgate*} $name]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks full_name] ne $clock} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+set port [$block findBTerm cfg_clk]
+lassign [[$port getBBox] xMin] port_x
+set port_y [[$port getBBox] yMax]
+set dbu [$block getDefUnits]
+set added 0
+while {$added < 40} {
+  set core_mean [mean_arrival core_clk]
+  set cfg_mean [mean_arrival cfg_clk]
+  if {$core_mean - $cfg_mean < 15.0} break
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets cfg_clk] \
+    -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]] \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay]
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "top_post_cts: %d delay buffers on cfg_clk, mean arrival core_clk %.1f ps, cfg_clk %.1f ps" \
+  $added [mean_arrival core_clk] [mean_arrival cfg_clk]]
+detailed_placement
+
+source $::env(FLOW_SCRIPTS)/post_cts.tcl
