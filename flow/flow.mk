@@ -75,7 +75,7 @@ ORFS_PART = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_part/config.mk WORK_HOME=$(PAR
 	CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)'
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_WORK) \
 	DESIGN_SDC=$(TOP_SDC) MEMORY_MK=$(MEMORY_MK) PART_ABSTRACT_LEF=$(PART_ABSTRACT_LEF) \
-	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB) CORNERS='slow fast' \
+	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB) ADDITIONAL_GDS=$(BUILD_DIR)/pre_part/final/pre_part.gds CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(SLOW_LIBS) $(PART_ABSTRACT_LIB)' FAST_LIB_FILES='$(FAST_LIBS) $(PART_VIEW_DIR)/pre_part_fast.lib'
 
 # A new netlist, constraint or flow setting starts the layout afresh; the
@@ -148,7 +148,7 @@ $(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_FINAL_DIR := $(BUILD_DIR)/pre_top/final
 TOP_FINAL := $(addprefix $(TOP_FINAL_DIR)/pre_top,.def .gds .v .spef .sdc)
-$(TOP_FINAL_ODB): $(TOP_PLACED_ODB)
+$(TOP_FINAL_ODB): $(TOP_PLACED_ODB) $(PART_FINAL)
 	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
 $(TOP_FINAL) &: $(TOP_FINAL_ODB)
 	mkdir -p $(TOP_FINAL_DIR)
