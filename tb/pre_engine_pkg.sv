@@ -8,6 +8,8 @@ package pre_engine_pkg;
   typedef struct {
     ord_t op;
     int expect_code;
+    bit with_reference;
+    ref_t reference;
   } planned_op_t;
 
   planned_op_t explicit_ops[$];
@@ -162,6 +164,8 @@ package pre_engine_pkg;
     if (explicit_ops.size() > 0) begin
       op = explicit_ops[0].op;
       expect_code = explicit_ops[0].expect_code;
+      if (explicit_ops[0].with_reference)
+        ref_plan.push_back(explicit_ops[0].reference);
       void'(explicit_ops.pop_front());
       return 1'b1;
     end

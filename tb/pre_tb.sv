@@ -10,6 +10,8 @@ module pre_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 8;
   localparam int SCAN_GOAL = 288;
+  localparam int PASS_FILL = 8;
+  localparam int BROADCAST = 5;
 
   // register map
   localparam logic [11:0] R_ID = 12'h000;
@@ -184,7 +186,7 @@ module pre_tb;
 
   // watchdog
   initial begin
-    watchdog_cycles = 60000;
+    watchdog_cycles = $test$plusargs("test=pass_end") ? 150000 : 60000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= watchdog_cycles);
     if (!finished) begin
@@ -198,7 +200,7 @@ module pre_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!(test_name inside {"workload", "random", "backpressure", "hazard", "axi", "errors", "reset_core", "reset_cfg",
-                            "reset_both", "priority"}))
+                            "reset_both", "priority", "lanes", "pass_end"}))
       fail($sformatf("unknown test %s", test_name));
     else begin
       test_started = 1'b1;

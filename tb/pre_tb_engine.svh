@@ -240,6 +240,17 @@
     planned_op_t planned;
     planned.op = op;
     planned.expect_code = expect_code;
+    planned.with_reference = 1'b0;
+    explicit_ops.push_back(planned);
+  endfunction
+
+  // an op offered in the same cycle as a reference, so that it is ahead of that scan start
+  function automatic void send_with_reference(ord_t op, int expect_code, ref_t reference);
+    planned_op_t planned;
+    planned.op = op;
+    planned.expect_code = expect_code;
+    planned.with_reference = 1'b1;
+    planned.reference = reference;
     explicit_ops.push_back(planned);
   endfunction
 

@@ -1,3 +1,13 @@
+  // loop bounds of the directed cases, held in variables so that the simulator builds each
+  // loop body once instead of unrolling it
+  int part_count = NP;
+  int lane_count = NL;
+  int gap_count = 7;
+  int group_size = 16;
+  int run_length = 20;
+  int offset_count = 3;
+
+  // start from both resets asserted at time 0
   // start from both resets asserted at time 0
   task automatic start_bench(int core_length, int cfg_length);
     initialize();
@@ -657,6 +667,106 @@
     insert_now(part, lane, kept, slot);
   endtask
 
+  // a cancel of a dead slot, which changes nothing and takes one cycle of the order path
+  function automatic ord_t idle_cancel(int part);
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
+      if (!live[part][NL - 1][slot])
+        return cancel_op(part, NL - 1, slot);
+    return cancel_op(part, NL - 1, 0);
+  endfunction
+
+  // one report of a lane and kind in every partition, counted before the next
+  int report_slot [NP][NL];
+
+  task automatic report_step(int requester);
+    int lane;
+    int destination;
+    int dead;
+    lane = requester / 2;
+    for (int part = 0; part < part_count; part++) begin
+      destination = tail[part][lane];
+      if (requester % 2 == 0) begin
+        dead = (destination + SLOTS / 2) % SLOTS;
+        if (live[part][lane][dead])
+          fail($sformatf("slot %0d of lane %0d in partition %0d is live", dead, lane, part));
+        send(move_op(part, lane, dead, destination, 32'd7), 8);
+      end
+      else begin
+        send(move_op(part, lane, report_slot[part][lane], destination, next_seq()), 0);
+        report_slot[part][lane] = destination;
+      end
+    end
+    wait_ops_sent(300);
+    wait_cycles(24);
+    expect_register(R_REJECT_COUNT, reject_count, $sformatf("reports of lane %0d kind %0d", lane, requester % 2));
+    expect_register(R_PARITY_COUNT, parity_low, $sformatf("reports of lane %0d kind %0d", lane, requester % 2));
+  endtask
+
+  // every lane and kind reports alone after every other; a failing record moved on gives a
+  // parity report and a MOVE from a dead slot a rejection
+  task automatic report_turns(int instrument);
+    int slot;
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++) begin
+        insert_now(part, lane, order(instrument, 2'd0, 1'b0, 0, 32'd2000), slot);
+        report_slot[part][lane] = slot;
+      end
+    wait_cycles(10);
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++)
+        inject_fault(part, lane, 0, report_slot[part][lane], 64'h0000000000000004);
+    clear_infos();
+    for (int first = 0; first < 2 * lane_count; first++)
+      for (int second = 0; second < 2 * lane_count; second++) begin
+        report_step(first);
+        report_step(second);
+      end
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++)
+        send(cancel_op(part, lane, report_slot[part][lane]), 0);
+    wait_ops_sent(300);
+  endtask
+
+  // a rejection that meets a stream of parity reports from its own partition: the report waits
+  // for its turn and must keep the details of its own event
+  task automatic busy_reports(int instrument);
+    int first [NP][NL];
+    int slot;
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++)
+        first[part][lane] = tail[part][lane];
+    for (int n = 0; n < run_length; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          send(insert_op(part, lane, order(instrument, 2'd0, 1'b0, 0, 32'd2000)), 0);
+    wait_ops_sent(2000);
+    wait_cycles(10);
+    for (int n = 0; n < run_length; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          inject_fault(part, lane, 0, (first[part][lane] + n) % SLOTS, 64'h0000000000000001 << n);
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++)
+        for (int delay = 22; delay < 22 + offset_count; delay++) begin
+          clear_infos();
+          send_reference(make_reference(instrument, 1, 1));
+          wait_references_sent(100);
+          wait_cycles(delay);
+          slot = (tail[part][lane] + SLOTS / 2) % SLOTS;
+          send_now(move_op(part, lane, slot, tail[part][lane], 32'd7), 8, 300);
+          finish_scan(1000);
+          wait_cycles(8);
+          expect_register(R_REJECT_INFO, {1'b1, 19'd0, 4'd8, OP_MOVE, 3'(part), 3'(lane)},
+                          $sformatf("rejection in lane %0d of partition %0d among parity reports", lane, part));
+        end
+    check_registers("rejections among parity reports");
+    for (int n = 0; n < run_length; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          send(cancel_op(part, lane, (first[part][lane] + n) % SLOTS), 0);
+    wait_ops_sent(1000);
+  endtask
+
   task automatic test_errors();
     record_t record;
     record_t corrupt;
@@ -809,6 +919,12 @@
     send_reference(make_reference(4, 3, 3));
     settle(3000, "dead corrupted record");
     expect_register(R_PARITY_COUNT, 32'd0, "dead corrupted slot");
+    check_registers("dead corrupted record");
+
+    // error reports of each lane and kind in turn, then under load
+    report_turns(9);
+    check_registers("reports in turn");
+    busy_reports(10);
     check_registers("errors end");
   endtask
 
@@ -1041,6 +1157,25 @@
     return 0;
   endfunction
 
+  // wait for every planned reference to complete, polling SCAN_COUNT back to back
+  task automatic finish_scan(int limit);
+    logic [31:0] count;
+    int start;
+    start = cycle;
+    wait_ops_sent(limit);
+    wait_references_sent(limit);
+    forever begin
+      axi_read(R_SCAN_COUNT, count);
+      observe_scan_count(count, cycle);
+      if (int'(count) >= scans_since_reset())
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d scans of %0d completed after %0d cycles", count, scans_since_reset(), limit));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_priority();
     record_t record;
     record_t m_order;
@@ -1191,6 +1326,35 @@
     settle(12000, "large scans");
     check_registers("large scans");
 
+    // sequences across the wrap of the counter: one moving lane in each partition in turn, whose
+    // orders pass the other lanes on their bounds without a stall, then moving orders in every lane
+    fresh_core();
+    hold_requeue_moves = 1'b1;
+    seq_counter = 32'hFFFFF000;
+    for (int n = 0; n < 200; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          if (lane == part % NL)
+            send(insert_op(part, lane, order(10 + part, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+          else
+            send(insert_op(part, lane, order(n % 8 == 0 ? 9 : 8, 2'd0, 1'b0, 0, n % 8 == 0 ? 32'hFFFFFFFF : 32'd2000)), 0);
+    wait_ops_sent(8000);
+    wait_cycles(16);
+    for (int part = 0; part < part_count; part++) begin
+      send_reference(make_reference(10 + part, 1, 0));
+      finish_scan(2000);
+      axi_read(R_SCAN_CYCLES, value);
+      if (value !== 32'(200 + PASS_FILL + BROADCAST))
+        fail($sformatf("scan moving lane %0d of partition %0d across the sequence wrap: SCAN_CYCLES %08x, expected %0d",
+                       part % NL, part, value, 200 + PASS_FILL + BROADCAST));
+      requeue_moves.delete();
+    end
+    send_reference(make_reference(9, 1, 0));
+    finish_scan(4000);
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(2000, "sequences across the wrap");
+
     // S5: a lane whose sequences lie above its partner's
     fresh_core();
     for (int n = 0; n < 200; n++)
@@ -1202,6 +1366,341 @@
     settle(3000, "separated sequence ranges");
     expect_scan_cycles("separated sequence ranges (known limit)", 1'b1);
     check_registers("priority end");
+  endtask
+
+  // op pairs of every lane, the second exactly distance places after the first on ord_
+  typedef struct {
+    ord_t first;
+    int first_code;
+    ord_t second;
+    int second_code;
+  } op_pair_t;
+
+  op_pair_t pairs[$];
+
+  task automatic send_pairs(int distance);
+    int size;
+    for (int start = 0; start < pairs.size(); start += distance) begin
+      size = (pairs.size() - start < distance) ? pairs.size() - start : distance;
+      for (int k = 0; k < size; k++)
+        send(pairs[start + k].first, pairs[start + k].first_code);
+      for (int k = size; k < distance; k++)
+        send(idle_cancel(NP - 1), 0);
+      for (int k = 0; k < size; k++)
+        send(pairs[start + k].second, pairs[start + k].second_code);
+    end
+    pairs.delete();
+    wait_ops_sent(2000);
+    wait_cycles(16);
+    expect_register(R_REJECT_COUNT, reject_count, $sformatf("op pairs %0d apart", distance));
+  endtask
+
+  // op triples, the middle one between them
+  typedef struct {
+    ord_t first;
+    int first_code;
+    ord_t middle;
+    int middle_code;
+    ord_t second;
+    int second_code;
+  } op_triple_t;
+
+  op_triple_t triples[$];
+
+  task automatic send_triples(int distance);
+    int width;
+    int size;
+    width = distance / 2;
+    for (int start = 0; start < triples.size(); start += width) begin
+      size = (triples.size() - start < width) ? triples.size() - start : width;
+      for (int k = 0; k < size; k++)
+        send(triples[start + k].first, triples[start + k].first_code);
+      for (int k = 0; k < size; k++)
+        send(triples[start + k].middle, triples[start + k].middle_code);
+      for (int k = 2 * size; k < distance; k++)
+        send(idle_cancel(NP - 1), 0);
+      for (int k = 0; k < size; k++)
+        send(triples[start + k].second, triples[start + k].second_code);
+    end
+    triples.delete();
+    wait_ops_sent(2000);
+    wait_cycles(16);
+    expect_register(R_REJECT_COUNT, reject_count, $sformatf("op triples %0d apart", distance));
+  endtask
+
+  function automatic void add_triple(ord_t first, int first_code, ord_t middle, int middle_code, ord_t second, int second_code);
+    op_triple_t triple;
+    triple.first = first;
+    triple.first_code = first_code;
+    triple.middle = middle;
+    triple.middle_code = middle_code;
+    triple.second = second;
+    triple.second_code = second_code;
+    triples.push_back(triple);
+  endfunction
+
+  function automatic void add_pair(ord_t first, int first_code, ord_t second, int second_code);
+    op_pair_t pair;
+    pair.first = first;
+    pair.first_code = first_code;
+    pair.second = second;
+    pair.second_code = second_code;
+    pairs.push_back(pair);
+  endfunction
+
+  // ops that look up a slot one to eight cycles after a write, a move or a cancel of it; each
+  // round leaves one moving order behind the tail of every lane
+  task automatic slot_timing(int instrument);
+    int base [NP][NL];
+    logic [31:0] kept [NP][NL];
+    logic [31:0] other [NP][NL];
+    record_t record;
+    for (int distance = 1; distance <= gap_count; distance++) begin
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          base[part][lane] = tail[part][lane];
+
+      // new order moved on to the tail
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          record = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+          record.seq = next_seq();
+          kept[part][lane] = next_seq();
+          add_pair(make_op(OP_INSERT, part, lane, record_image(record)), 0,
+                   move_op(part, lane, base[part][lane], (base[part][lane] + 1) % SLOTS, kept[part][lane]), 0);
+        end
+      send_pairs(distance);
+
+      // run of two shifted forward by one slot
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          record = order(instrument + 1, 2'd0, 1'b0, 0, 32'd2000);
+          other[part][lane] = next_seq();
+          record.seq = other[part][lane];
+          send(make_op(OP_INSERT, part, lane, record_image(record)), 0);
+        end
+      wait_ops_sent(400);
+      wait_cycles(16);
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          add_pair(move_op(part, lane, (base[part][lane] + 2) % SLOTS, (base[part][lane] + 3) % SLOTS, other[part][lane]), 0,
+                   move_op(part, lane, (base[part][lane] + 1) % SLOTS, (base[part][lane] + 2) % SLOTS, kept[part][lane]), 0);
+      send_pairs(distance);
+
+      // cancel, then a move into the cancelled slot
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          add_pair(cancel_op(part, lane, (base[part][lane] + 3) % SLOTS), 0,
+                   move_op(part, lane, (base[part][lane] + 2) % SLOTS, (base[part][lane] + 3) % SLOTS, kept[part][lane]), 0);
+      send_pairs(distance);
+
+      // insert, then a move onto the inserted slot
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          add_pair(insert_op(part, lane, order(instrument + 1, 2'd0, 1'b0, 0, 32'd2000)), 0,
+                   move_op(part, lane, (base[part][lane] + 3) % SLOTS, (base[part][lane] + 4) % SLOTS, next_seq()), 9);
+      send_pairs(distance);
+
+      // cancel, then a move out of the cancelled slot
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          add_pair(cancel_op(part, lane, (base[part][lane] + 4) % SLOTS), 0,
+                   move_op(part, lane, (base[part][lane] + 4) % SLOTS, (base[part][lane] + 5) % SLOTS, next_seq()), 8);
+      send_pairs(distance);
+
+      // move, then a second move out of the vacated slot
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          kept[part][lane] = next_seq();
+          add_pair(move_op(part, lane, (base[part][lane] + 3) % SLOTS, (base[part][lane] + 5) % SLOTS, kept[part][lane]), 0,
+                   move_op(part, lane, (base[part][lane] + 3) % SLOTS, (base[part][lane] + 6) % SLOTS, next_seq()), 8);
+        end
+      send_pairs(distance);
+
+      // move ahead of the tail, an insert that reaches it, then an insert onto the moved order;
+      // the moved order leaves and the middle insert stays as this round's moving order
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          record = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+          record.seq = next_seq();
+          add_triple(move_op(part, lane, (base[part][lane] + 5) % SLOTS, (base[part][lane] + 7) % SLOTS, next_seq()), 0,
+                     make_op(OP_INSERT, part, lane, record_image(record)), 0,
+                     insert_op(part, lane, order(instrument + 1, 2'd0, 1'b0, 0, 32'd2000)), 7);
+        end
+      send_triples(distance + 1);
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          send(cancel_op(part, lane, (base[part][lane] + 7) % SLOTS), 0);
+      wait_ops_sent(400);
+    end
+    expect_register(R_REJECT_COUNT, reject_count, "ops beside the write of their slot");
+  endtask
+
+  // four inserts queued ahead of a scan start in each lane, the last in the cycle of the
+  // reference, each lane with an instrument of its own
+  task automatic scan_behind_writes(int instrument);
+    int own;
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++) begin
+        own = instrument + part * NL + lane;
+        for (int n = 0; n < lane_count; n++)
+          send(insert_op(part, lane, order(own, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+        send_with_reference(insert_op(part, lane, order(own, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0, make_reference(own, 2, 2));
+        wait_ops_sent(200);
+        finish_scan(1000);
+      end
+    settle(2000, "scan behind queued writes");
+  endtask
+
+  // four queued inserts whose handles name live slots of their lane, then cancels of those slots
+  // and of every queued insert, all during the pass of one lane in each partition
+  task automatic queue_cancels(int lane, int instrument);
+    record_t record;
+    int named [NP][4];
+    int first [NP];
+    int found;
+    for (int part = 0; part < part_count; part++) begin
+      found = 0;
+      for (int slot = SLOTS - 1; slot >= 0 && found < 4; slot--)
+        if (live[part][lane][slot]) begin
+          named[part][found] = slot;
+          found++;
+        end
+      if (found < 4)
+        fail($sformatf("lane %0d of partition %0d has fewer than four live slots", lane, part));
+      first[part] = tail[part][lane];
+    end
+    send_reference(make_reference(instrument - 1, 1, 1));
+    wait_references_sent(100);
+    for (int k = 0; k < 4; k++)
+      for (int part = 0; part < part_count; part++) begin
+        record = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+        record.handle = 32'h51000000 | 32'(part << 16) | 32'(lane << 12) | 32'(k << 8) | 32'(named[part][k]);
+        send(insert_op(part, lane, record), 0);
+      end
+    for (int k = 0; k < 4; k++)
+      for (int part = 0; part < part_count; part++)
+        send(cancel_op(part, lane, named[part][k]), 0);
+    for (int k = 0; k < 4; k++)
+      for (int part = 0; part < part_count; part++)
+        send(cancel_op(part, lane, (first[part] + (k * 3 + 1) % 4) % SLOTS), 0);
+    wait_ops_sent(400);
+    settle(2000, "cancels of queued inserts");
+  endtask
+
+  // sweep rings: even lanes wrapped with the tail in groups 0 to 3, odd lanes unwrapped with the
+  // tail in groups 12 to 15, and every order's instrument its ring position
+  function automatic bit sweep_wrapped(int part, int lane);
+    return (part * NL + lane) % 2 == 0;
+  endfunction
+
+  function automatic int sweep_tail(int part, int lane);
+    int index;
+    index = (part * NL + lane) / 2;
+    if (sweep_wrapped(part, lane))
+      return 16 * (index % 4) + index;
+    return SLOTS - 1 - 16 * (index % 4) - index;
+  endfunction
+
+  function automatic int sweep_slot(int part, int lane, int position);
+    return sweep_wrapped(part, lane) ? (sweep_tail(part, lane) + position) % SLOTS : position;
+  endfunction
+
+  task automatic sweep_fill();
+    int slot;
+    for (int n = 0; n < SLOTS + 64; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          slot = n % SLOTS;
+          if (sweep_wrapped(part, lane) ? n >= SLOTS + sweep_tail(part, lane) : n >= sweep_tail(part, lane))
+            continue;
+          if (n >= SLOTS)
+            send(cancel_op(part, lane, slot), 0);
+          send(insert_op(part, lane, order(sweep_wrapped(part, lane) ? (slot - sweep_tail(part, lane) + SLOTS) % SLOTS : slot,
+                                           2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+        end
+    wait_ops_sent(12000);
+    wait_cycles(16);
+  endtask
+
+  // every ring position as the last live one of every lane, each in its own scan that moves only
+  // the orders at that position; all lanes end their passes together, so a lane that reads too
+  // far shows in SCAN_CYCLES and one that stops early loses its order
+  task automatic pass_end_sweep();
+    logic [31:0] value;
+    ord_t cancels[$];
+    int slot;
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(SLOTS - 1, 1, 0));
+    for (int position = SLOTS - 1; position >= 0; position--) begin
+      finish_scan(2000);
+      axi_read(R_SCAN_CYCLES, value);
+      if (value !== 32'(position + 1 + PASS_FILL + BROADCAST))
+        fail($sformatf("passes ending at ring position %0d: SCAN_CYCLES %08x, expected %0d", position, value,
+                       position + 1 + PASS_FILL + BROADCAST));
+      requeue_moves.delete();
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++) begin
+          slot = sweep_slot(part, lane, position);
+          if (live[part][lane][slot])
+            cancels.push_back(cancel_op(part, lane, slot));
+        end
+      while (cancels.size() > 1)
+        send(cancels.pop_front(), 0);
+      if (position > 0)
+        send_with_reference(cancels.pop_front(), 0, make_reference(position - 1, 1, 0));
+      else
+        send(cancels.pop_front(), 0);
+    end
+    wait_ops_sent(200);
+    hold_requeue_moves = 1'b0;
+    settle(2000, "pass end sweep");
+  endtask
+
+  task automatic test_pass_end();
+    start_bench(20, 10);
+    offset_span = 0;
+    sweep_fill();
+
+    // a live tail slot rejects an insert
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++)
+        if (sweep_wrapped(part, lane))
+          send(insert_op(part, lane, order(0, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 7);
+    wait_ops_sent(400);
+    wait_cycles(16);
+    expect_register(R_REJECT_COUNT, reject_count, "inserts at a live tail");
+
+    pass_end_sweep();
+    check_registers("pass end");
+  endtask
+
+  task automatic test_lanes();
+    start_bench(20, 10);
+    offset_span = 0;
+
+    // ops beside writes of their slots, in every lane
+    slot_timing(20);
+    send_reference(make_reference(20, 3, 3));
+    settle(3000, "slot timing");
+    check_registers("slot timing");
+
+    // scan starts queued behind writes
+    scan_behind_writes(100);
+    check_registers("scan behind queued writes");
+
+    // cancels against queued inserts during passes
+    for (int n = 0; n < 160; n++)
+      for (int part = 0; part < part_count; part++)
+        for (int lane = 0; lane < lane_count; lane++)
+          send(insert_op(part, lane, order(n % 8 == 0 || n >= 150 ? 41 : 40, 2'd0, 1'b0, 0,
+                                           n % 8 == 0 || n >= 150 ? 32'hFFFFFFFF : 32'd2000)), 0);
+    wait_ops_sent(8000);
+    for (int lane = 0; lane < lane_count; lane++)
+      queue_cancels(lane, 41);
+    send_reference(make_reference(41, 2, 2));
+    settle(3000, "after cancels of queued inserts");
+    check_registers("lanes end");
   endtask
 
   // each test runs in a process of its own, which keeps every elaborated process small
@@ -1281,6 +1780,22 @@
     wait (test_started);
     if (test_name == "priority") begin
       test_priority();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "lanes") begin
+      test_lanes();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "pass_end") begin
+      test_pass_end();
       test_finished = 1'b1;
     end
   end
