@@ -61,7 +61,9 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=priority"
+      "+test=priority",
+      "+test=lanes",
+      "+test=pass_end"
     ]
   },
   "spec": "doc/specification.rst",
