@@ -5,9 +5,9 @@ include flow/flow.mk
 -include models/model.mk
 include $(sort $(wildcard scripts/*.mk))
 
-.PHONY: bumps doc-pictures all ci front floorplan-check floorplan-check-top floorplan-check-fault early equiv-part equiv-top clean
+.PHONY: signoff route-check-part route-check-top route-check-fault bumps doc-pictures all ci front floorplan-check floorplan-check-top floorplan-check-fault early equiv-part equiv-top clean
 
-all: place-part place-top
+all: final-part views-part final-top
 
 # checks that every landing runs
 ci:
@@ -39,14 +39,28 @@ early: $(PART_PLACED_DEF) $(TOP_PLACED_DEF)
 	signoff run signoff/pre_part.toml --early $(PART_PLACED_DEF) --out build/signoff/pre_part-early
 	signoff run signoff/pre_top.toml --early $(TOP_PLACED_DEF) --out build/signoff/pre_top-early
 
-# the last netlist of the flow against the RTL, scan held off
-equiv-part: $(PART_PLACED_NETLIST)
-	EQUIV_LIBS='$(SLOW_LIBS)' EQUIV_CLOCKS='core_clk' EQUIV_HINTS=$(PART_SYNTH_DIR)/hints \
-		$(EQUIVALENCE) pre_part $< build/equiv/pre_part 'fakeram_256x64' -- $(PART_RTL)
+# router violations left at each level, and a report with one more must fail
+ROUTE_REPORTS = build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
+ROUTE_LOG = build/$(1)/orfs/logs/asap7/$(1)/base/5_2_route.log
+route-check-part: $(PART_FINAL)
+	python3 scripts/route_check.py --level pre_part --drc $(call ROUTE_REPORTS,pre_part) --log $(call ROUTE_LOG,pre_part)
+route-check-top: $(TOP_FINAL)
+	python3 scripts/route_check.py --level pre_top --drc $(call ROUTE_REPORTS,pre_top) --log $(call ROUTE_LOG,pre_top)
+route-check-fault: $(PART_FINAL)
+	mkdir -p build/faults
+	{ cat $(call ROUTE_REPORTS,pre_part); printf 'violation type: Short\n\tsrcs: net:planted\n'; } > build/faults/route_drc.rpt
+	sed 's/Number of violations = 0\./Number of violations = 1./' $(call ROUTE_LOG,pre_part) > build/faults/route.log
+	! python3 scripts/route_check.py --level pre_part --drc build/faults/route_drc.rpt --log build/faults/route.log > build/faults/route_check.log
+	grep -q "1 router violations (1 Short), FAIL" build/faults/route_check.log
 
-equiv-top: $(TOP_PLACED_NETLIST)
+# the last netlist of the flow against the RTL, scan held off
+equiv-part: $(PART_FINAL)
+	EQUIV_LIBS='$(SLOW_LIBS)' EQUIV_CLOCKS='core_clk' EQUIV_HINTS=$(PART_SYNTH_DIR)/hints \
+		$(EQUIVALENCE) pre_part $(PART_FINAL_DIR)/pre_part.v build/equiv/pre_part 'fakeram_256x64' -- $(PART_RTL)
+
+equiv-top: $(TOP_FINAL)
 	EQUIV_LIBS='$(SLOW_LIBS) $(PART_ABSTRACT_LIB)' EQUIV_CLOCKS='core_clk, cfg_clk' EQUIV_HINTS=$(TOP_SYNTH_DIR)/hints \
-		$(EQUIVALENCE) pre_top $< build/equiv/pre_top 'fakeram_256x64 pre_part' -- $(TOP_RTL)
+		$(EQUIVALENCE) pre_top $(TOP_FINAL_DIR)/pre_top.v build/equiv/pre_top 'fakeram_256x64 pre_part' -- $(TOP_RTL)
 
 clean:
 	rm -rf build/*
@@ -62,3 +76,15 @@ doc-pictures: doc/images/pre_top_placed.png doc/images/pre_part_placed.png
 # power sources of the top for sign-off, from its routed grid
 bumps: $(TOP_FINAL_DIR)/pre_top.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< > signoff/pre_top.bumps.toml
+
+# Every level from the sources to GDS, then the full sign-off of each level,
+# partition first, and the project's own checks; outside CI.
+signoff:
+	$(MAKE) final-part views-part final-top
+	status=0; \
+	signoff run signoff/pre_part.toml --out build/signoff/pre_part || status=1; \
+	signoff run signoff/pre_top.toml --out build/signoff/pre_top || status=1; \
+	for check in scan-shift-part scan-shift-top reset-x flat-timing skew slvt-share gating-share idle-power utilization; do \
+		$(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

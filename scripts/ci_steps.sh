@@ -8,9 +8,10 @@ failed=0
 missed=()
 listed=()
 
-# a project check that fails and stands in signoff/pending under its key is a listed miss
+# a project check that fails and stands in signoff/pending under its key, or
+# under keys that extend it (flat_timing_setup for flat_timing), is a listed miss
 pending() {
-  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+  [ -f signoff/pending ] && grep -Eq "^$1([_[:space:]])" signoff/pending
 }
 
 step() {
@@ -21,7 +22,7 @@ step() {
   if "$@" >"build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   passed in $((SECONDS - start)) s"
-    grep -h "^SIGNOFF\|floorplan check:\|Verdict" "build/ci/$name.log" | tail -n 2 | sed 's/^/   /'
+    grep -h "^SIGNOFF\|floorplan check:\|route check:\|scan shift\|reset x\|: PASS\|Verdict" "build/ci/$name.log" | tail -n 2 | sed 's/^/   /'
   elif pending "$name"; then
     listed+=("$name")
     echo "   failed, listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | sed -E 's/^\S+\s+//')"
@@ -44,8 +45,13 @@ for level in pre_part pre_top; do
   step "mutants_$level" signoff run "signoff/$level.toml" --only mutants -j 8 --out "build/ci/signoff/$level-mutants"
 done
 
-# the flow at full size, as far as it goes
-step flow make place-part views-part place-top
+# the flow at full size through routing and GDS, partition first
+step flow make final-part views-part final-top
+
+# router violations, with the fault that must fail
+step route_pre_part make route-check-part
+step route_pre_top make route-check-top
+step route_fault make route-check-fault
 
 # placed design against the floorplan and scan targets
 step floorplan_pre_part make floorplan-check
@@ -56,9 +62,28 @@ step floorplan_pre_top make floorplan-check-top
 step early_pre_part signoff run signoff/pre_part.toml --early build/pre_part/placed.def --out build/ci/signoff/pre_part-early
 step early_pre_top signoff run signoff/pre_top.toml --early build/pre_top/placed.def --out build/ci/signoff/pre_top-early
 
+# the routed levels: constraints, macros, supplies, routing and slack
+for level in pre_part pre_top; do
+  step "layout_$level" signoff run "signoff/$level.toml" --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
+    --out "build/ci/signoff/$level-layout"
+done
+
 # the last netlist of the flow against the RTL
 step equiv_pre_part make equiv-part
 step equiv_pre_top make equiv-top
+
+# scan shift through every chain and the four-state reset, with their faults
+step scan_shift_pre_part make scan-shift-part
+step scan_shift_pre_top make scan-shift-top
+step scan_shift_fault make scan-shift-fault
+step reset_x make reset-x
+step reset_x_fault make reset-x-fault
+
+# figures the sign-off command doesn't measure, with their faults
+for check in flat-timing skew slvt-share gating-share idle-power utilization; do
+  step "${check//-/_}" make "$check"
+  step "${check//-/_}_fault" make "$check-fault"
+done
 
 [ ${#listed[@]} -eq 0 ] || echo "listed misses: ${listed[*]}"
 [ ${#missed[@]} -eq 0 ] || echo "missed: ${missed[*]}"
