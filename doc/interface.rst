@@ -100,7 +100,8 @@ Ports of pre_top
      - N
      - per chain
      - 357 ps, 3 ns in ``shift``
-     - chain outputs, same order
+     - chain outputs, same order; the partitions' chains pass the top only
+       while ``scan_en`` is 1, so their outputs are 0 in ``func``
    * - ``ref_valid``
      - in
      - 1
@@ -892,6 +893,8 @@ of several events adds them all.
 failed, from scan reads of live records and from MOVE sources.
 ``REJECT_INFO`` and ``PARITY_INFO`` latch the first event while their valid
 bit is 0 and then keep it until it is cleared.
+The top's own rejection reaches them one cycle after the op leaves the
+order skid, and a partition's report when it arrives on ``up_``.
 Of several events in one cycle, the top's own rejection is latched ahead of
 partition reports, and a lower partition number ahead of a higher one.
 An INFO clearing write takes effect only when its strobe for byte 3 is

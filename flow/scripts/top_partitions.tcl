@@ -36,3 +36,23 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# The abstracts leave gaps on M1 to M6 near their edges, into which the top's
+# straps and wires would reach; an obstruction covers each partition but for
+# a strip along its pin edge, where the top's wires land on the pins.
+set tech [[ord::get_db] getTech]
+set pin_strip [expr {round(0.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pre_part"} continue
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {[$inst getOrient] eq "R0"} {
+    incr y0 $pin_strip
+  } else {
+    incr y1 -$pin_strip
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
+}
