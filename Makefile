@@ -50,7 +50,7 @@ route-check-fault: $(PART_FINAL)
 	mkdir -p build/faults
 	{ cat $(call ROUTE_REPORTS,pre_part); printf 'violation type: Short\n\tsrcs: net:planted\n'; } > build/faults/route_drc.rpt
 	sed 's/Number of violations = 0\./Number of violations = 1./' $(call ROUTE_LOG,pre_part) > build/faults/route.log
-	! python3 scripts/route_check.py --level pre_part --drc build/faults/route_drc.rpt --log build/faults/route.log > build/faults/route_check.log
+	! python3 scripts/route_check.py --level pre_part --drc build/faults/route_drc.rpt --log build/faults/route.log > build/faults/route_check.log 2>&1
 	grep -q "1 router violations (1 Short), FAIL" build/faults/route_check.log
 
 # the last netlist of the flow against the RTL, scan held off

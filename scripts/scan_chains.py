@@ -189,16 +189,21 @@ class Netlist:
                     for bit, net in zip(bits, nets):
                         self.pin_nets[(instance.name, bit)] = net
         self.clock_memo = {}
+        # nets that carry scan_en itself, through buffers and pairs of inverters
         self.scan_enable = set()
-        pending = ["scan_en"]
+        reached = set()
+        pending = [("scan_en", False)]
         while pending:
-            current = pending.pop()
-            if current in self.scan_enable:
+            current, inverted = pending.pop()
+            if (current, inverted) in reached or current is None:
                 continue
-            self.scan_enable.add(current)
+            reached.add((current, inverted))
+            if not inverted:
+                self.scan_enable.add(current)
             for instance, pin in self.loads.get(current, []):
-                if kind_of(instance.cell) == "buffer" and pin == "A":
-                    pending.append(self.net(instance, "Y"))
+                kind = kind_of(instance.cell)
+                if kind in ("buffer", "inverter") and pin == "A":
+                    pending.append((self.net(instance, "Y"), inverted ^ (kind == "inverter")))
 
     def net(self, instance, pin):
         return self.pin_nets.get((instance.name, pin))
