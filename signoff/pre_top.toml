@@ -1,6 +1,9 @@
 include = ["signoff/pre_top.limits.toml", "signoff/pre_top.bumps.toml"]
 design = "designs/pre_top.json"
 
+# cfg_clk is core_clk divided by two from the same source, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/pre_top/synth/pre_top.v"
 def = "build/pre_top/final/pre_top.def"
@@ -38,3 +41,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# fixed fields of the interface
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite access completes with OKAY; the register file has no error response"
+
+[[allow]]
+what = "constant_output"
+names = ["hz_ans_data[8]", "hz_ans_data[17]"]
+reason = "the held bit of an answer is fixed by its slot: 0 on slot 0 and 1 on slot 1"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# each reset pin enters two-flop synchronizers of its own domain, one for the
+# logic and one for the port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins of the two domains"

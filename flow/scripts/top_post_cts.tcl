@@ -40,3 +40,27 @@ puts [format "top_post_cts: %d delay buffers on cfg_clk, mean arrival core_clk %
 detailed_placement
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
+
+# Every input port keeps a buffer of its own before any logic, which the
+# repair can take away; the scan inputs into the chain gating lost theirs.
+set added 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [string match *clk [$port getName]]} continue
+  set bare 0
+  foreach load [$net getITerms] {
+    if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_buffer
+    incr added
+  }
+}
+puts "top_post_cts: $added input ports given a buffer"
+if {$added > 0} {
+  detailed_placement
+}

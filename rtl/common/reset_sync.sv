@@ -8,12 +8,20 @@ module reset_sync (
   // plain flops, so the reset input is sampled like data and the output asserts and releases two edges later
   logic stage;
 
-  // port_rst_n is a copy of sync_rst_n for the port handshakes, so that the
-  // widely loaded reset net stays off the port paths
   always_ff @(posedge clk) begin
     stage <= async_rst_n;
     sync_rst_n <= stage;
-    port_rst_n <= stage;
+  end
+
+  // A second chain gives the port handshakes their own copy, so that the
+  // widely loaded reset net stays off the port paths. Both chains sample the
+  // same pin, and a port's ready also waits for its registered open state,
+  // which the main reset holds low.
+  logic port_stage;
+
+  always_ff @(posedge clk) begin
+    port_stage <= async_rst_n;
+    port_rst_n <= port_stage;
   end
 
 endmodule
