@@ -3,11 +3,14 @@ Runs
 ====
 
 Every run that decided something, at full size, with its record.
-Slack is setup at the slow corner (SS, 0.63 V, 100 C) with ideal clocks,
-5% OCV and 21 ps of uncertainty, scan flops stitched and clock gates in.
-Hold is not judged before the clock tree, and no run has been routed yet,
-so overflow is the global placer's final density overflow and the DRC
-count is empty.
+Slack is setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+21 ps of uncertainty, scan flops stitched and clock gates in, on ideal
+clocks up to placement and on the built tree after it.
+Hold is the worst at the fast corner, judged from the clock tree on.
+Overflow is the global placer's final density overflow for placed runs and
+the count of congested global-route edges for routed ones, and DRC is the
+router's violation count.
+Routed figures marked "sign-off" come from ``signoff run`` on that build.
 Area is the placed cell and macro area (partitions included at the top).
 RTL is the commit whose ``rtl/`` was built.
 
@@ -137,3 +140,64 @@ RTL is the commit whose ``rtl/`` was built.
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
+   * - part-route-a
+     - ``ae14e73``
+     - routed
+     - +8.3 (global route)
+     - 0
+     - not judged
+     - 0
+     - 3
+     - 10,808
+     - Partition to GDS
+   * - part-route-b
+     - ``ae14e73``, banks 1 um apart
+     - routed
+     - +16.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 10,808
+     - Partition to GDS
+   * - part-route-c
+     - ``9857d50``, new outline, skid multiplexers
+     - routed, GDS
+     - +11.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 11,222
+     - Partition to GDS
+   * - top-route-a
+     - ``657f42c``, 24.3 um spine
+     - detailed route stopped
+     - -168.9 (global route)
+     - -65,489
+     - not judged
+     - 1,434
+     - 1,201
+     - not measured
+     - Top to GDS
+   * - top-route-b
+     - ``ae14e73``, 40.5 um spine, trunk, cfg_clk delayed
+     - routed
+     - -67.3 (global route)
+     - -3,538
+     - not judged
+     - 149
+     - 87
+     - not measured
+     - Top to GDS
+   * - top-route-c
+     - ``9857d50``, obstructions over the partitions
+     - routed, GDS
+     - -49.7 (sign-off)
+     - -5,955
+     - -37.6 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top to GDS
+
