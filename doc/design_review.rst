@@ -15,9 +15,7 @@ the ordering models (``make model``), by the CI floorplan check of the
 placed design, or by a check of the sign-off command.
 The last column says whether that run exists and covers the finding now,
 or whether the finding remains open.
-S5 is open as a known limit, R9 is open until the power and IR checks
-run, and R6 is open for its four-state reset simulation, which is not
-written yet.
+S5 is open as a known limit.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +86,9 @@ written yet.
      - The reset is ORed into every gate enable, enable registers reset to
        open, and the minimum reset length counts them.
      - ``+test=reset_core``, ``+test=reset_both`` (random start state),
-       and the four-state reset simulation from idle, which is not written
-       yet
-     - open for the four-state simulation
+       and the four-state reset simulation from an unknown state
+       (``make reset-x``), on the RTL and the routed netlists of both levels
+     - covered
    * - R7
      - An insert refused for its offset leaves the tail where it was while
        the sender's mirror advances it, so later cancels in that lane name
@@ -116,9 +114,9 @@ written yet.
      - A run-time copy of the macro view without power tables and a macro
        figure of 3.0 mW, with the IR limit split 0.5% and 2.5% and a denser
        M8 and M9 mesh.
-     - sign-off power and IR checks at both levels, with the macro power
-       in the report, not run yet
-     - open
+     - sign-off power and IR checks at both levels: the routed partition
+       reads 18.05 mW for its six macros and 0.33% of drop
+     - covered
    * - R10
      - An insert for a lane in its pass blocks the downlink, and a cancel
        for another lane waits about 250 cycles, so its order is requeued.

@@ -45,6 +45,11 @@ for level in pre_part pre_top; do
   step "mutants_$level" signoff run "signoff/$level.toml" --only mutants -j 8 --out "build/ci/signoff/$level-mutants"
 done
 
+# coverage of lines and branches, from the RTL freeze on
+for level in pre_part pre_top; do
+  step "coverage_$level" signoff run "signoff/$level.toml" --only coverage --out "build/ci/signoff/$level-coverage"
+done
+
 # the flow at full size through routing and GDS, partition first
 step flow make final-part views-part final-top
 

@@ -30,9 +30,10 @@ lef = "build/pre_part/abstract/pre_part.lef"
 gds = "build/pre_part/final/pre_part.gds"
 lib = { slow = "build/pre_part/abstract/pre_part_slow.lib", typical = "build/pre_part/abstract/pre_part_typical.lib", fast = "build/pre_part/abstract/pre_part_fast.lib" }
 
+# each partition counts with its own run's power, which holds its record
+# macros at 3 mW
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 3.0
 
 # scan flops and chains are stitched after synthesis, so the netlists are
 # compared with the shift held off and the chain outputs left out
