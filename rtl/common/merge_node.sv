@@ -204,6 +204,16 @@ module merge_node
   end
 
   // link rules
-  one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(a_wins && b_wins));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(a_wins && b_wins));
 
 endmodule

@@ -748,9 +748,19 @@ module lane
   assign busy = look_valid || op_valid || (queue_count != '0) || scan_pending || counting || (pass_state != PASS_IDLE) || (write_state != WRITE_IDLE) || mem_ce || m_read || !pipe_empty || out_valid || (reject_event.count != '0) || (parity_event.count != '0);
 
   // invariants
-  one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(exit_parity_fail && copy_fail));
-  single_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !is_scan || (!scan_pending && !counting));
-  credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'(credits) <= LANE_FIFO_DEPTH);
-  insert_at_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_state != WRITE_INSERT) || (head_dest == tail));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(exit_parity_fail && copy_fail));
+  single_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !is_scan || (!scan_pending && !counting));
+  credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) int'(credits) <= LANE_FIFO_DEPTH);
+  insert_at_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (write_state != WRITE_INSERT) || (head_dest == tail));
 
 endmodule

@@ -30,6 +30,16 @@ module lane_events
     end
   end
 
-  taken_when_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !taken || (pending.count != '0));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  taken_when_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !taken || (pending.count != '0));
 
 endmodule

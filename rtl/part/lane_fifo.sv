@@ -52,6 +52,16 @@ module lane_fifo
   end
 
   // the lane reserves an entry before it reads, so a push never meets a full buffer
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || ((count != (PTR_W + 1)'(DEPTH)) || pop));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !push || ((count != (PTR_W + 1)'(DEPTH)) || pop));
 
 endmodule

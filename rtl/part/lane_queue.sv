@@ -185,8 +185,18 @@ module lane_queue
   assign head_advance = advance[0];
   assign head_payload = payload[rd_ptr];
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !offer || (int'(count) < N));
-  push_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || offer);
-  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || (count != '0));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !offer || (int'(count) < N));
+  push_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !push || offer);
+  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !pop || (count != '0));
 
 endmodule

@@ -216,7 +216,17 @@ module part_downlink
 
   assign busy = in_valid || spare_valid || held_valid || (dispatch_valid != '0) || (lane_valid != '0);
 
-  ready_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dn_ready || !spare_valid);
-  legal_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ready_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !dn_ready || !spare_valid);
+  legal_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && in_op != OP_SCAN) || (int'(in_lane) < LANES));
 
 endmodule

@@ -228,6 +228,16 @@ module pre_part
   assign active = busy || (settle_count != '0);
 
   // the top raises dn_wake two cycles ahead of any transfer
-  woken : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !dn_valid || root_enable);
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  woken : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen) !dn_valid || root_enable);
 
 endmodule

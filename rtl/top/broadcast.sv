@@ -31,6 +31,16 @@ module broadcast
     logic [135:0] data;
   } transfer_t;
 
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PARTS; p++) begin : g_column
     logic column_clk;
     logic [PLACES-1:0] place_valid;
@@ -117,7 +127,7 @@ module broadcast
     assign dn_data[p] = place[0].data;
 
     always_ff @(posedge clk) begin
-      if (rst_n === 1'b1 && send_valid[p] === 1'b1) begin
+      if (reset_seen && rst_n === 1'b1 && send_valid[p] === 1'b1) begin
         assert (shifted_count < 2'(PLACES));
       end
     end

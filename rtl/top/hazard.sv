@@ -255,8 +255,18 @@ module hazard
 
   assign hz_ready = query_open && port_rst_n;
 
+  // The checks hold from the first reset on, so that a start from an
+  // unknown state is not judged before the reset has reached this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b1 && store === 1'b1) begin
+    if (reset_seen && rst_n === 1'b1 && store === 1'b1) begin
       assert (kept_count < 3'(PLACES));
     end
   end
