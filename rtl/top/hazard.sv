@@ -255,13 +255,21 @@ module hazard
 
   assign hz_ready = query_open && port_rst_n;
 
-  // The checks hold from the first reset on, so that a start from an
-  // unknown state is not judged before the reset has reached this unit.
+  // The checks hold once the reset has been low for eight cycles, so that
+  // a start from an unknown state, whose reset pipeline may hold a few
+  // zeros, is not judged before a real reset has reached this unit.
   bit reset_seen = 1'b0;
+  int unsigned reset_low = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      if (reset_low < 8) begin
+        reset_low <= reset_low + 1;
+      end else begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low <= 0;
     end
   end
 
