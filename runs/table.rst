@@ -138,8 +138,6 @@ RTL is the commit whose ``rtl/`` was built.
      - 141,989
      - Port edge to the south
 
-The synthesis runs that set the lane count and the scan chain counts are
-recorded under "Synthesis and the lane count".
    * - part-route-a
      - ``ae14e73``
      - routed
@@ -201,3 +199,5 @@ recorded under "Synthesis and the lane count".
      - not measured
      - Top to GDS
 
+The synthesis runs that set the lane count and the scan chain counts are
+recorded under "Synthesis and the lane count".
