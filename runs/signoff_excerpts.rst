@@ -13,8 +13,16 @@ runs, so its gate-level, power and IR lines were run again on their own
 pre_part, full run with ``--record``
 ====================================
 
-The one failure is a pending row that matched this level and whose check
-passed; the row now names only the top.
+The one failure was a pending row that matched this level and whose check
+passed; the row now names only the top, and the full run that followed,
+compared with the recorded figures, passes:
+
+::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS pre_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The run with ``--record`` read:
 
 ::
 
