@@ -25,7 +25,8 @@ step() {
     grep -h "^SIGNOFF\|floorplan check:\|route check:\|scan shift\|reset x\|: PASS\|Verdict" "build/ci/$name.log" | tail -n 2 | sed 's/^/   /'
   elif pending "$name"; then
     listed+=("$name")
-    echo "   failed, listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | sed -E 's/^\S+\s+//')"
+    echo "   failed, listed in signoff/pending:"
+    grep -E "^$name([_[:space:]])" signoff/pending | cut -c1-160 | sed 's/^/     /'
     tail -n 5 "build/ci/$name.log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))
