@@ -1,7 +1,7 @@
 package pre_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 4;
   localparam int PARTS = 8;
   localparam int SLOTS = 256;
   localparam int PART_CHAINS = 32;

@@ -14,9 +14,9 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 
-# floorplan: outline from the synthesis at three lanes (part_outline.tcl 6251 3)
-export DIE_AREA = 0 0 136.782 121.770
-export CORE_AREA = 2.160 2.160 134.622 119.610
+# floorplan: outline from the synthesis at four lanes (part_outline.tcl 8263 4)
+export DIE_AREA = 0 0 155.682 140.670
+export CORE_AREA = 2.160 2.160 153.522 138.510
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

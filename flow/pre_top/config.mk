@@ -13,11 +13,11 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PART_ABSTRACT_LEF)
 export ADDITIONAL_LIBS = $(PART_ABSTRACT_LIB)
 
-# Floorplan, in um: a 2:1 die of two rows of four partitions (136.782 x
-# 121.77) with 8 um channels across, 4.7 um channels at the edges and the
+# Floorplan, in um: a 2:1 die of two rows of four partitions (155.682 x
+# 140.67) with 8 um channels across, 4.7 um channels at the edges and the
 # 40.5 um spine between the rows, where alone rows of cells stay.
-export DIE_AREA = 0 0 586.98 293.49
-export CORE_AREA = 2.16 2.16 584.82 291.33
+export DIE_AREA = 0 0 662.58 331.29
+export CORE_AREA = 2.16 2.16 660.42 329.13
 export TOP_SPINE_HEIGHT = 40.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
