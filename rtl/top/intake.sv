@@ -104,8 +104,20 @@ module intake
   logic ref_hold_valid;
   logic [159:0] ref_hold;
   logic [4:0] ref_hold_epoch;
-  logic [31:0] pair_low [2];
-  logic [31:0] pair_high [2];
+  logic [31:0] price [4];
+  logic [31:0] held_price [4];
+  logic less_01;
+  logic less_02;
+  logic less_03;
+  logic less_12;
+  logic less_13;
+  logic less_23;
+  logic low_first;
+  logic high_first;
+  logic [1:0] low_a;
+  logic [1:0] low_b;
+  logic [1:0] high_a;
+  logic [1:0] high_b;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [23:0] entry_tag [ENTRIES];
@@ -298,25 +310,43 @@ module intake
     ref_hold_epoch <= ref_epoch;
   end
 
-  // band of the new entry; each bid and ask pair is ordered as it arrives,
-  // so that the cycle after acceptance keeps one compare and the offset
-  always_ff @(posedge clk) begin
+  // Band of the new entry. The four prices are compared pairwise as they
+  // arrive, six compares side by side, and the cycle after acceptance only
+  // selects the lowest and the highest from the held prices by those bits.
+  // Each bid and ask pair is ordered first and the two pairs' ends are then
+  // compared, so each pick is a value that the four-way min or max gives.
+  always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (ref_data[127-64*i -: 32] < ref_data[95-64*i -: 32]) begin
-        pair_low[i] <= ref_data[127-64*i -: 32];
-        pair_high[i] <= ref_data[95-64*i -: 32];
-      end else begin
-        pair_low[i] <= ref_data[95-64*i -: 32];
-        pair_high[i] <= ref_data[127-64*i -: 32];
-      end
+      price[2*i] = ref_data[127-64*i -: 32];
+      price[2*i+1] = ref_data[95-64*i -: 32];
+    end
+    for (int i = 0; i < 4; i++) begin
+      held_price[i] = ref_hold[127-32*i -: 32];
     end
   end
+
+  always_ff @(posedge clk) begin
+    less_01 <= price[0] < price[1];
+    less_02 <= price[0] < price[2];
+    less_03 <= price[0] < price[3];
+    less_12 <= price[1] < price[2];
+    less_13 <= price[1] < price[3];
+    less_23 <= price[2] < price[3];
+  end
+
+  // the lower of each pair, then the lower of the two; the higher likewise
+  assign low_a = less_01 ? 2'd0 : 2'd1;
+  assign low_b = less_23 ? 2'd2 : 2'd3;
+  assign high_a = less_01 ? 2'd1 : 2'd0;
+  assign high_b = less_23 ? 2'd3 : 2'd2;
+  assign low_first = less_01 ? (less_23 ? less_02 : less_03) : (less_23 ? less_12 : less_13);
+  assign high_first = !(less_01 ? (less_23 ? less_13 : less_12) : (less_23 ? less_03 : less_02));
 
   assign alloc_valid = ref_hold_valid;
   assign alloc_index = tail_index;
   assign alloc_instrument = ref_hold[135:128];
-  assign alloc_low = pair_low[0] < pair_low[1] ? pair_low[0] : pair_low[1];
-  assign alloc_high = pair_high[0] > pair_high[1] ? pair_high[0] : pair_high[1];
+  assign alloc_low = low_first ? held_price[low_a] : held_price[low_b];
+  assign alloc_high = high_first ? held_price[high_a] : held_price[high_b];
 
   // scan queue
   assign next_index = head_index + {2'd0, scan_active};
