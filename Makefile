@@ -44,8 +44,10 @@ ROUTE_REPORTS = build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
 ROUTE_LOG = build/$(1)/orfs/logs/asap7/$(1)/base/5_2_route.log
 route-check-part: $(PART_FINAL)
 	python3 scripts/route_check.py --level pre_part --drc $(call ROUTE_REPORTS,pre_part) --log $(call ROUTE_LOG,pre_part)
+# the top's last detailed route is that of its timing ECO
 route-check-top: $(TOP_FINAL)
-	python3 scripts/route_check.py --level pre_top --drc $(call ROUTE_REPORTS,pre_top) --log $(call ROUTE_LOG,pre_top)
+	python3 scripts/route_check.py --level pre_top --drc build/pre_top/orfs/reports/asap7/pre_top/base/eco_route_drc.rpt \
+		--log build/pre_top/orfs/logs/asap7/pre_top/base/7_eco.log
 route-check-fault: $(PART_FINAL)
 	mkdir -p build/faults
 	{ cat $(call ROUTE_REPORTS,pre_part); printf 'violation type: Short\n\tsrcs: net:planted\n'; } > build/faults/route_drc.rpt

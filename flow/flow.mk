@@ -103,8 +103,12 @@ PART_UNGATED := u_downlink.in_* u_downlink.spare_*
 $(PART_NETLIST): $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK)
 	$(call SYNTHESIZE,pre_part,$(PART_SYNTH_DIR),$(PART_RTL),$(PART_SDC),,,$(PART_UNGATED))
 
+# The requeue output's registers load on rq_ready, which comes late from the
+# east port; on multiplexers it meets the registers' data pins and not the
+# earlier enable of a clock gate (sign-off setup, rq_ready to clock gates).
+TOP_UNGATED := u_requeue.out_data* u_requeue.spare_data* u_requeue.next_stamp* u_requeue.requeue_count*
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK) $(PART_ABSTRACT_LIB)
-	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB))
+	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB),$(TOP_UNGATED))
 
 $(PART_PLACED_ODB): $(PART_NETLIST) $(PART_SDC) $(PART_SETTINGS)
 	$(call start_layout,$(PART_NETLIST),$(PART_RESULTS),$(PART_SDC),$(PART_WORK),$(PART_SETTINGS))
@@ -145,14 +149,33 @@ $(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
 	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_top/write_def.log 2>&1
 
 # the routed top
-TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+TOP_ROUTED_ODB := $(TOP_RESULTS)/6_final.odb
+$(TOP_ROUTED_ODB): $(TOP_PLACED_ODB) $(PART_FINAL)
+	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
+
+# The timing ECO on the routed top (top_eco.tcl), as the flow variant eco:
+# the repair and the routing of the nets it touched, then the stock finish
+# steps (fill, extraction, final report) and the GDS merge on its database.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pre_top/eco
+TOP_ECO_ROUTED := $(TOP_ECO_RESULTS)/5_route.odb
+TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
+# Its setup margin, and the share of new buffers that its hold repair may add.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=30
+$(TOP_ECO_ROUTED): $(TOP_ROUTED_ODB) $(FLOW_DIR)/scripts/top_eco.tcl
+	rm -rf $(TOP_ECO_RESULTS)
+	$(ORFS_TOP) $(TOP_ECO_SETTINGS) ECO_RESULTS=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco.tcl \
+		RUN_LOG_NAME_STEM=7_eco run
+	grep -q "^top_eco: done" $(TOP_WORK)/logs/asap7/pre_top/base/7_eco.log
+	test -f $@
+$(TOP_FINAL_ODB): $(TOP_ECO_ROUTED)
+	$(ORFS_TOP) FLOW_VARIANT=eco do-finish
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
+	test -f $(TOP_ECO_RESULTS)/6_final.gds
 TOP_FINAL_DIR := $(BUILD_DIR)/pre_top/final
 TOP_FINAL := $(addprefix $(TOP_FINAL_DIR)/pre_top,.def .gds .v .spef .sdc)
-$(TOP_FINAL_ODB): $(TOP_PLACED_ODB) $(PART_FINAL)
-	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
 $(TOP_FINAL) &: $(TOP_FINAL_ODB)
 	mkdir -p $(TOP_FINAL_DIR)
-	for kind in def gds v spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/pre_top.$$kind; done
+	for kind in def gds v spef sdc; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/pre_top.$$kind; done
 final-top: $(TOP_FINAL)
 
 # any stage of the stock flow by hand, as make orfs-part-clean_place
