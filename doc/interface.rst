@@ -806,7 +806,7 @@ reset value by the core reset only.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50524531 at three lanes
+     - 0x50524541 at four lanes
      - [31:8] 0x505245, [7:4] ``LANES``, [3:0] version 1
    * - 0x004
      - ``MAX_OFFSET``
