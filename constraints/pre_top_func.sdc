@@ -76,6 +76,11 @@ set_input_delay {*}$cfg_outside -max 357 [get_ports scan_in[39]]
 set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in[39]]
 set_output_delay {*}$cfg_outside -max 357 [get_ports scan_out[39]]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[39]]
+# In mission mode scan_en is held at 0, and the scan_in ports reach only scan
+# flops' SI pins and partition scan_in pins behind AND gates opened by
+# scan_en (make scan-port-paths), so no mission register takes their data.
+# Their setup is judged in shift mode; the hold check stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # south: resets
 # Both resets are asynchronous and reach only their two-flop synchronizers,

@@ -286,3 +286,22 @@ utilization-fault:
 	@$(call analysis_fault,$(UTILIZATION_ENVIRONMENT) UTILIZATION_FIGURES=$(UTILIZATION_FAULT_DIR)/run/figures.txt \
 		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/utilization_summary.tcl,$(UTILIZATION_FAULT_DIR)/summary.log,utilization,\
 		pre_part (6[5-9]|[7-9][0-9])\.[0-9]% start,every flop of the synthesized partition a four-drive scan flop)
+
+# The mission mode's setup false path from the top's scan_in ports holds
+# only if those ports reach nothing but scan inputs; the fault adds a
+# mission port, whose paths end on data pins, so the check must fail.
+SCAN_PATHS_ENVIRONMENT = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
+	SCAN_PATHS_PART_LEF='$(PART_ABSTRACT_LEF)' SCAN_PATHS_PART_LIB='$(PART_ABSTRACT_LIB)'
+.PHONY: scan-port-paths scan-port-paths-fault
+scan-port-paths:
+	@$(call analysis_copy,$(ANALYSIS_TOP_FINAL_NETLIST),$(ANALYSIS_DIR)/scan_paths/inputs/pre_top.v,$@)
+	@$(SCAN_PATHS_ENVIRONMENT) SCAN_PATHS_INPUTS=$(ANALYSIS_DIR)/scan_paths/inputs SCAN_PATHS_PORTS='scan_in[*]' \
+		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/scan_port_paths.tcl > $(ANALYSIS_DIR)/scan_paths/check.log 2>&1; \
+		status=$$?; grep "^scan port paths" $(ANALYSIS_DIR)/scan_paths/check.log | tail -n 5; \
+		grep -q "PASS$$" $(ANALYSIS_DIR)/scan_paths/check.log && [ $$status -eq 0 ]
+scan-port-paths-fault:
+	@$(call analysis_copy,$(ANALYSIS_TOP_FINAL_NETLIST),$(ANALYSIS_DIR)/scan_paths_fault/inputs/pre_top.v,$@)
+	@! $(SCAN_PATHS_ENVIRONMENT) SCAN_PATHS_INPUTS=$(ANALYSIS_DIR)/scan_paths_fault/inputs SCAN_PATHS_PORTS='scan_in[*] ord_valid' \
+		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/scan_port_paths.tcl > $(ANALYSIS_DIR)/scan_paths_fault/check.log 2>&1
+	@grep -q "^scan port paths: FAIL, ord_valid reaches" $(ANALYSIS_DIR)/scan_paths_fault/check.log
+	@echo "scan-port-paths-fault: the check failed on a mission port, as it must"

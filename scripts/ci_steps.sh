@@ -86,7 +86,7 @@ step reset_x make reset-x
 step reset_x_fault make reset-x-fault
 
 # figures the sign-off command doesn't measure, with their faults
-for check in flat-timing skew slvt-share gating-share idle-power utilization; do
+for check in flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do
   step "${check//-/_}" make "$check"
   step "${check//-/_}_fault" make "$check-fault"
 done
