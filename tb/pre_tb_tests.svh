@@ -1176,6 +1176,38 @@
     end
   endtask
 
+  // the same rings in one partition at a time: the last two lanes interleaved, every order of
+  // the first of them moving and the second moving after its first eight slots, so that both
+  // stall behind their merge; identical partitions must give the same SCAN_CYCLES
+  task automatic stall_in_each_partition(int instrument);
+    logic [31:0] value;
+    logic [31:0] first;
+    first = '0;
+    for (int part = 0; part < part_count; part++) begin
+      fresh_core();
+      hold_requeue_moves = 1'b1;
+      for (int n = 0; n < 32; n++) begin
+        send(insert_op(part, NL - 2, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+        send(insert_op(part, NL - 1, order(n < 8 ? instrument + 1 : instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+      end
+      wait_ops_sent(400);
+      wait_cycles(16);
+      send_reference(make_reference(instrument, 1, 0));
+      finish_scan(2000);
+      axi_read(R_SCAN_CYCLES, value);
+      requeue_moves.delete();
+      hold_requeue_moves = 1'b0;
+      settle(1000, $sformatf("stalled lanes of partition %0d", part));
+      note($sformatf("stalled lanes of partition %0d: SCAN_CYCLES %0d, stall %0d", part, value[15:0], value[31]));
+      if (part == 0)
+        first = value;
+      else if (value !== first)
+        fail($sformatf("stalled lanes of partition %0d: SCAN_CYCLES %08x, partition 0 gave %08x", part, value, first));
+    end
+    if (!first[31])
+      fail($sformatf("lanes interleaved behind one merge did not stall: SCAN_CYCLES %08x", first));
+  endtask
+
   task automatic test_priority();
     record_t record;
     record_t m_order;
@@ -1354,6 +1386,9 @@
     requeue_moves.delete();
     hold_requeue_moves = 1'b0;
     settle(2000, "sequences across the wrap");
+
+    // stalled passes of the same rings in each partition
+    stall_in_each_partition(11);
 
     // S5: a lane whose sequences lie above its partner's
     fresh_core();
@@ -1588,6 +1623,39 @@
     settle(2000, "cancels of queued inserts");
   endtask
 
+  // three inserts queued behind a pass in one lane of each partition, a move onto each of their
+  // slots, which the queue's projection must reject, and a fourth insert that fills the queue;
+  // the inserts are moving orders of the given instrument, so a later scan shows every record
+  task automatic queue_lookups(int lane, int reference_instrument, int instrument);
+    int base [NP];
+    int source [NP];
+    send_reference(make_reference(reference_instrument, 1, 1));
+    wait_references_sent(100);
+    for (int part = 0; part < part_count; part++) begin
+      base[part] = tail[part][lane];
+      source[part] = -1;
+      for (int slot = SLOTS - 1; slot >= 0; slot--)
+        if (live[part][lane][slot])
+          source[part] = slot;
+      if (source[part] < 0)
+        fail($sformatf("lane %0d of partition %0d has no live slot to move", lane, part));
+      for (int n = 0; n < 4; n++)
+        if (live[part][lane][(base[part] + n) % SLOTS])
+          fail($sformatf("lane %0d of partition %0d has slot %0d live ahead of its tail", lane, part,
+                         (base[part] + n) % SLOTS));
+    end
+    for (int part = 0; part < part_count; part++) begin
+      for (int n = 0; n < 3; n++)
+        send(insert_op(part, lane, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+      send(move_op(part, lane, source[part], base[part], next_seq()), 9);
+      send(move_op(part, lane, source[part], (base[part] + 2) % SLOTS, next_seq()), 9);
+      send(move_op(part, lane, source[part], (base[part] + 1) % SLOTS, next_seq()), 9);
+      send(insert_op(part, lane, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    end
+    wait_ops_sent(400);
+    settle(2000, "moves onto queued inserts");
+  endtask
+
   // sweep rings: even lanes wrapped with the tail in groups 0 to 3, odd lanes unwrapped with the
   // tail in groups 12 to 15, and every order's instrument its ring position
   function automatic bit sweep_wrapped(int part, int lane);
@@ -1698,6 +1766,9 @@
     wait_ops_sent(8000);
     for (int lane = 0; lane < lane_count; lane++)
       queue_cancels(lane, 41);
+    for (int lane = 0; lane < lane_count; lane++)
+      queue_lookups(lane, 43, 41);
+    check_registers("moves onto queued inserts");
     send_reference(make_reference(41, 2, 2));
     settle(3000, "after cancels of queued inserts");
     check_registers("lanes end");
