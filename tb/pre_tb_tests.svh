@@ -1176,36 +1176,41 @@
     end
   endtask
 
-  // the same rings in one partition at a time: the last two lanes interleaved, every order of
-  // the first of them moving and the second moving after its first eight slots, so that both
-  // stall behind their merge; identical partitions must give the same SCAN_CYCLES
+  // the same rings in one partition and lane pair at a time: the pair interleaved, every order
+  // of its first lane moving and the second moving after its first eight slots, so that both
+  // stall behind their merge; identical partitions and pairs must give the same SCAN_CYCLES
   task automatic stall_in_each_partition(int instrument);
     logic [31:0] value;
     logic [31:0] first;
+    int low;
     first = '0;
-    for (int part = 0; part < part_count; part++) begin
-      fresh_core();
-      hold_requeue_moves = 1'b1;
-      for (int n = 0; n < 32; n++) begin
-        send(insert_op(part, NL - 2, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
-        send(insert_op(part, NL - 1, order(n < 8 ? instrument + 1 : instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    for (int pair = 0; pair < 2; pair++)
+      for (int part = 0; part < part_count; part++) begin
+        low = pair * (NL - 2);
+        fresh_core();
+        hold_requeue_moves = 1'b1;
+        for (int n = 0; n < 32; n++) begin
+          send(insert_op(part, low, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+          send(insert_op(part, low + 1, order(n < 8 ? instrument + 1 : instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+        end
+        wait_ops_sent(400);
+        wait_cycles(16);
+        send_reference(make_reference(instrument, 1, 0));
+        finish_scan(2000);
+        axi_read(R_SCAN_CYCLES, value);
+        requeue_moves.delete();
+        hold_requeue_moves = 1'b0;
+        settle(1000, $sformatf("stalled lanes %0d and %0d of partition %0d", low, low + 1, part));
+        note($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %0d, stall %0d", low, low + 1, part,
+                       value[15:0], value[31]));
+        if (pair == 0 && part == 0)
+          first = value;
+        else if (value !== first)
+          fail($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %08x, lanes 0 and 1 of partition 0 gave %08x",
+                         low, low + 1, part, value, first));
       end
-      wait_ops_sent(400);
-      wait_cycles(16);
-      send_reference(make_reference(instrument, 1, 0));
-      finish_scan(2000);
-      axi_read(R_SCAN_CYCLES, value);
-      requeue_moves.delete();
-      hold_requeue_moves = 1'b0;
-      settle(1000, $sformatf("stalled lanes of partition %0d", part));
-      note($sformatf("stalled lanes of partition %0d: SCAN_CYCLES %0d, stall %0d", part, value[15:0], value[31]));
-      if (part == 0)
-        first = value;
-      else if (value !== first)
-        fail($sformatf("stalled lanes of partition %0d: SCAN_CYCLES %08x, partition 0 gave %08x", part, value, first));
-    end
     if (!first[31])
-      fail($sformatf("lanes interleaved behind one merge did not stall: SCAN_CYCLES %08x", first));
+      fail($sformatf("two lanes interleaved behind one merge did not stall: SCAN_CYCLES %08x", first));
   endtask
 
   task automatic test_priority();
