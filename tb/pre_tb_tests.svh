@@ -1178,15 +1178,18 @@
 
   // the same rings in one partition and lane pair at a time: the pair interleaved, every order
   // of its first lane moving and the second moving after its first eight slots, so that both
-  // stall behind their merge; identical partitions and pairs must give the same SCAN_CYCLES
+  // stall behind their merge; identical partitions must give the same SCAN_CYCLES for a pair,
+  // and so must both pairs where a power-of-two lane count puts their merges at one depth
   task automatic stall_in_each_partition(int instrument);
     logic [31:0] value;
-    logic [31:0] first;
+    logic [31:0] first [2];
     int low;
-    first = '0;
+    int group;
+    first = '{default: '0};
     for (int pair = 0; pair < 2; pair++)
       for (int part = 0; part < part_count; part++) begin
         low = pair * (NL - 2);
+        group = ((NL & (NL - 1)) == 0) ? 0 : pair;
         fresh_core();
         hold_requeue_moves = 1'b1;
         for (int n = 0; n < 32; n++) begin
@@ -1203,14 +1206,15 @@
         settle(1000, $sformatf("stalled lanes %0d and %0d of partition %0d", low, low + 1, part));
         note($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %0d, stall %0d", low, low + 1, part,
                        value[15:0], value[31]));
-        if (pair == 0 && part == 0)
-          first = value;
-        else if (value !== first)
-          fail($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %08x, lanes 0 and 1 of partition 0 gave %08x",
-                         low, low + 1, part, value, first));
+        if (part == 0 && (pair == 0 || group == 1))
+          first[group] = value;
+        else if (value !== first[group])
+          fail($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %08x, lanes %0d and %0d of partition 0 gave %08x",
+                         low, low + 1, part, value, group * (NL - 2), group * (NL - 2) + 1, first[group]));
+        if (!value[31])
+          fail($sformatf("lanes %0d and %0d of partition %0d interleaved behind one merge did not stall: SCAN_CYCLES %08x",
+                         low, low + 1, part, value));
       end
-    if (!first[31])
-      fail($sformatf("two lanes interleaved behind one merge did not stall: SCAN_CYCLES %08x", first));
   endtask
 
   task automatic test_priority();
