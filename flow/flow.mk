@@ -80,7 +80,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_W
 
 # A new netlist, constraint or flow setting starts the layout afresh; the
 # stamp follows their content, not their dates.
-LAYOUT_SCRIPTS := $(filter-out %/part_views.tcl %/picture.tcl %/write_def.tcl %/write_netlist.tcl, \
+LAYOUT_SCRIPTS := $(filter-out %/part_views.tcl %/top_eco.tcl %/picture.tcl %/write_def.tcl %/write_netlist.tcl, \
 	$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(filter-out %/top_clock.tcl %/top_post_cts.tcl %/top_partitions.tcl %/top_pdn.tcl %/top_pins.tcl, $(LAYOUT_SCRIPTS))
 TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(filter-out %/part_clock.tcl %/part_post_cts.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
@@ -159,8 +159,10 @@ $(TOP_ROUTED_ODB): $(TOP_PLACED_ODB) $(PART_FINAL)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pre_top/eco
 TOP_ECO_ROUTED := $(TOP_ECO_RESULTS)/5_route.odb
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
-# Its setup margin, and the share of new buffers that its hold repair may add.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=30
+# Its setup and hold margins, the setup slack within which flow hold buffers
+# are taken out, and the share of new buffers that its hold repair may add; the hold margin is below the flow's, because sign-off's hold came
+# within 1 ps of the ECO's own on the routed top.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_UNPAD_MARGIN=40 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_MARGIN=15 ECO_HOLD_BUFFER_PERCENT=30
 $(TOP_ECO_ROUTED): $(TOP_ROUTED_ODB) $(FLOW_DIR)/scripts/top_eco.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	$(ORFS_TOP) $(TOP_ECO_SETTINGS) ECO_RESULTS=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco.tcl \

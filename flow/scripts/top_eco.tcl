@@ -11,8 +11,16 @@ set_propagated_clock [all_clocks]
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The port budgets follow the registers' mean clock arrival, which the
+# flow's constraints fixed when the tree was built; they are read again on
+# the routed tree, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/flow_sdc.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 puts "top_eco: before the repair"
 report_worst_slack -max -digits 1
@@ -48,10 +56,47 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# setup first, then hold with the buffers it needs, each on its own margin
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+# The flow's hold repair, timed on constraints fixed when the tree was built,
+# left port paths 40 to 80 ps over their hold at FF, with setup missed by a
+# few ps at SS. Hold buffers on the paths within ECO_UNPAD_MARGIN of their
+# setup are taken out, and the hold repair below puts back what the routed
+# tree needs. The margin is wide, because sign-off's own extraction read
+# long port wires up to 12 ps slower than the flow's.
+set padded {}
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_UNPAD_MARGIN) -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[string match {hold[0-9]*} $name] && [get_property [get_property $cell liberty_cell] is_buffer]} {
+      dict set padded $name 1
+    }
+  }
+}
+puts "top_eco: [dict size $padded] hold buffers on paths within the setup margin taken out"
+if {[dict size $padded] > 0} {
+  remove_buffers [get_cells [dict keys $padded]]
+}
+
+# Setup first, then hold with the buffers it needs, each on its own margin;
+# hold buffers may not take a path's setup slack below ECO_HOLD_SETUP_MARGIN.
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+}
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+}
+repair_setup
+repair_hold
+
+# Hold buffers on long wires left slews over the cells' limit (0.50 ns
+# against 0.32 at SS), so the slews are repaired after each hold repair,
+# and setup and hold once more between them.
+repair_design -verbose
+repair_setup
+repair_hold
+repair_design -verbose
 
 # Unchanged cells stay where they are: the detailed placer moves only new
 # and resized cells.

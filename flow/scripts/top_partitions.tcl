@@ -56,3 +56,25 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
   }
 }
+
+# The requeue unit meets the match engine's rq_ready and drives rq_valid and
+# rq_data on the east edge, and both sides of it are port budgets; left to
+# itself the placer drew it to the root merge, 275 um from its ports. It is
+# held to the east end of the spine, as the floorplan plans it.
+set requeue_width 60.0
+set x0 [expr {round(($width - $requeue_width) * $dbu)}]
+set x1 [expr {round(($width - 2.16) * $dbu)}]
+set y0 [expr {round(($spine_south + 0.54) * $dbu)}]
+set y1 [expr {round(($spine_north - 0.54) * $dbu)}]
+set region [odb::dbRegion_create $block requeue_east]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region requeue_east]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_requeue.*} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "top_partitions: $members requeue cells held to the east end of the spine"
