@@ -25,3 +25,6 @@ SIMULATE_GATES := -nospecify
 # switching activity of one scope (bench.instance) as SAIF, from a start in ps to the end of
 # the run, added to the plusargs of SIMULATE: $(call SIMULATE_ACTIVITY,file,scope,start)
 SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
+# writes the partition's LEF abstract to $::abstract_file, sourced by the view script
+ABSTRACT_HOOK := $(TOOLS_DIR)/abstract.tcl
