@@ -129,8 +129,9 @@ $(PART_FINAL) &: $(PART_FINAL_ODB)
 
 # partition views for the top from the routed database, one corner a session
 PART_VIEW = VIEW_DB=$(PART_FINAL_ODB) VIEW_SPEF=$(PART_RESULTS)/6_final.spef VIEW_DIR=$(PART_VIEW_DIR) \
-	VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/part_views.tcl
-$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) &: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl
+	VIEW_SDC=$(PART_SDC) VIEW_ABSTRACT_HOOK=$(ABSTRACT_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/part_views.tcl
+$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) &: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl $(ABSTRACT_HOOK)
 	VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_slow.log 2>&1
 $(PART_VIEW_DIR)/pre_part_typical.lib: $(PART_FINAL_ODB) $(FLOW_DIR)/scripts/part_views.tcl
 	VIEW_CORNER=typical VIEW_LIBS='$(TYPICAL_LIBS)' $(PART_VIEW) > $(BUILD_DIR)/pre_part/views_typical.log 2>&1

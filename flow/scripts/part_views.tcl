@@ -21,12 +21,13 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name pre_part_$::env(VIEW_CORNER) $::env(VIEW_DIR)/pre_part_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
-  # The abstract keeps the shapes as they are within 0.4 um of the edges,
-  # which covers the pin strip that the top routes in, and closes the rest.
-  # A merged strip on the pin layer had taken the pins in, and a grown
-  # obstruction over the pins' own wire ends left end-of-line keep-out faults
-  # at the top, on shapes that are the pin's own net.
-  write_abstract_lef -bloat_factor 0 -edge_detail 0.4 $::env(VIEW_DIR)/pre_part.lef.full
+  # The abstract keeps the shapes as they are near the edges, which covers
+  # the pin strip that the top routes in, and closes the rest
+  # (VIEW_ABSTRACT_HOOK). A merged strip on the pin layer had taken the pins
+  # in, and a grown obstruction over the pins' own wire ends left end-of-line
+  # keep-out faults at the top, on shapes that are the pin's own net.
+  set ::abstract_file $::env(VIEW_DIR)/pre_part.lef.full
+  source $::env(VIEW_ABSTRACT_HOOK)
 
   # Each M5 obstruction that touches an M5 pin is metal of that pin's net (the
   # partition's wire onto it), so it joins the pin's port; the top then sees
