@@ -115,7 +115,7 @@ S5 is open as a known limit.
        figure of 3.0 mW, with the IR limit split 0.5% and 2.5% and a denser
        M8 and M9 mesh.
      - sign-off power and IR checks at both levels: the routed partition
-       reads 18.05 mW for its six macros and 0.33% of drop
+       reads 24.06 mW for its eight macros and 0.33% of drop
      - covered
    * - R10
      - An insert for a lane in its pass blocks the downlink, and a cancel

@@ -198,6 +198,76 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - not measured
      - Top to GDS
+   * - part-l4-route-a
+     - ``f76bc0b``, four lanes, 155.682 x 140.67 um
+     - routed, GDS
+     - +13.4 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 14,855
+     - Four lanes a partition
+   * - top-l4-a
+     - ``f76bc0b``, 662.58 x 331.29 um, exact abstract
+     - routed, GDS
+     - -49.3 (sign-off)
+     - -9,204
+     - -39.9 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top closure at four lanes
+   * - top-l4-b
+     - ``cb22ff6``, intake compares, requeue multiplexers, ECO
+     - ECO, GDS
+     - -55.8 (sign-off)
+     - -4,390
+     - -1.1 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top closure at four lanes
+   * - top-l4-clk
+     - as top-l4-b, own register net
+     - routed, GDS
+     - -113.8 (flow)
+     - -26,118
+     - -66.0 (flow)
+     - n/a
+     - not checked
+     - not measured
+     - Top closure at four lanes
+   * - top-l4-c
+     - ``990cfd6``, scan ports off the flow's setup
+     - ECO, GDS
+     - -10.7 (sign-off)
+     - -74
+     - met (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top closure at four lanes
+   * - top-l4-d
+     - as top-l4-c, requeue held east
+     - ECO, GDS
+     - -2.6 (sign-off)
+     - -3
+     - met (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top closure at four lanes
+   * - top-l4-e
+     - ``d69e285``, ECO reads the constraints again, unpads and repairs slews
+     - ECO, GDS
+     - -1.0 (sign-off)
+     - -1
+     - -5.1 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top closure at four lanes
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
