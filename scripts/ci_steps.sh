@@ -70,7 +70,7 @@ step early_pre_top signoff run signoff/pre_top.toml --early build/pre_top/placed
 
 # the routed levels: constraints, macros, supplies, routing and slack
 for level in pre_part pre_top; do
-  step "layout_$level" signoff run "signoff/$level.toml" --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
+  step "layout_$level" signoff run "signoff/$level.toml" --only placement,macros,grid,routing,constrained,exceptions,sdc,slack,frozen \
     --out "build/ci/signoff/$level-layout"
 done
 

@@ -17,6 +17,13 @@ sdc = ["constraints/pre_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pre_top_shift.sdc"]
 
+# The timing ECO on the routed top may only size cells, add and take out
+# buffers and reroute the nets it touched; its start is the flow's routed
+# database.
+[frozen]
+start = "build/pre_top/orfs/results/asap7/pre_top/base/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
 # the record macro counts exactly 3 mW, so its view is read without its own
 # power tables
 [[macro]]
