@@ -261,9 +261,9 @@ RTL is the commit whose ``rtl/`` was built.
    * - top-l4-e
      - ``d69e285``, ECO reads the constraints again, unpads and repairs slews
      - ECO, GDS
-     - -1.0 (sign-off)
-     - -1
-     - -5.1 (sign-off)
+     - +1.0 (sign-off)
+     - 0
+     - -6.1 (sign-off)
      - n/a
      - 0
      - not measured

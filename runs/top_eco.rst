@@ -96,8 +96,8 @@ and slews (28 pins over 0.32 ns after its first hold repair) twice over.
    * - top-l4-e
      - ECO reads the constraints again, takes out excess hold buffers,
        repairs slews
-     - -1.0 ps, 1 endpoint
-     - -5.1 ps (FF), 1 endpoint
+     - +1.0 ps
+     - -6.1 ps (FF), 1 endpoint
 
 Tried and not kept
 ==================
@@ -123,7 +123,14 @@ Tried and not kept
 Open
 ====
 
-Both misses left sit on west input ports, where the registers are clocked
+The figures of top-l4-e are those of a clean build (the CI run of
+``a764669``, whose flow files are those of the recorded build).
+One ECO run on the working build gave another database (-1.0 ps setup and
+-5.1 ps hold at sign-off); run again there, and twice at one thread, the
+ECO gave the clean build's database, with the same DEF byte for byte, and
+the cause of the odd run was not found.
+
+The miss left sits on a west input port, where the register is clocked
 early against the port reference at SS and late at FF: the reference
 register sits behind two RVT clock gates and the port registers on an
 ungated branch, whose delays scale differently between the corners.
