@@ -2,67 +2,51 @@
 Sign-off, excerpts
 =====================
 
-Short excerpts of ``signoff run`` on the routed levels.
-The partition's run is of the build of ``3d40b61`` (RTL frozen at
-``0f96bed``, which differs only in simulation-only assertion guards).
-The top's full run is of the build of ``3d40b61``, before the assertion
-guards and before the top counted the partitions' power from their own
-runs, so its gate-level, power and IR lines were run again on their own
-(below).
+Short excerpts of ``signoff run`` in full on the routed levels of the build
+of ``2daa1db`` (four lanes; the top after its timing ECO), each run with
+``--record``, the partition first.
 
-pre_part, full run with ``--record``
-====================================
-
-The one failure was a pending row that matched this level and whose check
-passed; the row now names only the top, and the full run that followed,
-compared with the recorded figures, passes:
-
-::
-
-   PASS  record       22 of 22 items passed
-   SIGNOFF PASS pre_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-
-The run with ``--record`` read:
+pre_part
+========
 
 ::
 
    PASS  slack        36 of 36 items passed
-   PASS  gatesim      24 of 24 runs (synthesized and final, three random starts and all ones)
-   PASS  mutants      2 of 2 items passed (26 of 30, 16 of 20)
-   PASS  coverage     3 of 3 items passed
-   PASS  power        3 of 3 items passed (24.7 mW, 18.0 mW in six macros)
-   PASS  ir           2 of 2 items passed (0.33% against 0.5%)
+   PASS  routing      6 of 6 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   FAIL  record       nothing fails under the pending row pre_*:record: remove the row
-   SIGNOFF FAIL pre_part (not signed off): 27 passed; failed: record
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (27 of 30, 17 of 20)
+   PASS  coverage     3 of 3 items passed (99.71% lines, 99.42% branches)
+   PASS  power        3 of 3 items passed (31.54 mW at TT on the workload)
+   PASS  ir           2 of 2 items passed (0.33% against 0.5%, 2.33 mV at
+                      lanes[3].u_lane.u_bank0.u_macro)
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pre_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The lock comparison had nothing to compare in the working copy of this run;
+CI's first step compares it.
 
 pre_top
 =======
 
+The top's run was made after the partition's run had passed, on the build
+whose ECO a clean build reproduces byte for byte.
+
 ::
 
-   FAIL  slack        setup/func/SS: -0.05026 ns, u_hazard.tested_lower[1] to clockgate$_336/ENA;
-                      291 of 30568 endpoints miss, by 5.961 ns in all
-                      hold/func/FF: -0.028464 ns, u_hazard.entry_low[5][2] to
-                      u_merge.g_pair[0].u_node.side[0].entry[0][13]/SI; 146 of 30564 endpoints miss
-   FAIL  routing      rules/Lef58EolKeepOut/M5: 96, between the top's wires and the partitions' pin edge
+   OPEN  slack        31 of 36 items passed
+                      hold/func/FF: -0.006054 ns, ref_data[3] to u_intake.ref_hold[3]/D;
+                      1 of 30296 endpoints miss (setup met, +0.000988 ns at SS)
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       6 of 6 items passed (the ECO against the flow's routed DEF)
+   PASS  gatesim      24 of 24 items passed
+   OPEN  mutants      1 of 2 items passed (25 of 30 against 85%, 17 of 20)
+   PASS  coverage     3 of 3 items passed (99.85% lines, 99.18% branches)
+   PASS  power        4 of 4 items passed (261.7 mW at TT, 252.3 mW in the partitions)
+   PASS  ir           2 of 2 items passed (1.66% against 2.5%, 11.6 mV at u_part3)
    PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  clocks       16 of 16 items passed
-   SIGNOFF FAIL pre_top (not signed off): 21 passed; failed: gatesim, routing, power, ir, slack, levels, record
-
-The top's gate-level runs were repeated after the assertion guards:
-24 of 24 pass.
-
-The top's power and IR were run again once each partition counted with its
-own run's power:
-
-::
-
-   PASS  power        4 of 4 items passed
-           note: each pre_part counts with the 24.7 mW of its own run
-   PASS  ir           2 of 2 items passed
-           note: static, with ideal supplies: VDD at the 480 points of power.sources;
-                 VSS at the 350 points of power.sources
-   figures: power_mw=207.15, ir_drop_pct=1.426 (against 2.5)
+   PASS  levels       1 of 1 items passed (the partition's run says PASS)
+   N/A   record       figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pre_top (not signed off): 27 passed; open: mutants, slack; not applicable: lock, antenna, rebuilt, faults, record
