@@ -161,10 +161,17 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pre_top/eco
 TOP_ECO_ROUTED := $(TOP_ECO_RESULTS)/5_route.odb
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 # Its setup and hold margins, the setup slack within which flow hold buffers
-# are taken out, and the share of new buffers that its hold repair may add; the hold margin is below the flow's, because sign-off's hold came
-# within 1 ps of the ECO's own on the routed top.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_UNPAD_MARGIN=40 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_MARGIN=15 ECO_HOLD_BUFFER_PERCENT=30
-$(TOP_ECO_ROUTED): $(TOP_ROUTED_ODB) $(FLOW_DIR)/scripts/top_eco.tcl
+# are taken out, and the share of new buffers that its hold repair may add.
+# The hold margin of 12 ps covers the change from the ECO's estimated wires to
+# the routed ones on the nets that it routes again: with 3 ps, one west port
+# path met hold in the ECO and missed by 6 ps at sign-off.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_UNPAD_MARGIN=40 ECO_HOLD_MARGIN=12 ECO_HOLD_SETUP_MARGIN=15 ECO_HOLD_BUFFER_PERCENT=30
+# the settings are kept in a file that changes only with them, so that new
+# margins run the ECO again
+TOP_ECO_SETTINGS_FILE := $(BUILD_DIR)/pre_top/eco_settings.txt
+$(shell mkdir -p $(BUILD_DIR)/pre_top && echo '$(TOP_ECO_SETTINGS)' | cmp -s - $(TOP_ECO_SETTINGS_FILE) || \
+	echo '$(TOP_ECO_SETTINGS)' > $(TOP_ECO_SETTINGS_FILE))
+$(TOP_ECO_ROUTED): $(TOP_ROUTED_ODB) $(FLOW_DIR)/scripts/top_eco.tcl $(TOP_ECO_SETTINGS_FILE)
 	rm -rf $(TOP_ECO_RESULTS)
 	$(ORFS_TOP) $(TOP_ECO_SETTINGS) ECO_RESULTS=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco.tcl \
 		RUN_LOG_NAME_STEM=7_eco run

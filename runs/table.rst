@@ -268,6 +268,16 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - not measured
      - Top closure at four lanes
+   * - top-l4-g
+     - ``d69e285``, ECO hold margin 12 ps
+     - ECO, GDS
+     - +1.4 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - n/a
+     - 0
+     - 186,635
+     - ECO hold margin
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".

@@ -120,6 +120,51 @@ Tried and not kept
 * ``set_wire_rc -clock -layer M5`` before the tree: no change at all in
   the built tree.
 
+ECO hold margin
+===============
+
+The miss of ``top-l4-e`` (hold -6.1 ps at FF on ``ref_data[3]`` into
+``u_intake.ref_hold[3]``) was read again on the routed top with the
+partitions' views, one corner a session.
+The same endpoint had 186.4 ps of setup to spare at SS and only 0.6 ps of
+hold there, so its window was wide and its data path short: the port net
+and two input buffers, with one hold buffer that the ECO had added.
+The ECO had timed that buffer's wires from its own estimate, at 3 ps of
+margin, and the routed wires of the 8,042 nets that it routed again came
+out up to 10 ps faster at FF.
+
+The ECO's hold margin was raised from 3 to 12 ps, with every other setting
+kept (``top-l4-g``).
+Its settings now stand in a file of the build that changes only with them,
+so that new margins run the ECO again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off)
+     - top-l4-e
+     - top-l4-g
+   * - setup SS / TT / FF (ps)
+     - +1.0 / +89.1 / +134.0
+     - +1.4 / +88.0 / +133.9
+   * - hold SS / TT / FF (ps)
+     - +6.2 / -2.1 / -6.1
+     - +29.8 / +17.9 / +11.2
+   * - ECO cells free to move
+     - 5,579
+     - 13,547
+   * - nets routed again
+     - 8,042
+     - 20,141
+   * - hold buffers in the netlist
+     - 23,576
+     - 31,145
+
+The slack check of ``top-l4-g`` passes at every corner in both modes
+(``signoff run signoff/pre_top.toml --only slack``), and the row for the
+top's slack left the pending list.
+The router ended with 0 violations.
+
 Open
 ====
 
@@ -130,8 +175,8 @@ One ECO run on the working build gave another database (-1.0 ps setup and
 ECO gave the clean build's database, with the same DEF byte for byte, and
 the cause of the odd run was not found.
 
-The miss left sits on a west input port, where the register is clocked
-early against the port reference at SS and late at FF: the reference
-register sits behind two RVT clock gates and the port registers on an
-ungated branch, whose delays scale differently between the corners.
-The full sign-off run of this build is recorded in the run table.
+An earlier reading of the last miss put it on a setup and hold window of a
+few ps, set by clock gates whose delays scale differently between the
+corners.
+That was wrong: the endpoint had 186 ps of setup to spare at SS, and the
+miss came from the ECO's hold margin (see "ECO hold margin").
