@@ -72,3 +72,11 @@ reason = "registers are 32-bit words, so the byte offset within a word is not de
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins of the two domains"
+
+# white-box bench of the clock-gate rules, on runs in which partitions go
+# idle and wake again
+[[extra_bench]]
+top = "pre_gate_tb"
+files = ["tb/pre_fault_pkg.sv", "tb/pre_model_pkg.sv", "tb/pre_engine_pkg.sv", "tb/pre_tb.sv", "tb/pre_gate_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset_core", "+test=hazard"]
