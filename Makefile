@@ -80,9 +80,10 @@ bumps: $(TOP_FINAL_DIR)/pre_top.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< > signoff/pre_top.bumps.toml
 
 # Every level from the sources to GDS, then the full sign-off of each level,
-# partition first, and the project's own checks; outside CI.
+# partition first, and the project's own checks; outside CI. The placed DEFs
+# are written too, because the utilization check reads them.
 signoff:
-	$(MAKE) final-part views-part final-top
+	$(MAKE) final-part views-part final-top place-part place-top
 	status=0; \
 	signoff run signoff/pre_part.toml --out build/signoff/pre_part || status=1; \
 	signoff run signoff/pre_top.toml --out build/signoff/pre_top || status=1; \
