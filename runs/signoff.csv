@@ -27,16 +27,16 @@ pre_top,bench_scan_cycles,273
 pre_top,bench_scan_drain_cycles,0
 pre_top,bench_scan_wait_cycles,227
 pre_top,bench_stalled_scans,2
-pre_top,cell_area_um2,10797.4
+pre_top,cell_area_um2,11372.3
 pre_top,core_area_um2,25770.9
 pre_top,die_area_um2,219506
 pre_top,excepted_endpoints,56
 pre_top,exceptions,7
-pre_top,hold_slack_ns,-0.006054
+pre_top,hold_slack_ns,0.011172
 pre_top,max_delays_ns,0.714
 pre_top,period_ns,0.714
-pre_top,power_mw,261.651
-pre_top,setup_slack_ns,0.000988
+pre_top,power_mw,261.73
+pre_top,setup_slack_ns,0.001441
 pre_top,synth_cells,38558
 pre_top,timed_endpoints,61462
-pre_top,wire_length_um,797233
+pre_top,wire_length_um,812999
