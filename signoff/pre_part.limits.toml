@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline fixed at RTL freeze, from the starting utilization of 62%
+[[goal]]
+figure = "die_area_um2"
+max = 21900

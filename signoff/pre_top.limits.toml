@@ -89,3 +89,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_scan_cycles"
 max = 288
+
+# outline fixed at RTL freeze: eight partitions, channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 219507
