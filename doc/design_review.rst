@@ -15,7 +15,8 @@ the ordering models (``make model``), by the CI floorplan check of the
 placed design, or by a check of the sign-off command.
 The last column says whether that run exists and covers the finding now,
 or whether the finding remains open.
-S5 is open as a known limit.
+The fix planned for S5 has its own review in the section Deferred read
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +187,13 @@ S5 is open as a known limit.
        and stalls with the requeue idle, up to about twice the read
        length.
      - medium
-     - None, a known limit. The scan's stall flag is set and it is left
-       out of ``scan_cycles``. A per-slot moved bit with a second read was
-       proposed and is not built.
+     - A lane defers moved records that find its output FIFO full and
+       reads them again after its pass, as the section Deferred read
+       phase below describes.
      - ``+test=priority`` (separated sequence ranges, with the stall flag
        and ``SCAN_CYCLES`` given in the specification's section
        Limitation)
-     - open, known limit
+     - fix planned, see D-rows
    * - S6
      - A MOVE of a record that fails parity writes fresh parity, so the
        corrupted record becomes valid and is priced from bad fields.
@@ -201,3 +202,186 @@ S5 is open as a known limit.
        reports a parity failure of the source slot.
      - ``+test=errors`` (MOVE of a corrupted record)
      - covered
+
+
+Deferred read phase
+===================
+
+To remove the stall of S5, a lane is planned to read every slot once
+without waiting for its output FIFO.
+A moved record that finds the FIFO full, and every moved record after it
+in the pass, is marked in a per-slot deferred bit, the watermark stays
+below it, and the lane reads the marked slots again after its last read,
+before its end marker.
+The rows below were found in that plan and are open until the change
+and its tests exist.
+Cycle counts and areas in the rows are worked out from the plan and the
+present RTL, in which a read issued in cycle c leaves the pricing
+pipeline in cycle c + 5, and come from no simulation or flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Two lanes of one node hold interleaved sequences and every record
+       moves. Both FIFOs fill about 20 cycles into the pass, both lanes
+       defer the rest and freeze their watermarks, and the requeue port is
+       idle from about cycle 35 to 270. The scan completes near 750 cycles
+       where a stalling lane completes near 530, with ``SCAN_CYCLES`` at
+       269 and no flag.
+     - high
+     - Before its first deferral, a lane with a full FIFO stalls as now
+       while the requeue port is backing up, and defers only when a
+       registered requeue-busy bit from the top has been clear for enough
+       cycles to cover the merge tree. After the first deferral reads
+       never wait. Requeue stalls keep a flag of their own.
+     - ``+test=priority`` (two interleaved lanes, every record moved,
+       completion at most 8 + 512 + fill + 10 and the requeue port busy
+       between the first and last requeue)
+     - open
+   * - D2
+     - In S5 the sequence wait is inherent to time priority, so the scan
+       completes and its hazard entry closes no sooner, yet
+       ``SCAN_CYCLES`` reads about 269. The phase is counted in neither
+       ``SCAN_CYCLES`` nor ``SCAN_DRAIN``, and ``scan_cycles`` can no
+       longer exceed 285.
+     - medium
+     - The end marker also carries the lane's phase length, merged as the
+       largest, reported in ``SCAN_CYCLES`` bits [30:16]. Bit 31 means a
+       lane deferred. The workload run also prints each scan's completion
+       against a stated bound, and the specification's section Limitation
+       keeps the sequence wait and the hazard hold.
+     - ``+test=priority`` (S5, register fields against the testbench's
+       count), ``+test=workload`` (completion figure)
+     - open
+   * - D3
+     - The last main read is issued in cycle L and the marker in L + 1,
+       since nothing is deferred yet. The FIFO fills at the exit of the
+       read of L - 2, so that record is deferred in L + 3 and the marker,
+       leaving in L + 6, closes the stream ahead of it.
+     - high
+     - The marker is issued in L + 1 only with a reserved FIFO place for
+       itself and for every main read still in the pipeline. Otherwise
+       the lane chooses between the marker and the phase when the last
+       main read has left.
+     - ``+test=priority`` (FIFO filling at each of the last five exits),
+       assertion that a lane sends nothing after its end marker before
+       the next scan start
+     - open
+   * - D4
+     - A phase credit returns in 7 cycles (issue c, push c + 5, pop
+       c + 6, issue c + 7), so the planned depth of 6 gives 6 reads in 7
+       cycles. Main-pass pushes reserve nothing, so the present credit
+       update overcounts after a main pass.
+     - medium
+     - ``LANE_FIFO_DEPTH`` stays 8, derived in the specification from the
+       7-cycle loop. Credits are loaded with the free places when the
+       phase or the marker starts, and count only phase reads and the
+       marker.
+     - assertion of one phase read a cycle while the link is popped every
+       cycle, ``credit_range`` and ``no_overflow`` in every run
+     - open
+   * - D5
+     - 1,024 deferred flops and the walker bring ``pre_part`` from 12,345
+       flops to about 13,000 or more, over 400 a chain at 32 chains.
+     - high
+     - ``PART_CHAINS`` rises to 34, with the scan ports of both levels and
+       the partition pin plan updated.
+     - scan shift simulation through every chain, CI scan check (longest
+       chain at most 400)
+     - open
+   * - D6
+     - The deferred flops (373 um2 as scan flops), their set and clear
+       logic and the walker take about 650 to 750 um2 a partition, which
+       raises routed utilization from 70.6% to about 73 to 74% in the
+       frozen outline.
+     - medium
+     - Trial synthesis and placement of ``pre_part`` before the change
+       lands, with the figures in the specification's sizes table. Set
+       and clear share the slot decodes of the live bits.
+     - CI flow of ``pre_part`` through detailed routing, floorplan check,
+       early sign-off run
+     - open
+   * - D7
+     - Deferred slots one per 16-slot group cost a group-summary walker a
+       cycle at each crossing. A bit cleared at the exit of its read is
+       found again while the read is in flight. A wrapped ring with tail
+       200 has deferred slots from 250 through 255 to 10.
+     - medium
+     - The specification fixes the walker: bit cleared at issue, a
+       registered group summary with the next group found a cycle ahead,
+       a walk upward modulo 256 from the first deferred slot, one start
+       cycle and one cycle a slot.
+     - assertion of one phase read a cycle, ``+test=priority`` (one
+       deferred slot per group, deferred slots across slot 0, sequences
+       wrapping 2^32)
+     - open
+   * - D8
+     - The last deferred records are cancelled during the phase, and the
+       watermark, raised only by sent records, holds other lanes' orders
+       until the end marker.
+     - low
+     - In the phase the watermark follows every re-read slot with good
+       parity, live or dead, as in the main pass. An assertion shows the
+       watermark known at the first deferral.
+     - ``+test=priority`` (S5, last deferred records cancelled)
+     - open
+   * - D9
+     - A CANCEL reaching the lane in the exit cycle of a re-read does not
+       drop the record and one a cycle earlier does. A record that passed
+       parity in the main pass can fail on its re-read.
+     - low
+     - The specification's section Read pass names the re-read as the
+       deciding read for cancels and parity. A record that fails in the
+       main pass is never deferred, so it is reported once.
+     - ``+test=priority`` (CANCEL in each cycle around a re-read exit and
+       in the main pass after deferral), ``+test=errors`` (upset between
+       the two reads)
+     - open
+   * - D10
+     - A core reset in the phase, with the deferred bits behind a closed
+       gate that the reset does not open, leaves bits set, and the next
+       pass reads slots of the emptied ring again.
+     - low
+     - The phase is a pass state that keeps the lane busy. A gate over
+       the bits has the reset in its enable and is closed whenever the
+       lane gate is. Bits and walker reset, and are asserted clear at pass
+       start.
+     - ``+test=reset_core`` (reset in the phase, then a scan),
+       ``make reset-x``, clock-gate bench on S5
+     - open
+   * - D11
+     - The S5 lane receives its own requeue MOVEs during the phase. The
+       fifth waits in the held-op register and ``ord_ready`` falls until
+       the end marker, as during the present stall.
+     - low
+     - None, the phase waits only for the requeue port. The
+       specification's section Limitation states it.
+     - ``+test=priority`` (S5 with six requeue MOVEs and a queued
+       reference during the phase)
+     - open
+   * - D12
+     - The FIFO is empty at every pass start, so a pass cannot defer all
+       256 slots or its first moved record, and tests of these cannot be
+       built.
+     - low
+     - The largest reachable case replaces them, with 256 moved records
+       in the upper lane of S5.
+     - ``+test=priority`` (deferred count checked)
+     - open
+   * - D13
+     - D3 and D4 are cycle faults that the message-level ordering model
+       cannot show.
+     - medium
+     - The merge node model gains the defer rule, the frozen watermark,
+       the credited phase and the marker choice at two lanes, four slots
+       and a FIFO depth of 2, and checks order and deadlock.
+     - ``make model``
+     - open
