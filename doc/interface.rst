@@ -45,6 +45,18 @@ output the time that the receiver needs after the port before the next
 edge.
 Hold is checked with an external delay of 0.
 
+The clock edge from which the budgets of ``pre_top`` count is the mean
+clock arrival at the top's own registers, those outside the eight
+partitions, at each corner.
+This is the reference of the top's sign-off, which reads each partition as
+a macro, and the flat timing run (``make flat-timing``) takes the same
+registers for it, so that the partitions' flops do not move it.
+In the build of ``2610f4e`` it lies 604.1 ps after the ``core_clk`` port
+at the slow corner and 353.8 ps at the fast corner, and the ``cfg_clk``
+reference 609.9 ps and 346.2 ps after the ``cfg_clk`` port.
+The budgets of ``pre_part`` count from the mean arrival at the
+partition's own flops, seen from its clock pin.
+
 
 Ports of pre_top
 ================

@@ -86,18 +86,25 @@ analysis: flat-timing skew slvt-share gating-share idle-power utilization
 analysis-faults: flat-timing-fault skew-fault slvt-share-fault gating-share-fault idle-power-fault utilization-fault
 
 # setup and hold across the hierarchy at both corners
+# in both modes, each against its own constraints
 FLAT_TIMING_DIR := $(ANALYSIS_DIR)/flat-timing
+FLAT_TIMING_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/pre_top_shift.sdc
 flat-timing:
 	$(call analysis_inputs,$(FLAT_TIMING_DIR),flat-timing)
-	@$(call analysis_check,$(ANALYSIS_ENVIRONMENT) ANALYSIS_INPUTS=$(FLAT_TIMING_DIR)/inputs ANALYSIS_REPORTS=$(FLAT_TIMING_DIR) \
-		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/flat_timing.log,flat-timing)
+	@mkdir -p $(FLAT_TIMING_DIR)/func $(FLAT_TIMING_DIR)/shift
+	@status=0; \
+	( $(call analysis_check,$(ANALYSIS_ENVIRONMENT) ANALYSIS_MODE=func ANALYSIS_INPUTS=$(FLAT_TIMING_DIR)/inputs ANALYSIS_REPORTS=$(FLAT_TIMING_DIR)/func \
+		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/func/flat_timing.log,flat-timing) ) || status=1; \
+	( $(call analysis_check,$(ANALYSIS_ENVIRONMENT) ANALYSIS_MODE=shift ANALYSIS_SDC=$(FLAT_TIMING_SHIFT_SDC) ANALYSIS_INPUTS=$(FLAT_TIMING_DIR)/inputs \
+		ANALYSIS_REPORTS=$(FLAT_TIMING_DIR)/shift $(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/shift/flat_timing.log,flat-timing) ) || status=1; \
+	exit $$status
 
 # constraints that ask 300 ps of hold on every path must fail hold by about that much
 FLAT_TIMING_FAULT_DIR := $(ANALYSIS_DIR)/flat-timing-fault
 flat-timing-fault:
 	$(call analysis_inputs,$(FLAT_TIMING_FAULT_DIR),flat-timing)
 	@{ cat $(ANALYSIS_SDC); echo 'set_clock_uncertainty -hold 300 [all_clocks]'; } > $(FLAT_TIMING_FAULT_DIR)/inputs/hold_fault.sdc
-	@$(call analysis_fault,$(ANALYSIS_ENVIRONMENT) ANALYSIS_SDC=$(FLAT_TIMING_FAULT_DIR)/inputs/hold_fault.sdc \
+	@$(call analysis_fault,$(ANALYSIS_ENVIRONMENT) ANALYSIS_MODE=func ANALYSIS_SDC=$(FLAT_TIMING_FAULT_DIR)/inputs/hold_fault.sdc \
 		ANALYSIS_INPUTS=$(FLAT_TIMING_FAULT_DIR)/inputs ANALYSIS_REPORTS=$(FLAT_TIMING_FAULT_DIR) \
 		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_TIMING_FAULT_DIR)/flat_timing.log,flat-timing,\
 		hold -[0-9]{3}\.[0-9] ps at ff,300 ps of hold uncertainty)

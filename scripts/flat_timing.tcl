@@ -46,7 +46,7 @@ dict for {check values} $figures {
 proc shown {slack} {
   return [expr {$slack eq "" ? "none" : [format "%.1f" $slack]}]
 }
-set line [format "flat-timing: setup %s ps at ss and %s at ff, hold %s ps at ff and %s at ss, across partition pins setup %s and hold %s ps, %s clocks" \
+set line [format "flat-timing: %s mode, setup %s ps at ss and %s at ff, hold %s ps at ff and %s at ss, across partition pins setup %s and hold %s ps, %s clocks" $::env(ANALYSIS_MODE) \
   [shown [dict get $figures setup ss]] [shown [dict get $figures setup ff]] \
   [shown [dict get $figures hold ff]] [shown [dict get $figures hold ss]] \
   [shown [dict get $figures setup crossing]] [shown [dict get $figures hold crossing]] $::env(ANALYSIS_CLOCKS)]
