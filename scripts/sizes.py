@@ -700,7 +700,7 @@ def report(arguments):
     out.append(table(header, rows))
 
     detail_keys = sorted({key for result in results.values() for key in result[1]
-                          if key[0] in ('scan', 'clock tree', 'hold buffers', 'other repair', 'fill and decap')},
+                          if key[0] in ('scan', 'clock tree', 'other repair', 'fill and decap')},
                          key=lambda key: (KINDS.index(key[0]), key[1]))
     rows = []
     for kind, detail in detail_keys:
@@ -718,7 +718,7 @@ def report(arguments):
         rows.append(row)
     title = 'Hold buffers by the input at the end of their chain'
     out.append(title + '\n' + '~' * len(title) + '\n')
-    out.append(table(header, rows))
+    out.append(table(['chain ends at'] + header[1:], rows))
 
     text = '\n'.join(out)
     with open(os.path.join(arguments.out, 'sizes.rst'), 'w') as handle:
