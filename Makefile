@@ -73,7 +73,29 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(PART_ABSTRACT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(findstring pre_top,$*),0.75,0.25) \
 		openroad -exit $(FLOW_DIR)/scripts/picture.tcl > $(BUILD_DIR)/$*/doc_picture.log 2>&1
 
-doc-pictures: doc/images/pre_top_placed.png doc/images/pre_part_placed.png
+# routed pictures with the units in highlight colours, and the partition's
+# clock tree by stage
+PICTURE_UNITS_pre_part = lanes?0?.* 0 {lane 0} lanes?1?.* 1 {lane 1} lanes?2?.* 2 {lane 2} lanes?3?.* 3 {lane 3} \
+	nodes* 4 merge u_downlink* 5 downlink u_uplink* 6 uplink
+PICTURE_UNITS_pre_top = u_part* 0 partitions u_intake* 1 intake u_requeue* 2 requeue u_hazard* 3 hazard u_merge* 4 merge \
+	u_broadcast* 5 broadcast u_c*_regs* 6 registers
+# $(call units_picture,level,resolution)
+units_picture = mkdir -p doc/images && \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UNITS='$(PICTURE_UNITS_$(1))' \
+		PICTURE_RESOLUTION=$(2) openroad -gui $(PROJECT_DIR)/scripts/picture_units.tcl > $(BUILD_DIR)/$(1)/doc_units.log 2>&1 && \
+	grep '^picture_units' $(BUILD_DIR)/$(1)/doc_units.log
+doc/images/pre_part_units.png: $(PART_FINAL_DIR)/pre_part.def $(PROJECT_DIR)/scripts/picture_units.tcl
+	$(call units_picture,pre_part,0.12)
+doc/images/pre_top_units.png: $(TOP_FINAL_DIR)/pre_top.def $(PART_ABSTRACT_LEF) $(PROJECT_DIR)/scripts/picture_units.tcl
+	$(call units_picture,pre_top,0.5)
+doc/images/pre_part_clock.png: $(PART_FINAL_DIR)/pre_part.def $(PROJECT_DIR)/scripts/picture_clock.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK=core_clk PICTURE_RESOLUTION=0.12 \
+		openroad -gui $(PROJECT_DIR)/scripts/picture_clock.tcl > $(BUILD_DIR)/pre_part/doc_clock.log 2>&1
+	grep '^picture_clock' $(BUILD_DIR)/pre_part/doc_clock.log
+
+doc-pictures: doc/images/pre_top_placed.png doc/images/pre_part_placed.png doc/images/pre_top_units.png doc/images/pre_part_units.png \
+	doc/images/pre_part_clock.png
 
 # power sources of the top for sign-off, from its routed grid
 bumps: $(TOP_FINAL_DIR)/pre_top.def scripts/bump_sources.py
