@@ -13,7 +13,7 @@ module fakeram_256x64 (
   int unsigned identity;
   int unsigned index;
 
-  initial identity = pre_fault_pkg::enroll();
+  initial identity = pre_fault_pkg::enroll($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in) begin
@@ -30,6 +30,9 @@ module fakeram_256x64 (
       rd_out <= 'x;
     end
   end
+
+  always @(posedge clk)
+    pre_fault_pkg::clocked(identity, ce_in, we_in, addr_in);
 
   // fault hook, on its own strobe because the macro clock may be gated off
   always @(posedge pre_fault_pkg::strobe) begin

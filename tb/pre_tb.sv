@@ -184,6 +184,76 @@ module pre_tb;
   assert property (requeue_held)
     else fail("rq_valid or rq_data changed before the transfer (assertion)");
 
+  // clock edges at each lane's macros, from the macro model; a macro's instance path names its
+  // partition and lane in the RTL and in the netlists alike
+  int macro_part [MACROS];
+  int macro_lane [MACROS];
+  int unsigned macro_edges [MACROS];
+  int unsigned lane_edges [NP][NL];
+  bit macros_placed = '0;
+
+  function automatic int number_after(string text, string prefix);
+    int value;
+    int digits;
+    for (int i = 0; i + prefix.len() < text.len(); i++)
+      if (text.substr(i, i + prefix.len() - 1) == prefix) begin
+        value = 0;
+        digits = 0;
+        for (int k = i + prefix.len(); k < text.len() && text[k] >= "0" && text[k] <= "9"; k++) begin
+          value = value * 10 + int'(text[k] - "0");
+          digits++;
+        end
+        return digits > 0 ? value : -1;
+      end
+    return -1;
+  endfunction
+
+  function automatic void place_macros();
+    string path;
+    int count [NP][NL];
+    for (int p = 0; p < NP; p++)
+      for (int l = 0; l < NL; l++)
+        count[p][l] = 0;
+    foreach (pre_fault_pkg::activity[m]) begin
+      if (m >= MACROS)
+        break;
+      path = pre_fault_pkg::activity[m].path;
+      macro_part[m] = number_after(path, "u_part");
+      macro_lane[m] = number_after(path, "lanes[");
+      macro_edges[m] = pre_fault_pkg::activity[m].edges;
+      if (macro_part[m] < 0 || macro_part[m] >= NP || macro_lane[m] < 0 || macro_lane[m] >= NL) begin
+        fail($sformatf("macro %s has no partition and lane in its path", path));
+        macro_part[m] = 0;
+        macro_lane[m] = 0;
+      end
+      count[macro_part[m]][macro_lane[m]]++;
+    end
+    for (int p = 0; p < NP; p++)
+      for (int l = 0; l < NL; l++)
+        if (count[p][l] != 2)
+          fail($sformatf("lane %0d of partition %0d has %0d macros", l, p, count[p][l]));
+    macros_placed = 1'b1;
+  endfunction
+
+  function automatic void sample_macros();
+    int unsigned edges;
+    if (!macros_placed)
+      place_macros();
+    foreach (pre_fault_pkg::activity[m]) begin
+      if (m >= MACROS)
+        break;
+      edges = pre_fault_pkg::activity[m].edges;
+      lane_edges[macro_part[m]][macro_lane[m]] += edges - macro_edges[m];
+      macro_edges[m] = edges;
+    end
+  endfunction
+
+  initial
+    forever begin
+      @(core_sample);
+      sample_macros();
+    end
+
   // watchdog
   initial begin
     watchdog_cycles = $test$plusargs("test=pass_end") ? 150000 : 60000;

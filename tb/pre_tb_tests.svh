@@ -1752,9 +1752,37 @@
     check_registers("pass end");
   endtask
 
+  // a lane without work gets no clock edge: an insert and its cancel go to one lane at a time,
+  // and no other lane of the engine may see an edge at its macros meanwhile
+  task automatic idle_lane_clocks(int instrument);
+    int unsigned edges_before [NP][NL];
+    int slot;
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++) begin
+        wait_cycles(16);
+        edges_before = lane_edges;
+        slot = tail[part][lane];
+        send(insert_op(part, lane, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+        send(cancel_op(part, lane, slot), 0);
+        wait_ops_sent(200);
+        wait_cycles(16);
+        if (lane_edges[part][lane] == edges_before[part][lane])
+          fail($sformatf("no clock edge at the macros of lane %0d of partition %0d while it wrote", lane, part));
+        for (int other_part = 0; other_part < NP; other_part++)
+          for (int other_lane = 0; other_lane < NL; other_lane++)
+            if ((other_part != part || other_lane != lane) && lane_edges[other_part][other_lane] != edges_before[other_part][other_lane])
+              fail($sformatf("lane %0d of partition %0d took %0d clock edges while only lane %0d of partition %0d had work",
+                             other_lane, other_part, lane_edges[other_part][other_lane] - edges_before[other_part][other_lane], lane,
+                             part));
+      end
+  endtask
+
   task automatic test_lanes();
     start_bench(20, 10);
     offset_span = 0;
+
+    // lane clocks with work in one lane only
+    idle_lane_clocks(19);
 
     // ops beside writes of their slots, in every lane
     slot_timing(20);
