@@ -85,6 +85,13 @@ step scan_shift_fault make scan-shift-fault
 step reset_x make reset-x
 step reset_x_fault make reset-x-fault
 
+# hand-off views of both levels and their checks, with the faults
+step handoff make handoff
+for check in timing abstract macros; do
+  step "handoff_$check" make "handoff-$check"
+  step "handoff_${check}_fault" make "handoff-$check-fault"
+done
+
 # figures the sign-off command doesn't measure, with their faults
 for check in flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do
   step "${check//-/_}" make "$check"
