@@ -9,7 +9,7 @@ PART_HANDOFF := $(HANDOFF_DIR)/pre_part
 TOP_HANDOFF := $(HANDOFF_DIR)/pre_top
 
 # views of each level
-HANDOFF_KINDS := .gds .v _physical.v .lef .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib
+HANDOFF_KINDS := .gds .v _physical.v .lef .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib _chains.rpt
 PART_HANDOFF_FILES := $(foreach kind,$(HANDOFF_KINDS),$(PART_HANDOFF)/pre_part$(kind))
 TOP_HANDOFF_FILES := $(foreach kind,$(HANDOFF_KINDS),$(TOP_HANDOFF)/pre_top$(kind))
 
@@ -76,6 +76,16 @@ $(TOP_HANDOFF)/pre_top_func.sdc: $(TOP_SDC) $(TOP_FINAL) $(PART_ABSTRACT_LIB) $(
 	$(call HANDOFF_SDC_TOP,$(TOP_SDC))
 $(TOP_HANDOFF)/pre_top_shift.sdc: $(TOP_SHIFT_SDC) $(TOP_FINAL) $(PART_ABSTRACT_LIB) $(PROJECT_DIR)/scripts/handoff_sdc.tcl
 	$(call HANDOFF_SDC_TOP,$(TOP_SHIFT_SDC))
+
+# scan chains of the netlists, traced from the ports: clock, flops,
+# polarity, first and last flop of each
+$(PART_HANDOFF)/pre_part_chains.rpt: $(PART_HANDOFF)/pre_part.v $(PROJECT_DIR)/scripts/scan_chains.py
+	mkdir -p $(HANDOFF_WORK)/pre_part
+	$(PART_TRACE) --netlist $< --table $(HANDOFF_WORK)/pre_part/chains.txt --report $@ > $(HANDOFF_WORK)/pre_part/chains.log
+$(TOP_HANDOFF)/pre_top_chains.rpt: $(TOP_HANDOFF)/pre_top.v $(PART_HANDOFF)/pre_part.v $(PROJECT_DIR)/scripts/scan_chains.py
+	mkdir -p $(HANDOFF_WORK)/pre_top
+	$(TOP_TRACE) --netlist $< --part-netlist $(PART_HANDOFF)/pre_part.v --table $(HANDOFF_WORK)/pre_top/chains.txt --report $@ \
+		> $(HANDOFF_WORK)/pre_top/chains.log
 
 # checks of the views
 HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff-check
