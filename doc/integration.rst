@@ -1,0 +1,460 @@
+=========================
+Margao-PRE integration
+=========================
+
+The matching ASIC carries four Margao-PRE engines, one per instrument group.
+Each engine is the hardened block ``pre_top``, 662.58 x 331.29 um on ASAP7,
+with its eight ``pre_part`` partitions and their 64 ``fakeram_256x64``
+record macros inside it.
+The chip places the block four times from the views of ``pre_top`` and
+connects its ports and its M9 supply straps.
+The views of ``pre_part`` are handed off too, for flat timing and
+verification across the hierarchy, but the chip never places a partition
+on its own.
+
+Figures below name the build they come from.
+The sign-off figures are those of the clean build of ``abbfd6f`` by
+``make signoff`` (the runs' table and the sign-off excerpts in ``runs/``).
+The layout figures, the pin positions and the results of the hand-off
+checks come from the build of ``2610f4e``, on which ``make handoff`` and
+``make handoff-check`` were run with the scripts of commit ``6475892``.
+They are to be read again from the final clean build.
+
+
+Views
+=====
+
+``make handoff`` writes every view from the routed databases into
+``build/handoff/pre_top`` and ``build/handoff/pre_part``.
+None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - file (``LEVEL`` is ``pre_top`` or ``pre_part``)
+     - content
+     - size in the build of ``2610f4e``, top and partition
+   * - ``LEVEL.gds``
+     - layout; the top's is the whole engine, with the partition's layout
+       merged in, and each record macro an empty cell of its name (see
+       Record macro)
+     - 179 MB, 78 MB
+   * - ``LEVEL.v``
+     - routed netlist without physical-only cells: taps, fill and decap
+       are left out, tie cells stay because they drive logic; the top's
+       instantiates ``pre_part`` eight times, whose netlist is
+       ``pre_part.v``
+     - 9.1 MB, 7.7 MB
+   * - ``LEVEL_physical.v``
+     - routed netlist with every cell (taps, fill, decap and ties) and
+       the supply pins of each
+     - 17 MB, 13 MB
+   * - ``LEVEL.lef``
+     - abstract (see Outline and pins)
+     - 0.28 MB, 0.09 MB
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), mission mode; the top's model covers its ports, with
+       the partitions timed by their own models
+     - 1.9 MB, 1.0 MB each
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets; ASAP7 has one set of extraction
+       rules, so there is one SPEF for every corner
+     - 108 MB, 72 MB
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as the routed level reads them, written out
+       with their port references resolved and nothing sourced
+     - 0.57 MB, 0.17 MB each
+   * - ``LEVEL_chains.rpt``
+     - scan chains traced from the netlist: clock, flop count, polarity,
+       first and last flop of each
+     - 30 kB, 4 kB
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow clock to output.
+It is written from the mission constraints without their
+``set_driving_cell`` lines, so that no driver is counted into its arcs;
+the chip's own driver and wire load the pin capacitance of the model.
+The partition's abstract and models are the very views that the top was
+built and signed off with.
+
+
+Outline and pins
+================
+
+The outline is a rectangle of 662.58 x 331.29 um with its origin at the
+lower left corner.
+The rows stop 2.16 um inside it.
+The block has four sides with ports, so it is placed with the west edge
+toward the book unit and order entry, the east edge toward the match
+engine and the north edge toward the AXI4-Lite interconnect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 12 16 26
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - step
+     - span along the edge
+   * - west
+     - ``ref_*``, then ``ord_*``
+     - 300
+     - M4 and M6 in turn
+     - 0.128 um, 0.256 um on one layer
+     - y 146.496 to 184.768 um, around the spine
+   * - east
+     - ``rq_*``, then ``hz_*`` with ``hz_ans_*``
+     - 168
+     - M4 and M6 in turn
+     - 0.128 um, 0.256 um on one layer
+     - y 154.944 to 176.320 um
+   * - north
+     - ``axi_*``
+     - 106
+     - M5 and M7 in turn
+     - 0.064 um, 0.128 um on one layer
+     - x 327.936 to 334.656 um, in the channel between the second and
+       third columns
+   * - south, centre
+     - ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``,
+       ``cfg_rst_n``, ``scan_in[39]``, ``scan_out[39]``
+     - 7
+     - M5
+     - 0.192 um
+     - x 330.720 to 331.872 um
+   * - south, under each column
+     - ``scan_in`` and ``scan_out`` of the two partitions of the column
+     - 4 x 128
+     - M5
+     - 0.864 um
+     - x 30.912 to 140.640, 194.592 to 304.320, 358.224 to 467.952 and
+       521.904 to 631.632 um
+   * - south, spread
+     - ``scan_in`` and ``scan_out`` of the top's own chains 0 to 38
+     - 78
+     - M7
+     - pairs 0.128 um apart
+     - x 8.384 to 654.144 um
+
+Every pin sits on a routing track of its layer (M4 and M5 at 0.048 um,
+M6 and M7 at 0.064 um).
+Its shape at the edge is 0.084 x 0.024 um on M4, 0.070 x 0.032 um on
+M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7, the long side
+across the edge.
+In the abstract each pin also holds its own wire end within the edge
+strip, so that a router outside does not read that metal as a foreign
+object and keep end-of-line spacing from it.
+
+Blockages
+---------
+
+The abstract closes M1 to M9 over the whole block except a strip of
+0.4 um along every edge.
+Within the strip it shows the engine's metal as routed: the pins, their
+wire ends and nothing else that a chip route could meet.
+The chip routes to the pins from outside the outline and never across the
+block.
+The supply pins are the M9 straps below the closed M9, for connection
+from the bumps above.
+
+The partition's abstract is built the same way, with all of its pins on
+its south edge (M5) and its M7 left open between its supply straps.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power
+switches.
+Its grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
+straps at 10.8 um, and a mesh of 1.6 um straps on M8 (horizontal) and M9
+(vertical) at 10.8 um for each rail over the whole die, which lands on
+the partitions' M7 supply pins.
+The supply pins are the 61 ``VDD`` and 61 ``VSS`` straps on M9, from y
+2.151 to 329.139 um, the ``VDD`` straps with their lower left corner at x
+= 7.56 + 10.8 k um and the ``VSS`` straps 3.2 um west of them.
+
+The engine was signed off fed from bumps directly above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+     - bumps over the die
+   * - ``VDD``
+     - x = 25 + 50 i, y = 25 + 50 j
+     - 78 (13 x 6)
+   * - ``VSS``
+     - x = 50 + 50 i, y = 50 + 50 j
+     - 78 (13 x 6)
+
+Each bump is modelled as a 16 um landing pad whose current enters at every
+point of its rail's M9 straps under the pad.
+The chip's bump map must put a bump of each rail at these places, or the
+drop must be judged again with the chip's own pattern (``make bumps``
+writes the sources from the routed DEF).
+
+The requirements allow a static drop of 3% on each rail.
+The engine's limits take all of it, 0.5% in the partition and 2.5% in the
+top, counted from ideal sources at the bump landings, because the drops of
+the two levels add.
+The clean build of ``abbfd6f`` measured 0.33% in the partition and 1.66%
+in the top, 1.99% in all.
+By the limits the engine leaves the chip no drop between its supply and
+the bumps; by the measured figures it leaves 1.01% of the 3%.
+The chip's bump, package and board drop must either fit in that 1.01% or
+be agreed as a new share of the engine's limits.
+
+The engine draws 261.7 mW at TT under the sustained reprice workload
+(sign-off power of the clean build of ``abbfd6f``), about 0.37 A on each
+rail at 0.70 V, and the four engines about 1.05 W.
+Of this, 192 mW is the 64 record macros at the 3 mW each that the
+requirements fix, so the figure is an estimate.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - relation
+   * - ``core_clk``
+     - 714 ps
+     - from the chip's source
+   * - ``cfg_clk``
+     - 1428 ps
+     - the same source divided by two, rising edges aligned with those of
+       ``core_clk`` at the ports
+   * - both, ``shift``
+     - 10 ns
+     - 100 MHz scan shift
+
+Both clocks enter at the centre of the south edge and are buffered inside
+the block, ``core_clk`` by a trunk from the spine centre to each column and
+``cfg_clk`` by a tree whose root is delayed to meet the ``core_clk``
+registers.
+There are no asynchronous crossings and no clock outputs.
+The engine was closed with 21 ps of setup and 8 ps of hold uncertainty and
+5% early and late derates.
+
+The port budgets of the interface document count from the mean clock
+arrival at the top's own registers, as its section Handshakes defines.
+That reference lies 604.1 ps after the ``core_clk`` port at SS and
+353.8 ps at FF, and 609.9 ps and 346.2 ps after the ``cfg_clk`` port
+(build of ``2610f4e``).
+For the budgets to hold as specified, the chip's clock must reach the
+block's clock ports that much ahead of the chip's own registers at each
+end of the port paths.
+The models state the insertion for a tree builder that reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``core_clk`` tree path, min to max
+     - ``cfg_clk`` tree path, min to max
+   * - ``pre_top_slow.lib``
+     - 406.5 to 597.1 ps
+     - 557.2 to 583.4 ps
+   * - ``pre_top_typical.lib``
+     - 313.5 to 446.7 ps
+     - 411.3 to 434.2 ps
+   * - ``pre_top_fast.lib``
+     - 260.5 to 360.6 ps
+     - 325.5 to 345.3 ps
+
+The figures are for a rising edge at zero input slew.
+
+The models' delay arcs (clock to output) carry nominal delays and take the
+chip's own late and early derates, as the engine's own sign-off applies
+them.
+Their setup and hold arcs already contain the engine's 5% derates on its
+internal paths, so a derate of timing checks must not be applied to them.
+A model is exact only without a driver at its ports.
+With the constraints' BUFx4 on every input, each port's slack in the model
+and on the routed top differed by up to 8.0 ps at SS and 5.9 ps at FF,
+because the driver sees the lumped pin capacitance in the model and the
+port wire on the routed level; ``core_clk`` carries most of it, through
+its 153 um wire to the first clock buffer.
+
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, on M5 at
+the centre of the south edge.
+Each enters two-flop synchronizers of its own domain, which assert within
+two cycles of the pin and release two cycles after it.
+From the pin to the synchronizers each is bounded to 714 ps without clock
+latency and has no hold check.
+The models cannot carry that bound, so they show a setup arc against the
+clock port for the reset pins instead.
+
+A core reset alone empties every ring, lane queue, held-op register, the
+scan queue and the scan in flight, every hazard entry and held query, and
+the merge trees, and sets ``NEXT_STAMP``, ``OFFSET_BOUND`` and the core's
+counts and information registers to their reset values.
+It leaves ``MAX_OFFSET`` and the contents of the record macros alone, and
+the AXI4-Lite port stays in service.
+A cfg reset alone returns ``MAX_OFFSET`` to its default and empties the
+AXI4-Lite slave while the core runs on.
+No port is ready while the logic behind it is in reset, and the readies
+of the core ports rise ten cycles after the first edge that samples
+``core_rst_n`` high, as the interface document's section Resets at the
+ports gives in full.
+
+.. note::
+
+   Minimum low times and the order of the two resets at power-up are to be
+   completed here from the specification's section Resets, whose minimum
+   lengths are being derived again.
+   As of the build of ``2610f4e`` the specification asks 16 ``core_clk``
+   cycles for ``core_rst_n`` and 8 ``cfg_clk`` cycles for ``cfg_rst_n``.
+
+
+Scan and modes
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - constraints
+   * - ``func``
+     - 714 and 1428 ps
+     - 0
+     - ``pre_top_func.sdc``
+   * - ``shift``
+     - 10 ns each
+     - 1
+     - ``pre_top_shift.sdc``
+
+The engine has 296 chains, ``scan_in[295:0]`` to ``scan_out[295:0]``,
+with 112,494 flops and no chain longer than 386 flops.
+Bits 0 to 38 are the top's own ``core_clk`` chains (348 or 349 flops),
+bit 39 its ``cfg_clk`` chain (152 flops, timed against ``cfg_clk``), and
+bits 40 + 32 p to 71 + 32 p the 32 chains of partition p (385 or 386
+flops).
+The eight flops of the reset synchronizers are on no chain.
+Each chain shifts one bit a cycle at 100 MHz with ``scan_en`` high.
+The scan flop has only an inverted output, so a chain with an odd number
+of inversions on its path delivers its data inverted; 66 chains do, and
+``pre_top_chains.rpt`` gives each chain's polarity.
+In ``func`` the partitions' chains are gated off at the top, so their
+``scan_out`` bits read 0.
+The scan ports take 357 ps in ``func`` and 3 ns in ``shift``.
+
+The written constraints keep every exception of the mode but lose the
+reasons, which are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - exception
+     - mode
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - both
+     - 0 in ``func``, 1 in ``shift``
+   * - setup false path from ``scan_in``
+     - ``func``
+     - with ``scan_en`` low the ports reach only scan inputs of flops and
+       partition scan inputs behind gates that ``scan_en`` opens; their
+       hold stays timed
+   * - max delay of 714 ps from ``core_rst_n`` and ``cfg_rst_n``, without
+       clock latency, and no hold
+     - both
+     - asynchronous inputs into their synchronizers
+
+
+Record macro
+============
+
+Every record macro is ``fakeram_256x64`` of the ASAP7 kit (256 words of
+64 bits, pins on its left edge on M4), two to a lane for the two banks of
+a 128-bit record, eight to a partition and 64 to an engine.
+The withdrawn 256x128 shape appears in no view, netlist or layout.
+The kit has no layout for the macro, so its cell in each GDS is empty
+and must be replaced by the memory's own layout in the chip's merge.
+The kit also gives the macro a typical timing view only.
+Its delay is therefore taken from that view at every corner with a 10%
+derate either way, and every figure that rests on it is an estimate: the
+partition's paths through the macros in its SS and FF models, the power
+above and the drop that follows from it.
+
+
+Known limits
+============
+
+* Flat timing across the hierarchy and the clock skew within a partition
+  miss their targets; the pending list (``signoff/pending``) gives their
+  figures and causes.
+* The timing models are for the mission mode only. Scan shift at the chip
+  is timed from the netlists, parasitics and ``_shift.sdc``.
+* There is one extraction for every corner, because ASAP7 has one set of
+  rules.
+* A model differs from its routed level by up to 8.0 ps once a driver is
+  put on its ports (see Clocks).
+* The reset pins' bound without clock latency is in the constraints only,
+  not in the models.
+* The 3% drop is all taken by the engine's limits (see Power).
+* M9 is closed over the supply straps in the abstract, so they are reached
+  from above only.
+* The record macros are empty cells in the GDS, and their figures are
+  estimates (see Record macro).
+* A scan in which lanes hold separated sequence ranges can take up to about
+  twice its length, as the specification's section Limitation states.
+
+
+Checks and rebuilding
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command
+     - result
+   * - ``make handoff``
+     - every view above from the routed levels, building them first from a
+       clean checkout; 41 s on the built levels of ``2610f4e``
+   * - ``make handoff-timing``
+     - each level's SS and FF models against the routed level, port by
+       port
+   * - ``make handoff-abstract``
+     - each abstract against its routed DEF: size, pins, layers, sides,
+       closed layers and the routed metal in the edge strip
+   * - ``make handoff-macros``
+     - the record macros in every view: 8 in each partition, 64 in the
+       engine by netlist and by layout, no 256x128 name
+   * - ``make handoff-check``, ``make handoff-faults``
+     - the three checks, and their runs on damaged copies (a changed arc,
+       a moved pin, a 256x128 name, a missing macro), which must fail
+
+The timing check compares every port's worst setup and hold slack on the
+routed level with that on the model, in the port groups of the interface
+(``ref``, ``ord``, ``rq``, ``hz``, ``axi``, ``scan`` and the resets at the
+top; downlink, uplink, scan and reset in the partition).
+The specification's section Hand-off views derives its bounds, 2 ps as the
+model is written and 20 ps with the constraints' drivers.
+On the build of ``2610f4e`` all 5,000 compared slacks of the top agreed
+within 1.1 ps as written and 8.0 ps with the drivers, and the partition's
+2,928 within 0.8 and 2.7 ps.
+The abstract check found both abstracts equal to their DEFs in size and
+pins, every partition pin on its south edge, 300 top pins west, 168 east,
+106 north and 597 south, and the closed layers without an opening.
+The macro check counted 8 macros in the partition's netlists and layout
+and 64 in the engine's, and no 256x128 name in any of the 22 views.
+Each check failed on its damaged copy as it must.
+The typical models are not compared, and the shift mode has no model.
