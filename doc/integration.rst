@@ -76,6 +76,8 @@ corners loaded the fast model takes the slow clock to output.
 It is written from the mission constraints without their
 ``set_driving_cell`` lines, so that no driver is counted into its arcs;
 the chip's own driver and wire load the pin capacitance of the model.
+That copy of the constraints is made at build time, so that each mode
+keeps a single constraint file.
 The partition's abstract and models are the very views that the top was
 built and signed off with.
 
@@ -249,7 +251,8 @@ The port budgets of the interface document count from the mean clock
 arrival at the top's own registers, as its section Handshakes defines.
 That reference lies 604.1 ps after the ``core_clk`` port at SS and
 353.8 ps at FF, and 609.9 ps and 346.2 ps after the ``cfg_clk`` port
-(build of ``2610f4e``).
+(build of ``2610f4e``), and the registers at the ports are clocked within
+the spread about it that sign-off's clock check allows.
 For the budgets to hold as specified, the chip's clock must reach the
 block's clock ports that much ahead of the chip's own registers at each
 end of the port paths.
@@ -428,7 +431,7 @@ Checks and rebuilding
      - result
    * - ``make handoff``
      - every view above from the routed levels, building them first from a
-       clean checkout; 41 s on the built levels of ``2610f4e``
+       clean checkout; 53 s on the built levels of ``2610f4e``
    * - ``make handoff-timing``
      - each level's SS and FF models against the routed level, port by
        port
