@@ -36,15 +36,15 @@ None of them is committed.
      - content
      - size in the build of ``2610f4e``, top and partition
    * - ``LEVEL.gds``
-     - layout; the top's is the whole engine, with the partition's layout
-       merged in, and each record macro an empty cell of its name (see
-       Record macro)
+     - layout. The top's is the whole engine, with the partition's layout
+       merged in and each record macro an empty cell of its name (see
+       Record macro).
      - 179 MB, 78 MB
    * - ``LEVEL.v``
-     - routed netlist without physical-only cells: taps, fill and decap
-       are left out, tie cells stay because they drive logic; the top's
+     - routed netlist without the physical-only cells (taps, fill and
+       decap). Tie cells stay, because they drive logic. The top's netlist
        instantiates ``pre_part`` eight times, whose netlist is
-       ``pre_part.v``
+       ``pre_part.v``.
      - 9.1 MB, 7.7 MB
    * - ``LEVEL_physical.v``
      - routed netlist with every cell (taps, fill, decap and ties) and
@@ -54,28 +54,28 @@ None of them is committed.
      - abstract (see Outline and pins)
      - 0.28 MB, 0.09 MB
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), mission mode; the top's model covers its ports, with
-       the partitions timed by their own models
+     - timing models of the mission mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's model covers its
+       ports, with the partitions timed by their own models.
      - 1.9 MB, 1.0 MB each
    * - ``LEVEL.spef``
-     - parasitics of the level's own nets; ASAP7 has one set of extraction
-       rules, so there is one SPEF for every corner
+     - parasitics of the level's own nets. ASAP7 has one set of
+       extraction rules, so one SPEF serves every corner.
      - 108 MB, 72 MB
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the routed level reads them, written out
        with their port references resolved and nothing sourced
      - 0.57 MB, 0.17 MB each
    * - ``LEVEL_chains.rpt``
-     - scan chains traced from the netlist: clock, flop count, polarity,
-       first and last flop of each
+     - clock, flop count, polarity and first and last flop of each scan
+       chain, traced from the netlist
      - 30 kB, 4 kB
 
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow clock to output.
 It is written from the mission constraints without their
-``set_driving_cell`` lines, so that no driver is counted into its arcs;
-the chip's own driver and wire load the pin capacitance of the model.
+``set_driving_cell`` lines, so that no driver is counted into its arcs.
+The chip's own driver and wire then load the pin capacitance of the model.
 That copy of the constraints is made at build time, so that each mode
 keeps a single constraint file.
 The partition's abstract and models are the very views that the top was
@@ -156,8 +156,8 @@ Blockages
 
 The abstract closes M1 to M9 over the whole block except a strip of
 0.4 um along every edge.
-Within the strip it shows the engine's metal as routed: the pins, their
-wire ends and nothing else that a chip route could meet.
+Within the strip it shows the engine's metal as routed, which is the
+pins and their wire ends.
 The chip routes to the pins from outside the outline and never across the
 block.
 The supply pins are the M9 straps below the closed M9, for connection
@@ -178,7 +178,8 @@ straps at 10.8 um, and a mesh of 1.6 um straps on M8 (horizontal) and M9
 the partitions' M7 supply pins.
 The supply pins are the 61 ``VDD`` and 61 ``VSS`` straps on M9, from y
 2.151 to 329.139 um, the ``VDD`` straps with their lower left corner at x
-= 7.56 + 10.8 k um and the ``VSS`` straps 3.2 um west of them.
+= 7.56 + 10.8 k um for k from 0 to 60, and the ``VSS`` straps 3.2 um west
+of them.
 
 The engine was signed off fed from bumps directly above it.
 
@@ -208,7 +209,7 @@ the two levels add.
 The clean build of ``abbfd6f`` measured 0.33% in the partition and 1.66%
 in the top, 1.99% in all.
 By the limits the engine leaves the chip no drop between its supply and
-the bumps; by the measured figures it leaves 1.01% of the 3%.
+the bumps, and by the measured figures it leaves 1.01% of the 3%.
 The chip's bump, package and board drop must either fit in that 1.01% or
 be agreed as a new share of the engine's limits.
 
@@ -285,8 +286,9 @@ A model is exact only without a driver at its ports.
 With the constraints' BUFx4 on every input, each port's slack in the model
 and on the routed top differed by up to 8.0 ps at SS and 5.9 ps at FF,
 because the driver sees the lumped pin capacitance in the model and the
-port wire on the routed level; ``core_clk`` carries most of it, through
-its 153 um wire to the first clock buffer.
+port wire on the routed level.
+Most of it comes from ``core_clk``, through its 153 um wire to the first
+clock buffer.
 
 
 Resets
@@ -351,8 +353,8 @@ flops).
 The eight flops of the reset synchronizers are on no chain.
 Each chain shifts one bit a cycle at 100 MHz with ``scan_en`` high.
 The scan flop has only an inverted output, so a chain with an odd number
-of inversions on its path delivers its data inverted; 66 chains do, and
-``pre_top_chains.rpt`` gives each chain's polarity.
+of inversions on its path delivers its data inverted.
+66 chains do, and ``pre_top_chains.rpt`` gives each chain's polarity.
 In ``func`` the partitions' chains are gated off at the top, so their
 ``scan_out`` bits read 0.
 The scan ports take 357 ps in ``func`` and 3 ns in ``shift``.
@@ -372,9 +374,9 @@ reasons, which are these.
      - 0 in ``func``, 1 in ``shift``
    * - setup false path from ``scan_in``
      - ``func``
-     - with ``scan_en`` low the ports reach only scan inputs of flops and
-       partition scan inputs behind gates that ``scan_en`` opens; their
-       hold stays timed
+     - With ``scan_en`` low the ports reach only scan inputs of flops and
+       partition scan inputs behind gates that ``scan_en`` opens. Their
+       hold stays timed.
    * - max delay of 714 ps from ``core_rst_n`` and ``cfg_rst_n``, without
        clock latency, and no hold
      - both
@@ -392,7 +394,8 @@ The kit has no layout for the macro, so its cell in each GDS is empty
 and must be replaced by the memory's own layout in the chip's merge.
 The kit also gives the macro a typical timing view only.
 Its delay is therefore taken from that view at every corner with a 10%
-derate either way, and every figure that rests on it is an estimate: the
+derate either way.
+Every figure that rests on it is an estimate, which includes the
 partition's paths through the macros in its SS and FF models, the power
 above and the drop that follows from it.
 
@@ -401,7 +404,7 @@ Known limits
 ============
 
 * Flat timing across the hierarchy and the clock skew within a partition
-  miss their targets; the pending list (``signoff/pending``) gives their
+  miss their targets. The pending list (``signoff/pending``) gives their
   figures and causes.
 * The timing models are for the mission mode only. Scan shift at the chip
   is timed from the netlists, parasitics and ``_shift.sdc``.
@@ -431,16 +434,16 @@ Checks and rebuilding
      - result
    * - ``make handoff``
      - every view above from the routed levels, building them first from a
-       clean checkout; 53 s on the built levels of ``2610f4e``
+       clean checkout (53 s on the built levels of ``2610f4e``)
    * - ``make handoff-timing``
      - each level's SS and FF models against the routed level, port by
        port
    * - ``make handoff-abstract``
-     - each abstract against its routed DEF: size, pins, layers, sides,
+     - each abstract against its routed DEF in size, pins, layers, sides,
        closed layers and the routed metal in the edge strip
    * - ``make handoff-macros``
-     - the record macros in every view: 8 in each partition, 64 in the
-       engine by netlist and by layout, no 256x128 name
+     - the record macros in every view, 8 in each partition and 64 in the
+       engine by netlist and by layout, and no 256x128 name
    * - ``make handoff-check``, ``make handoff-faults``
      - the three checks, and their runs on damaged copies (a changed arc,
        a moved pin, a 256x128 name, a missing macro), which must fail
@@ -448,7 +451,7 @@ Checks and rebuilding
 The timing check compares every port's worst setup and hold slack on the
 routed level with that on the model, in the port groups of the interface
 (``ref``, ``ord``, ``rq``, ``hz``, ``axi``, ``scan`` and the resets at the
-top; downlink, uplink, scan and reset in the partition).
+top, and downlink, uplink, scan and reset in the partition).
 The specification's section Hand-off views derives its bounds, 2 ps as the
 model is written and 20 ps with the constraints' drivers.
 On the build of ``2610f4e`` all 5,000 compared slacks of the top agreed
