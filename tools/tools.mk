@@ -22,6 +22,10 @@ SIMULATE = $(SIMULATOR_EXE) sim -f $(2) --top $(1) $(addprefix -D ,$(3)) --threa
 	--seed 1 --timescale 1ns/1ps $(4)
 SIMULATE_GATES := -nospecify
 
+# two-state run from a random start state of every instance of one module, added to the plusargs of
+# SIMULATE: $(call SIMULATE_RANDOM_START,seed,module)
+SIMULATE_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # switching activity of one scope (bench.instance) as SAIF, from a start in ps to the end of
 # the run, added to the plusargs of SIMULATE: $(call SIMULATE_ACTIVITY,file,scope,start)
 SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
