@@ -87,7 +87,7 @@ signoff:
 	status=0; \
 	signoff run signoff/pre_part.toml --out build/signoff/pre_part || status=1; \
 	signoff run signoff/pre_top.toml --out build/signoff/pre_top || status=1; \
-	for check in scan-shift-part scan-shift-top reset-x flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do \
+	for check in scan-shift-part scan-shift-top reset-x reset-start flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -78,12 +78,14 @@ done
 step equiv_pre_part make equiv-part
 step equiv_pre_top make equiv-top
 
-# scan shift through every chain and the four-state reset, with their faults
+# scan shift through every chain, the four-state reset and the reset tests from random starts, with their faults
 step scan_shift_pre_part make scan-shift-part
 step scan_shift_pre_top make scan-shift-top
 step scan_shift_fault make scan-shift-fault
 step reset_x make reset-x
 step reset_x_fault make reset-x-fault
+step reset_start make reset-start
+step reset_start_fault make reset-start-fault
 
 # figures the sign-off command doesn't measure, with their faults
 for check in flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do

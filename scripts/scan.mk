@@ -1,4 +1,4 @@
-.PHONY: scan-shift-part scan-shift-top scan-shift-fault reset-x reset-x-fault
+.PHONY: scan-shift-part scan-shift-top scan-shift-fault reset-x reset-x-fault reset-start reset-start-fault
 
 SCAN_WORK := $(BUILD_DIR)/scanwork
 CHECK_PART_NETLIST ?= $(BUILD_DIR)/pre_part/final/pre_part.v
@@ -26,7 +26,7 @@ $(CELL_MODEL_LIST): $(CELL_MODELS)
 	@mv $@.part $@
 
 # bench files around a design, package first: $(call SCAN_BENCH_FILES,list,cell models,design files,bench)
-SCAN_BENCH_FILES = mkdir -p $(dir $(1)) && printf '%s\n' $(2) $(PROJECT_DIR)/tb/pre_fault_pkg.sv \
+SCAN_BENCH_FILES = mkdir -p $(dir $(1)) && printf '%s\n' -I$(PROJECT_DIR)/tb $(2) $(PROJECT_DIR)/tb/pre_fault_pkg.sv \
 	$(PROJECT_DIR)/tb/fakeram_256x64.sv $(3) $(PROJECT_DIR)/tb/$(4) > $(1)
 
 # the main build rewrites its netlists, so each run reads its own copy
@@ -130,3 +130,55 @@ reset-x-fault: $(CELL_MODEL_LIST)
 		|| [ $$(grep -c "^reset x pre_top fault: .* unknown in" $(RESET_FAULT_DIR)/top_rtl.log) -ne 1 ]; then \
 		tail -n 20 $(RESET_FAULT_DIR)/top_rtl.log; echo "reset x fault: not failed on axi_rvalid alone, FAIL"; exit 1; fi
 	@echo "reset x fault: read_valid without reset in a copy of cfg_regs, axi_rvalid unknown after reset, PASS"
+
+# The bench's reset tests on the RTL from the four-state start and from random two-state starts of the DUT, at
+# the minimum reset lengths of the bench, or at RESET_CORE_CYCLES and RESET_CFG_CYCLES where these are set.
+RESET_START_DIR := $(SCAN_WORK)/reset_start
+RESET_START_SEEDS ?= 1 2 3
+RESET_START_TESTS := reset_core reset_cfg reset_both
+RESET_START_BENCH := $(addprefix $(PROJECT_DIR)/tb/,pre_fault_pkg.sv pre_model_pkg.sv pre_engine_pkg.sv fakeram_256x64.sv pre_tb.sv)
+RESET_START_LENGTHS = $(if $(RESET_CORE_CYCLES),+core_reset_cycles=$(RESET_CORE_CYCLES)) \
+	$(if $(RESET_CFG_CYCLES),+cfg_reset_cycles=$(RESET_CFG_CYCLES))
+
+# one run: $(call RESET_START_RUN,folder,start options,test,plusargs,log name)
+RESET_START_RUN = $(call SIMULATE,pre_tb,$(1)/rtl.f,,$(2) +test=$(3) $(4)) > $(1)/$(5).log 2>&1
+
+# $(call RESET_START_FILES,folder)
+RESET_START_FILES = mkdir -p $(1) && printf '%s\n' -I$(PROJECT_DIR)/tb $(RESET_CELLS) $(TOP_RTL) $(RESET_START_BENCH) > $(1)/rtl.f
+
+reset-start: $(CELL_MODEL_LIST)
+	@rm -rf $(RESET_START_DIR) && $(call RESET_START_FILES,$(RESET_START_DIR))
+	@failed=0; runs=0; \
+	for start in four-state $(RESET_START_SEEDS); do \
+		for test in $(RESET_START_TESTS); do \
+			runs=$$((runs + 1)); options=""; \
+			if [ $$start != four-state ]; then options="$(call SIMULATE_RANDOM_START,$${start},pre_top)"; fi; \
+			if $(call RESET_START_RUN,$(RESET_START_DIR),$$options,$${test},$(RESET_START_LENGTHS),$${test}_$${start}) \
+				&& [ "$$(tail -n 1 $(RESET_START_DIR)/$${test}_$$start.log)" = "BENCH PASS" ]; then \
+				echo "reset start: $$test from $$start start, $$(grep -o 'core [0-9]* and cfg [0-9]* cycles' \
+					$(RESET_START_DIR)/$${test}_$$start.log | head -n 1), BENCH PASS"; \
+			else \
+				failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $(RESET_START_DIR)/$${test}_$$start.log; \
+				echo "reset start: $$test from $$start start, FAIL"; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset start: $$failed of $$runs runs failed, FAIL"; exit 1; fi; \
+	echo "reset start: $$runs runs of $(RESET_START_TESTS) from the four-state start and seeds $(RESET_START_SEEDS), PASS"
+
+# A core reset of two cycles ends before the partitions' outputs are cleared, and a cfg reset of one cycle lets
+# the core's acknowledge copy apply the last core-register write again; both runs must fail on those checks.
+RESET_START_FAULT_DIR := $(SCAN_WORK)/reset_start_fault
+reset-start-fault: $(CELL_MODEL_LIST)
+	@rm -rf $(RESET_START_FAULT_DIR) && $(call RESET_START_FILES,$(RESET_START_FAULT_DIR))
+	@$(call RESET_START_RUN,$(RESET_START_FAULT_DIR),$(call SIMULATE_RANDOM_START,1,pre_top),reset_both,+core_reset_cycles=2,reset_both_1); \
+	if [ "$$(tail -n 1 $(RESET_START_FAULT_DIR)/reset_both_1.log)" != "BENCH FAIL" ] \
+		|| ! grep -q 'BENCH FAIL .*after both resets from the start state: ' $(RESET_START_FAULT_DIR)/reset_both_1.log; then \
+		tail -n 5 $(RESET_START_FAULT_DIR)/reset_both_1.log; \
+		echo "reset start fault: a core reset of 2 cycles does not fail the register check after the start, FAIL"; exit 1; fi
+	@$(call RESET_START_RUN,$(RESET_START_FAULT_DIR),$(call SIMULATE_RANDOM_START,1,pre_top),reset_cfg,+cfg_reset_cycles=1,reset_cfg_1); \
+	if [ "$$(tail -n 1 $(RESET_START_FAULT_DIR)/reset_cfg_1.log)" != "BENCH FAIL" ] \
+		|| ! grep -q 'BENCH FAIL .*after a cfg reset behind a core-register write: register 008' $(RESET_START_FAULT_DIR)/reset_cfg_1.log; then \
+		tail -n 5 $(RESET_START_FAULT_DIR)/reset_cfg_1.log; \
+		echo "reset start fault: a cfg reset of 1 cycle does not fail on NEXT_STAMP, FAIL"; exit 1; fi
+	@echo "reset start fault: a core reset of 2 cycles and a cfg reset of 1 cycle fail the reset tests as expected, PASS"

@@ -7,8 +7,7 @@ module pre_tb;
 
   localparam int CHAINS = pre_pkg::SCAN_PORTS;
   localparam int MACROS = NP * NL * 2;
-  localparam int CORE_RESET_CYCLES = 16;
-  localparam int CFG_RESET_CYCLES = 8;
+  `include "pre_reset_lengths.svh"
   localparam int SCAN_GOAL = 288;
   localparam int PASS_FILL = 8;
   localparam int BROADCAST = 5;
@@ -111,7 +110,9 @@ module pre_tb;
     .axi_rresp(axi_rresp)
   );
 
-  // run state
+  // run state; the reset tests apply these lengths
+  int core_reset_length = CORE_RESET_CYCLES;
+  int cfg_reset_length = CFG_RESET_CYCLES;
   string test_name;
   real period_ns;
   int cycle = '0;
@@ -197,6 +198,8 @@ module pre_tb;
   end
 
   initial begin
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_length));
+    void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_length));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!(test_name inside {"workload", "random", "backpressure", "hazard", "axi", "errors", "reset_core", "reset_cfg",

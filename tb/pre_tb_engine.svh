@@ -172,11 +172,15 @@
   // resets; the synchronizer acts within two cycles and the top holds its readies eight more
   task automatic core_reset_low();
     @(core_drive);
+    core_reset_fall();
+  endtask
+
+  function automatic void core_reset_fall();
     core_rst_n = 1'b0;
     core_low_at = cycle + 1;
     core_high_at = 32'h3FFFFFFF;
     core_model_reset_due = 1'b1;
-  endtask
+  endfunction
 
   task automatic core_reset_high();
     @(core_drive);
@@ -193,11 +197,15 @@
 
   task automatic cfg_reset_low();
     @(cfg_drive);
+    cfg_reset_fall();
+  endtask
+
+  function automatic void cfg_reset_fall();
     cfg_rst_n = 1'b0;
     cfg_low_at = cfg_cycle + 1;
     cfg_high_at = 32'h3FFFFFFF;
     cfg_model_reset_due = 1'b1;
-  endtask
+  endfunction
 
   task automatic cfg_reset_high();
     @(cfg_drive);

@@ -7,13 +7,10 @@
   int run_length = 20;
   int offset_count = 3;
 
-  // start from both resets asserted at time 0
-  // start from both resets asserted at time 0
-  task automatic start_bench(int core_length, int cfg_length);
+  // ports idle and both resets pending in the model, before the first reset
+  task automatic bench_at_start();
     initialize();
     clear_engine();
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     ref_valid = 1'b0;
@@ -49,6 +46,13 @@
       book_bid[i] = 32'd10000 + 32'(i * 100);
       book_ask[i] = book_bid[i] + 32'd2;
     end
+  endtask
+
+  // start from both resets asserted at time 0
+  task automatic start_bench(int core_length, int cfg_length);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    bench_at_start();
     fork
       begin
         repeat (5) @(core_drive);
@@ -70,6 +74,53 @@
     note($sformatf("ports ready %0d cycles after the core reset input released", first_ready_after_reset));
   endtask
 
+  // Start from the start state with each reset exactly as long as the bench's length, counted in rising edges of
+  // its own clock that sample it low: both from time 0, or apart, the cfg reset first and the core reset from the
+  // cycle after it ends, so that each clears its own domain alone. The opposite order is not used, because the
+  // AXI4-Lite slave's start state can hold a core-register write that a core already out of reset would apply.
+  task automatic power_up(bit apart);
+    core_rst_n = apart;
+    cfg_rst_n = 1'b0;
+    bench_at_start();
+    fork
+      begin
+        repeat (3) @(cfg_drive);
+        cfg_judged = 1'b1;
+      end
+      begin
+        repeat (cfg_reset_length - 1) @(cfg_drive);
+        cfg_reset_high();
+      end
+      if (!apart) begin
+        repeat (4) @(core_drive);
+        core_judged = 1'b1;
+      end
+      if (!apart) begin
+        repeat (core_reset_length) @(core_drive);
+        core_reset_high();
+      end
+    join
+    if (apart) begin
+      core_reset_low();
+      fork
+        begin
+          repeat (3) @(core_drive);
+          core_judged = 1'b1;
+        end
+        begin
+          repeat (core_reset_length - 1) @(core_drive);
+          core_reset_high();
+        end
+      join
+    end
+    if (pre_fault_pkg::instances != MACROS)
+      fail($sformatf("%0d record macros use the bench's macro model, expected %0d", pre_fault_pkg::instances, MACROS));
+    wait_ready(60);
+    note($sformatf("%s from the start state, core %0d and cfg %0d cycles, ports ready %0d cycles after the core reset",
+                   apart ? "cfg reset then core reset" : "both resets together", core_reset_length, cfg_reset_length,
+                   first_ready_after_reset));
+  endtask
+
   // compaction until the lane's tail slot is free
   task automatic free_tail(int part, int lane);
     ord_t op;
@@ -84,7 +135,7 @@
   endtask
 
   task automatic fresh_core();
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_length);
     wait_ready(60);
   endtask
 
@@ -946,22 +997,182 @@
     end
   endtask
 
+  // A scan in flight and an order op taken in the last cycle, for a reset that follows at the next drive: a
+  // reference accepted at least after_reference cycles before, and ops taken again behind it.
+  task automatic wait_in_flight(int after_reference);
+    int start;
+    int accepted;
+    start = cycle;
+    forever begin
+      send_reference(random_reference());
+      wait_references_sent(2000);
+      accepted = ref_accept_cycle;
+      while (cycle - accepted < after_reference + 20) begin
+        if (cycle - accepted >= after_reference && cycle == ord_accept_cycle)
+          return;
+        @(core_drive);
+      end
+      if (cycle - start > 4000) begin
+        fail("no order op taken while a scan was in flight");
+        return;
+      end
+      wait_cycles(200);
+    end
+  endtask
+
+  // both resets from the same rising edge, each for the bench's length
+  task automatic pulse_both_resets();
+    @(cfg_drive);
+    core_reset_fall();
+    cfg_reset_fall();
+    fork
+      begin
+        repeat (core_reset_length - 1) @(core_drive);
+        core_reset_high();
+      end
+      begin
+        repeat (cfg_reset_length - 1) @(cfg_drive);
+        cfg_reset_high();
+      end
+    join
+  endtask
+
+  // An order op, a reference and a query wait at the ports from the model's core reset on, so that each is taken
+  // in the first cycle in which the readies are high. Runs beside the reset.
+  task automatic offer_first_access();
+    record_t record;
+    wait (core_model_reset_due);
+    while (core_model_reset_due)
+      @(core_drive);
+    record = make_record($urandom_range(0, instrument_count - 1), 1'b1);
+    send(insert_op($urandom_range(0, NP - 1), $urandom_range(0, NL - 1), record), 0);
+    send_reference(random_reference());
+    query_plan.push_back(random_query());
+  endtask
+
+  // runs beside the reset
+  task automatic expect_first_access(string what);
+    int first;
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    @(core_drive);
+    while (first_ready_after_reset < 0 && cycle - core_high_at < 60)
+      @(core_drive);
+    first = core_high_at + first_ready_after_reset;
+    if (first_ready_after_reset < 0)
+      fail($sformatf("%s: readies still low 60 cycles after the core reset", what));
+    else if (ord_accept_cycle != first || ref_accept_cycle != first || hz_accept_cycle != first)
+      fail($sformatf("%s: readies high from cycle %0d, but order op taken in %0d, reference in %0d, query in %0d", what,
+                     first, ord_accept_cycle, ref_accept_cycle, hz_accept_cycle));
+    else
+      note($sformatf("%s: order op, reference and query taken in cycle %0d, the first with the readies high", what, first));
+  endtask
+
+  // A NEXT_STAMP write that starts in the first cfg_clk cycle after the core reset ends. The server drives a
+  // request at the second cfg_clk drive after it is queued, so the write is queued on a core drive between cfg
+  // drives, three core drives ahead of the first cfg drive at or after the release. The model takes the write when
+  // it completes, which also holds for a reset shorter than the model's own reset delay. Runs beside the reset.
+  task automatic stamp_write_at_core_release(logic [31:0] value);
+    int release_drive;
+    int queue_drive;
+    bit ok;
+    realtime released;
+    realtime started;
+    wait (core_rst_n === 1'b0);
+    release_drive = core_reset_length + ((cfg_clk ^ core_reset_length[0]) ? 0 : 1);
+    queue_drive = release_drive - 3;
+    fork
+      begin
+        repeat (queue_drive) @(core_drive);
+        axi_write_strobe(R_NEXT_STAMP, value, 4'hF, 0, ok);
+        if (!ok)
+          fail("NEXT_STAMP write after the core reset got no response");
+        stamp_write(value);
+        stamp_write_done(rq_valid === 1'b1);
+      end
+      begin
+        wait (core_rst_n === 1'b1);
+        released = $realtime;
+        wait (axi_awvalid === 1'b1);
+        started = $realtime;
+      end
+    join
+    if (queue_drive < 1)
+      note($sformatf("a core reset of %0d cycles is too short to aim the NEXT_STAMP write, which started %.3f ns after it",
+                     core_reset_length, started - released));
+    else if (started < released || started - released > period_ns * 1.5)
+      fail($sformatf("NEXT_STAMP write started %.3f ns after the core reset ended, not in the first cfg_clk cycle",
+                     started - released));
+    else
+      note($sformatf("NEXT_STAMP write started %.3f ns after the core reset ended", started - released));
+  endtask
+
+  // An AXI4-Lite access queued on the core drive after the cfg reset ends. The server drives it one cfg_clk cycle
+  // later, so it must be taken in the first cycle in which the readies are high again after the reset. Runs beside
+  // the reset.
+  task automatic access_at_cfg_release(int kind, logic [11:0] address, logic [31:0] data, string what);
+    logic [31:0] unused;
+    bit ok;
+    bit read_ok;
+    bit read;
+    bit seen_low;
+    int samples;
+    int ready_at;
+    int taken_at;
+    read = kind == 1 || kind == 3;
+    wait (cfg_rst_n === 1'b0);
+    wait (cfg_rst_n === 1'b1);
+    seen_low = (read ? axi_arready : axi_awready) !== 1'b1;
+    @(core_drive);
+    ready_at = 0;
+    taken_at = 0;
+    samples = 0;
+    fork
+      axi_access(kind, address, data, 4'hF, 0, what, unused, ok, read_ok);
+      while (taken_at == 0 && samples < 40) begin
+        @(cfg_sample);
+        samples++;
+        if ((read ? axi_arready : axi_awready) !== 1'b1)
+          seen_low = 1'b1;
+        else if (seen_low && ready_at == 0)
+          ready_at = samples;
+        if (read ? (axi_arvalid && axi_arready === 1'b1) : (axi_awvalid && axi_awready === 1'b1))
+          taken_at = samples;
+      end
+    join
+    if (taken_at == 0 || taken_at != ready_at)
+      fail($sformatf("%s: readies high again in cfg cycle %0d after the cfg reset, access taken in cycle %0d", what,
+                     ready_at, taken_at));
+    else
+      note($sformatf("%s: taken in cfg cycle %0d after the cfg reset, the first with the readies high", what, taken_at));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     bit ok;
-    start_bench(20, 10);
+    power_up(1'b1);
     insert_budget = 1000;
     instrument_count = 4;
     wait_ops_sent(4000);
     start_traffic();
     reference_stream(3, 100, 200);
 
-    // mid-traffic, with a write and a read of core registers inside it
+    // in mid-traffic, with first accesses meeting the end of the reset
+    wait_in_flight(10);
     fork
-      pulse_core_reset(CORE_RESET_CYCLES + 8);
+      pulse_core_reset(core_reset_length);
+      offer_first_access();
+      stamp_write_at_core_release(32'h00001234);
+      expect_first_access("core reset in traffic");
+    join
+    reference_stream(4, 80, 200);
+
+    // a longer reset, with a write and a read of core registers inside it
+    fork
+      pulse_core_reset(24);
       begin
         wait_cycles(3);
-        axi_write_strobe(R_NEXT_STAMP, 32'h00001234, 4'hF, 0, ok);
+        axi_write_strobe(R_NEXT_STAMP, 32'h00005678, 4'hF, 0, ok);
         if (!ok)
           fail("NEXT_STAMP write in core reset got no response");
         if (core_rst_n)
@@ -971,12 +1182,7 @@
           fail($sformatf("STATUS reads %08x in core reset", value));
       end
     join
-    send_reference(random_reference());
-    query_plan.push_back(random_query());
-    while (core_rst_n && cycle <= core_high_at + 40 && first_ready_after_reset < 0)
-      @(core_drive);
-    note($sformatf("readies rose %0d cycles after the core reset input released", first_ready_after_reset));
-    reference_stream(4, 80, 200);
+    wait_ready(60);
 
     // longer reset while scans run
     fork
@@ -1002,11 +1208,24 @@
     check_registers("after idle reset");
   endtask
 
+  task automatic wide_insert_at_cfg_release();
+    record_t record;
+    int part;
+    int lane;
+    wait (cfg_rst_n === 1'b0);
+    wait (cfg_rst_n === 1'b1 && !cfg_model_reset_due);
+    record = make_record($urandom_range(0, instrument_count - 1), 1'b1);
+    record.offset = 16'd1000;
+    part = $urandom_range(0, NP - 1);
+    lane = $urandom_range(0, NL - 1);
+    send(insert_op(part, lane, record), 0);
+  endtask
+
   task automatic test_reset_cfg();
     logic [31:0] value;
     logic [31:0] old_stamp;
     bit ok;
-    start_bench(20, 10);
+    power_up(1'b1);
     insert_budget = 800;
     instrument_count = 4;
     wait_ops_sent(4000);
@@ -1015,19 +1234,20 @@
     start_traffic();
     reference_stream(2, 100, 200);
 
-    // mid-traffic with a read in flight, then an access in the first cycle after
+    // in mid-traffic, from the edge that takes a read, then MAX_OFFSET read in the first cycle that the readies
+    // allow, and an INSERT wider than the old MAX_OFFSET offered as the reset ends
+    wait_in_flight(10);
     fork
+      axi_try_read(R_SCAN_COUNT, value, ok);
       begin
-        axi_try_read(R_SCAN_COUNT, value, ok);
+        do
+          @(cfg_sample);
+        while (!(axi_arvalid && axi_arready === 1'b1));
+        pulse_cfg_reset(cfg_reset_length);
       end
-      begin
-        @(cfg_drive);
-        pulse_cfg_reset(CFG_RESET_CYCLES);
-      end
+      access_at_cfg_release(3, R_MAX_OFFSET, 32'h00008000, "first read after cfg reset");
+      wide_insert_at_cfg_release();
     join
-    axi_try_read(R_MAX_OFFSET, value, ok);
-    if (!ok || value != 32'h00008000)
-      fail($sformatf("first read after cfg reset: ok %b MAX_OFFSET %08x", ok, value));
     reference_stream(3, 80, 200);
 
     // with a NEXT_STAMP write in flight: applied once or dropped, never late
@@ -1040,7 +1260,7 @@
         end
         begin
           repeat (offset) @(cfg_drive);
-          pulse_cfg_reset(CFG_RESET_CYCLES);
+          pulse_cfg_reset(cfg_reset_length);
         end
       join
       wait_cycles(4);
@@ -1052,20 +1272,40 @@
       expect_register(R_NEXT_STAMP, value, "NEXT_STAMP stable after cfg reset");
       next_stamp = value;
     end
+
+    // a NEXT_STAMP write in the first cycle that the readies allow
+    fork
+      pulse_cfg_reset(cfg_reset_length);
+      access_at_cfg_release(4, R_NEXT_STAMP, 32'h00B00000, "first write after cfg reset");
+    join
     start_traffic();
     reference_stream(3, 80, 200);
     settle(8000, "after cfg resets");
     check_registers("after cfg resets");
+
+    // After that write the request toggle is high and acknowledged, and requeues have moved NEXT_STAMP on. The
+    // reset clears the request, so the core must still see the cfg reset when its acknowledge copy follows,
+    // or it applies the old write again.
+    if (requeue_count == 32'd0)
+      fail("no requeue moved NEXT_STAMP on before the last cfg reset");
+    pulse_cfg_reset(cfg_reset_length);
+    wait_cycles(8);
+    check_registers("after a cfg reset behind a core-register write");
   endtask
 
-  // one NEXT_STAMP write with a reset landing a number of core cycles after its start
-  task automatic reset_in_transfer(int mode, int offset, int length_core, int length_cfg);
+  // One NEXT_STAMP write with a reset landing a number of core cycles after its start. A write that the core
+  // reset alone meets takes effect only if it was accepted in the last cycle of that reset, as the interface
+  // states, so the write's acceptance and the reset input at the next core_clk edge are observed.
+  task automatic reset_in_transfer(int mode, int offset);
     logic [31:0] value;
     logic [31:0] written_value;
     logic [31:0] old_stamp;
     bit ok;
+    bit taken_low;
+    bit taken_late;
     written_value = 32'h00C00000 + 32'(mode * 256 + offset);
     old_stamp = next_stamp;
+    taken_late = 1'b0;
     fork
       begin
         axi_write_strobe(R_NEXT_STAMP, written_value, 4'hF, 0, ok);
@@ -1074,41 +1314,59 @@
         repeat (offset + 1) @(core_drive);
         fork
           if (mode != 2)
-            pulse_core_reset(length_core);
+            pulse_core_reset(core_reset_length);
           if (mode != 1)
-            pulse_cfg_reset(length_cfg);
+            pulse_cfg_reset(cfg_reset_length);
         join
+      end
+      begin
+        do
+          @(cfg_sample);
+        while (!(axi_awvalid && axi_awready === 1'b1) && !(cfg_quiet || !cfg_rst_n));
+        taken_low = axi_awvalid && axi_awready === 1'b1 && !core_rst_n;
+        @(core_sample);
+        taken_late = taken_low && core_rst_n;
       end
     join
     wait_ready(60);
     wait_cycles(4);
     axi_read(R_NEXT_STAMP, value);
-    if (mode != 2 && value != 32'd0)
-      fail($sformatf("NEXT_STAMP %08x after %s reset %0d cycles into a write, expected 0", value, mode == 1 ? "core" : "both", offset));
+    if (mode == 1 && taken_late && value != written_value)
+      fail($sformatf("NEXT_STAMP %08x after a write taken in the last cycle of a core reset, expected %08x", value, written_value));
+    if (mode == 1 && !taken_late && value != 32'd0)
+      fail($sformatf("NEXT_STAMP %08x after core reset %0d cycles into a write, expected 0", value, offset));
+    if (mode == 0 && value != 32'd0)
+      fail($sformatf("NEXT_STAMP %08x after both resets %0d cycles into a write, expected 0", value, offset));
     if (mode == 2 && value != old_stamp && value != written_value)
       fail($sformatf("NEXT_STAMP %08x after a cfg reset %0d cycles into a write, expected %08x or %08x", value, offset, old_stamp, written_value));
+    if (mode == 1 && taken_late)
+      note($sformatf("write taken in the last cycle of the core reset %0d cycles into it, NEXT_STAMP %08x", offset, value));
     wait_cycles(24);
     expect_register(R_NEXT_STAMP, value, "NEXT_STAMP stable after the reset");
     next_stamp = value;
   endtask
 
   task automatic test_reset_both();
-    logic [31:0] value;
-    bit ok;
     int response_cycles;
     int start;
-    start_bench(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+    power_up(1'b0);
     check_registers("after both resets from the start state");
     insert_budget = 600;
     instrument_count = 4;
     wait_ops_sent(3000);
+    axi_write(R_MAX_OFFSET, 32'd300);
+    max_offset = 17'd300;
     start_traffic();
     reference_stream(2, 100, 200);
+
+    // in mid-traffic from the same edge, with first accesses on both sides
+    wait_in_flight(10);
     fork
-      pulse_core_reset(CORE_RESET_CYCLES);
-      pulse_cfg_reset(CFG_RESET_CYCLES);
+      pulse_both_resets();
+      offer_first_access();
+      access_at_cfg_release(3, R_MAX_OFFSET, 32'h00008000, "first read after both resets");
+      expect_first_access("both resets in traffic");
     join
-    wait_ready(60);
     reference_stream(2, 100, 200);
     settle(6000, "after both resets in traffic");
     check_registers("after both resets in traffic");
@@ -1120,7 +1378,7 @@
     note($sformatf("NEXT_STAMP write took %0d core cycles", response_cycles));
     for (int offset = 0; offset <= response_cycles + 2; offset++)
       for (int mode = 0; mode < 3; mode++)
-        reset_in_transfer(mode, offset, CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+        reset_in_transfer(mode, offset);
 
     // the engine still works, with stamps from the last value
     insert_budget = 200;

@@ -5,12 +5,8 @@ module reset_x_tb;
 
   localparam realtime CORE_PERIOD = 0.714ns;
   localparam realtime CFG_PERIOD = 1.428ns;
-  localparam int CORE_RESET_CYCLES = 16;
-  localparam int CFG_RESET_CYCLES = 8;
+  `include "pre_reset_lengths.svh"
   localparam int UNKNOWN_CYCLES = 3;
-
-  // the partition's reset is synchronous, so it sees the top's minimum less the sampling cycle
-  localparam int PART_RESET_CYCLES = CORE_RESET_CYCLES - 1;
 
   int unsigned watch_cycles = 400;
   string label = "rtl";
