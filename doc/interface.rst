@@ -661,6 +661,31 @@ Resets at the ports
 No port is ready while the logic behind it is in reset.
 Every reset value is given in the register table.
 
+Each reset input must be held low for at least its minimum length,
+counted in rising edges of its own clock that sample it low.
+The specification's section Resets derives these lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - minimum low
+     - order
+   * - ``core_rst_n`` of ``pre_top``
+     - 7 ``core_clk`` cycles
+     - at power-up, released at least one ``cfg_clk`` cycle after
+       ``cfg_rst_n`` is asserted
+   * - ``cfg_rst_n`` of ``pre_top``
+     - 4 ``cfg_clk`` cycles
+     - any
+   * - ``core_rst_n`` of ``pre_part``
+     - 4 ``core_clk`` cycles
+     - any (the top holds it low for one cycle more than its own input)
+
+Both resets may be asserted together, each for its own minimum.
+After both domains have been reset once, either reset may come alone at
+any time.
+
 Core reset
 ----------
 
@@ -689,7 +714,9 @@ after ``core_rst_n`` falls until at least 5 cycles after it rises.
    * - AXI4-Lite
      - Stays in service. Reads of core registers return their reset values
        and ``STATUS`` bit 8 reads 1. A write to a core register completes
-       with OKAY and has no effect. ``MAX_OFFSET`` keeps its value.
+       with OKAY and has no effect. A write taken (the later of address
+       and data) at the last edge that samples ``core_rst_n`` low takes
+       effect once, after the reset. ``MAX_OFFSET`` keeps its value.
 
 The first transfer after a core reset sees empty lanes (tail 0, not
 wrapped, all slots dead), so the first INSERT to a lane goes to slot 0.
