@@ -316,13 +316,17 @@ of the core ports rise ten cycles after the first edge that samples
 ``core_rst_n`` high, as the interface document's section Resets at the
 ports gives in full.
 
-.. note::
-
-   Minimum low times and the order of the two resets at power-up are to be
-   completed here from the specification's section Resets, whose minimum
-   lengths are being derived again.
-   As of the build of ``2610f4e`` the specification asks 16 ``core_clk``
-   cycles for ``core_rst_n`` and 8 ``cfg_clk`` cycles for ``cfg_rst_n``.
+``core_rst_n`` must be held low for at least 7 ``core_clk`` edges that
+sample it low, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` edges.
+Both may be asserted together, each for its own minimum.
+At power-up ``core_rst_n`` must be released at least one ``cfg_clk``
+cycle after ``cfg_rst_n`` is asserted, so that the AXI4-Lite slave has
+left its unknown start state before the core can take a register write.
+After both domains have been reset once, either reset may come alone at
+any time.
+The specification's section Resets derives these lengths stage by stage,
+and the interface document's section Resets at the ports states them for
+verification.
 
 
 Scan and modes
