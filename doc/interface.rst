@@ -557,8 +557,10 @@ throughput as stated.
 #. Every sequence in a written slot must lie within 2^31 - 1 below the
    counter, because sequences compare in serial-number arithmetic.
 #. Inserts are spread over all lanes in turn.
-   Lanes that hold separated sequence ranges make scans stall (see the
-   specification's section Limitation).
+   A lane whose sequences lie above another lane's can defer its moved
+   orders to a second read after its pass, which delays the scan's
+   completion (see the specification's sections Deferred records and
+   Limits of the deferred phase).
 #. A MOVE goes to the tail slot after a requeue, or to the next slot in
    ring order in a compaction.
    A MOVE to any other dead slot is accepted but breaks ring order, or
@@ -575,7 +577,8 @@ throughput as stated.
    it waits to send them.
    A scan waits only for the requeue port and the order path waits for the
    scan, so a requeue port that waits for the order path deadlocks.
-#. At most four INSERT or MOVE ops go to one lane while its pass runs.
+#. At most four INSERT or MOVE ops go to one lane while its pass runs,
+   its deferred phase included.
    A fifth waits in the partition's held-op register, and then any op for
    that lane, any second such op for the partition and any scan start wait
    behind it, so ``ord_ready`` falls until the pass ends.
@@ -597,7 +600,8 @@ Requests that meet
    * - CANCEL and a scan's read of its slot
      - A CANCEL accepted before the scan's reference applies before the
        pass, so the order is not requeued. For one accepted after the
-       reference, the specification's section Read pass gives the outcome.
+       reference, the specification's section Read pass gives the outcome,
+       which for a deferred record its second read decides.
    * - CANCEL against a queued INSERT or MOVE that fills its slot
      - The trace-back of the lane slot rule applies, and the queued op is
        written dead.
@@ -875,7 +879,8 @@ reset value by the core reset only.
      - RO, core
      - 0
      - [15:0] cycles of the last completed scan, saturating, [31] a lane
-       stalled in it
+       stalled in its main pass, which every lane that deferred records
+       did
    * - 0x034
      - ``SCAN_WAIT``
      - RO, core
