@@ -66,9 +66,10 @@ package pre_pkg;
     logic [31:0] seq;
   } bound_t;
 
-  // lane queue and output buffer sizes
+  // lane queue and output buffer sizes, and the cycles of still output before a stalled pass defers
   localparam int QUEUE_DEPTH = 4;
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 6;
+  localparam int DEFER_WAIT = 16;
 
   // one reference price set, midpoints precomputed
   typedef struct packed {

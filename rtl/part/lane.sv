@@ -3,6 +3,7 @@ module lane
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // slots of the op in the downlink's dispatch register
   input  logic         look_valid,
@@ -30,11 +31,14 @@ module lane
   input  logic         parity_taken
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PASS_IDLE,
     PASS_FIND,
     PASS_READ,
-    PASS_MARK
+    PASS_END,
+    PASS_DRAIN,
+    PASS_PHASE,
+    PASS_CLOSE
   } pass_state_t;
 
   typedef enum logic [2:0] {
@@ -68,18 +72,22 @@ module lane
   // pipeline tokens: a (address), m (macro), d (data), p1, p2 (pricing)
   logic         a_token;
   logic         a_marker;
+  logic         a_credit;
   logic         m_token;
   logic         m_marker;
+  logic         m_credit;
   logic         m_read;
   logic [7:0]   m_slot;
   logic         m_live;
   logic         d_token;
   logic         d_marker;
+  logic         d_credit;
   logic [7:0]   d_slot;
   logic         d_live;
   logic [127:0] d_image;
   logic         p1_token;
   logic         p1_marker;
+  logic         p1_credit;
   logic [7:0]   p1_slot;
   logic         p1_live;
   logic [31:0]  p1_seq;
@@ -88,6 +96,7 @@ module lane
   logic         p1_match;
   logic         p2_token;
   logic         p2_marker;
+  logic         p2_credit;
   logic [7:0]   p2_slot;
   logic         p2_live;
   logic [31:0]  p2_seq;
@@ -264,10 +273,15 @@ module lane
   // pipeline occupancy and output credits
   logic pipe_empty;
   logic [$clog2(LANE_FIFO_DEPTH+1)-1:0] credits;
+  logic has_place;
   logic issue_read;
-  logic issue_marker;
+  logic issue_end;
+  logic issue_phase;
+  logic credited_issue;
   logic fifo_push;
   logic fifo_pop;
+  logic item_push;
+  logic marker_push;
   logic release_credit;
 
   assign pipe_empty = !(a_token || m_token || d_token || p1_token || p2_token);
@@ -360,7 +374,7 @@ module lane
       if (is_scan) begin
         scan_pending <= 1'b1;
         scan_ahead <= queue_count - queue_pop;
-      end else if (issue_marker) begin
+      end else if (marker_push) begin
         scan_pending <= 1'b0;
       end else if (scan_pending && write_commit && scan_ahead != '0) begin
         scan_ahead <= scan_ahead - 1'b1;
@@ -435,11 +449,23 @@ module lane
   // pass control
   logic [7:0] read_ptr;
   logic [7:0] last_slot;
+  logic [7:0] ring_start;
   logic       stall;
+  logic       deferring;
+  logic [$clog2(DEFER_WAIT+1)-1:0] quiet;
+  logic       exit_marker;
+  logic       walk_done;
+  logic [1:0] found_count;
+  logic [7:0] found_pos [2];
 
-  assign issue_read = (pass_state == PASS_READ) && (credits != '0);
-  assign issue_marker = (pass_state == PASS_MARK) && (credits != '0);
-  assign stall = ((pass_state == PASS_READ) || (pass_state == PASS_MARK)) && (credits == '0);
+  assign ring_start = wrapped ? tail : 8'h00;
+  assign has_place = (credits != '0) || fifo_pop;
+  assign issue_read = (pass_state == PASS_READ) && (deferring || has_place);
+  assign issue_end = (pass_state == PASS_END);
+  assign issue_phase = (pass_state == PASS_PHASE) && (found_count != '0) && has_place;
+  assign credited_issue = ((pass_state == PASS_READ) && !deferring && has_place) || issue_phase;
+  assign stall = (pass_state == PASS_READ) && !deferring && !has_place;
+  assign marker_push = ((pass_state == PASS_DRAIN) && exit_marker && !deferring && has_place) || ((pass_state == PASS_CLOSE) && pipe_empty && has_place);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,15 +478,30 @@ module lane
           end
         end
         PASS_FIND: begin
-          pass_state <= last_found ? PASS_READ : PASS_MARK;
+          pass_state <= last_found ? PASS_READ : PASS_END;
         end
         PASS_READ: begin
           if (issue_read && read_ptr == last_slot) begin
-            pass_state <= PASS_MARK;
+            pass_state <= PASS_END;
+          end
+        end
+        PASS_END: begin
+          pass_state <= PASS_DRAIN;
+        end
+        PASS_DRAIN: begin
+          if (marker_push) begin
+            pass_state <= PASS_IDLE;
+          end else if (exit_marker) begin
+            pass_state <= deferring ? PASS_PHASE : PASS_CLOSE;
+          end
+        end
+        PASS_PHASE: begin
+          if (walk_done) begin
+            pass_state <= PASS_CLOSE;
           end
         end
         default: begin
-          if (issue_marker) begin
+          if (marker_push) begin
             pass_state <= PASS_IDLE;
           end
         end
@@ -470,10 +511,34 @@ module lane
 
   always_ff @(posedge clk) begin
     if (pass_state == PASS_FIND) begin
-      read_ptr <= wrapped ? tail : 8'h00;
+      read_ptr <= ring_start;
       last_slot <= last_found_slot;
     end else if (issue_read) begin
       read_ptr <= read_ptr + 1'b1;
+    end
+  end
+
+  // A pass that stalls when its output has not moved for DEFER_WAIT cycles
+  // stops waiting: later reads take no place and their moved records are
+  // deferred to a second read after the pass, so that a lane held back by
+  // the merge order alone does not stall its reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if ((pass_state == PASS_FIND) || fifo_pop) begin
+      quiet <= '0;
+    end else if (int'(quiet) != DEFER_WAIT) begin
+      quiet <= quiet + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferring <= 1'b0;
+    end else if (pass_state == PASS_FIND) begin
+      deferring <= 1'b0;
+    end else if (stall && int'(quiet) == DEFER_WAIT) begin
+      deferring <= 1'b1;
     end
   end
 
@@ -483,7 +548,7 @@ module lane
       mem_ce <= 1'b0;
       mem_we <= 1'b0;
     end else begin
-      mem_ce <= issue_read || (write_start && !head_move) || (write_start && head_move) || (write_state == WRITE_MOVE_WAIT);
+      mem_ce <= issue_read || issue_phase || (write_start && !head_move) || (write_start && head_move) || (write_state == WRITE_MOVE_WAIT);
       mem_we <= (write_start && !head_move) || (write_state == WRITE_MOVE_WAIT);
     end
   end
@@ -491,6 +556,8 @@ module lane
   always_ff @(posedge clk) begin
     if (issue_read) begin
       mem_addr <= read_ptr;
+    end else if (issue_phase) begin
+      mem_addr <= found_pos[0] + ring_start;
     end else if (write_start) begin
       mem_addr <= head_move ? head_source : head_dest;
     end else if (write_state == WRITE_MOVE_WAIT) begin
@@ -526,7 +593,7 @@ module lane
       p1_token <= 1'b0;
       p2_token <= 1'b0;
     end else begin
-      a_token <= issue_read || issue_marker;
+      a_token <= issue_read || issue_end || issue_phase;
       m_token <= a_token;
       m_read <= mem_ce && !mem_we;
       d_token <= m_token;
@@ -537,16 +604,19 @@ module lane
 
   // slot details along the pipeline
   always_ff @(posedge clk) begin
-    if (issue_read || issue_marker) begin
-      a_marker <= issue_marker;
+    if (issue_read || issue_end || issue_phase) begin
+      a_marker <= issue_end;
+      a_credit <= credited_issue;
     end
     if (a_token) begin
       m_marker <= a_marker;
+      m_credit <= a_credit;
       m_slot <= mem_addr;
       m_live <= live[mem_addr] && kept(mem_addr);
     end
     if (m_token) begin
       d_marker <= m_marker;
+      d_credit <= m_credit;
       d_slot <= m_slot;
       d_live <= m_live && kept(m_slot);
     end
@@ -563,6 +633,7 @@ module lane
   always_ff @(posedge clk) begin
     if (d_token) begin
       p1_marker <= d_marker;
+      p1_credit <= d_credit;
       p1_slot <= d_slot;
       p1_live <= d_live && kept(d_slot);
       p1_seq <= record.seq;
@@ -572,6 +643,7 @@ module lane
     end
     if (p1_token) begin
       p2_marker <= p1_marker;
+      p2_credit <= p1_credit;
       p2_slot <= p1_slot;
       p2_live <= p1_live && kept(p1_slot);
       p2_seq <= p1_seq;
@@ -601,18 +673,21 @@ module lane
 
   // pipeline exit
   logic exit_slot;
-  logic exit_marker;
   logic parity_good;
   logic exit_moved;
   logic exit_parity_fail;
+  logic defer_now;
+  logic deferred_seen;
 
   assign exit_slot = p2_token && !p2_marker;
   assign exit_marker = p2_token && p2_marker;
   assign parity_good = (p2_bad == 2'b00);
   assign exit_moved = exit_slot && p2_live && parity_good && p2_match && price_moved;
   assign exit_parity_fail = exit_slot && p2_live && !parity_good;
+  assign item_push = exit_moved && p2_credit;
+  assign defer_now = exit_moved && !p2_credit;
 
-  // pass length and stall, from scan arrival to the end marker leaving
+  // pass length and stall flag, from scan arrival to the end token leaving
   logic        counting;
   logic [15:0] pass_cycles;
   logic        stalled;
@@ -631,7 +706,7 @@ module lane
     if (is_scan) begin
       pass_cycles <= 16'd1;
       stalled <= 1'b0;
-    end else if (counting) begin
+    end else if (counting && !exit_marker) begin
       if (pass_cycles != 16'hffff) begin
         pass_cycles <= pass_cycles + 1'b1;
       end
@@ -644,12 +719,12 @@ module lane
   // output buffer
   item_t fifo_item;
 
-  assign fifo_push = exit_moved || exit_marker;
+  assign fifo_push = item_push || marker_push;
   assign fifo_pop = out_valid && out_ready;
-  assign release_credit = p2_token && !fifo_push;
+  assign release_credit = p2_token && p2_credit && !item_push;
 
   always_comb begin
-    if (p2_marker) begin
+    if (marker_push) begin
       fifo_item.marker = 1'b1;
       fifo_item.seq = '0;
       fifo_item.handle = '0;
@@ -672,28 +747,176 @@ module lane
     .out_item(out_item)
   );
 
-  // a token reserves its entry at issue and returns it if it leaves nothing
+  // A credited token reserves its place at issue and returns it if it leaves
+  // nothing. The end marker takes its place when it is pushed, and the reads
+  // of a deferring pass take none.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH);
     end else begin
-      credits <= credits - (issue_read || issue_marker) + release_credit + fifo_pop;
+      credits <= credits - credited_issue + release_credit + fifo_pop - marker_push;
     end
   end
 
-  // watermark, cleared by the end marker; bad parity leaves it alone
+  // deferred slots by ring position
+  logic         defer_valid;
+  logic [7:0]   defer_pos;
+  logic         defer_clk;
+  logic [255:0] deferred;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid <= 1'b0;
+      deferred_seen <= 1'b0;
+    end else begin
+      defer_valid <= defer_now;
+      if (pass_state == PASS_FIND) begin
+        deferred_seen <= 1'b0;
+      end else if (defer_now) begin
+        deferred_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer_now) begin
+      defer_pos <= p2_slot - ring_start;
+    end
+  end
+
+  clock_gate u_defer_gate (
+    .clk(clk),
+    .enable(defer_valid || walk_done || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(defer_clk)
+  );
+
+  always_ff @(posedge defer_clk) begin
+    if (!rst_n || walk_done) begin
+      deferred <= '0;
+    end else if (defer_valid) begin
+      deferred[defer_pos] <= 1'b1;
+    end
+  end
+
+  // walk of the deferred slots in ring order, one group of 16 at a time
+  function automatic logic [15:0] lowest(input logic [15:0] bits);
+    logic [15:0] result;
+    logic        seen;
+    result = '0;
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = bits[i] && !seen;
+      seen = seen || bits[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] index_of(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [15:0] group_left;
+  logic [15:0] group_first;
+  logic [15:0] group_word;
+  logic [15:0] word;
+  logic [3:0]  word_group;
+  logic [15:0] word_first;
+  logic [15:0] word_rest;
+  logic [7:0]  word_pos;
+  logic        produce;
+  logic        load;
+
+  assign group_first = lowest(group_left);
+  assign word_first = lowest(word);
+  assign word_rest = word & ~word_first;
+  assign word_pos = {word_group, index_of(word_first)};
+  assign produce = (pass_state == PASS_PHASE) && (word != '0) && (found_count != 2'd2);
+  assign load = (pass_state == PASS_PHASE) && (group_left != '0) && ((word == '0) || (produce && word_rest == '0));
+  assign walk_done = (pass_state == PASS_PHASE) && (found_count == '0) && (word == '0) && (group_left == '0);
+
+  always_comb begin
+    group_word = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_first[g]) begin
+        group_word = group_word | deferred[16*g +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_left <= '0;
+    end else if (defer_valid) begin
+      group_left[defer_pos[7:4]] <= 1'b1;
+    end else if (load) begin
+      group_left <= group_left & ~group_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (load) begin
+      word <= group_word;
+    end else if (produce) begin
+      word <= word_rest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      word_group <= index_of(group_first);
+    end
+  end
+
+  // Found positions wait in two places ahead of their reads. The walk then
+  // depends on registers alone, and the FIFO's pop reaches only the choice
+  // between the two places.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_count <= '0;
+    end else begin
+      found_count <= found_count + produce - issue_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (produce && ((found_count == 2'd0) || (found_count == 2'd1 && issue_phase))) begin
+      found_pos[0] <= word_pos;
+    end else if (issue_phase) begin
+      found_pos[0] <= found_pos[1];
+    end
+    if (produce) begin
+      found_pos[1] <= word_pos;
+    end
+  end
+
+  // Watermark, cleared when the end marker is pushed. Bad parity leaves it
+  // alone, and after the first deferred record only second reads move it.
+  logic bound_update;
+
+  assign bound_update = exit_slot && parity_good && (p2_credit || !deferred_seen);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_bound.known <= 1'b0;
-    end else if (exit_marker) begin
+    end else if (marker_push) begin
       out_bound.known <= 1'b0;
-    end else if (exit_slot && parity_good) begin
+    end else if (bound_update) begin
       out_bound.known <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (exit_slot && parity_good) begin
+    if (bound_update) begin
       out_bound.seq <= p2_seq;
     end
   end
@@ -770,5 +993,12 @@ module lane
   single_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !is_scan || (!scan_pending && !counting));
   credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) int'(credits) <= LANE_FIFO_DEPTH);
   insert_at_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (write_state != WRITE_INSERT) || (head_dest == tail));
+  scan_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !is_scan || (pass_state == PASS_IDLE));
+  defer_in_main_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !defer_valid || (pass_state == PASS_READ) || (pass_state == PASS_END) || (pass_state == PASS_DRAIN));
+  defer_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !defer_valid || !deferred[defer_pos]);
+  defer_bound_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !defer_now || deferred_seen || out_bound.known);
+  clear_at_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (pass_state != PASS_FIND) || ((deferred == '0) && (group_left == '0) && (word == '0) && (found_count == '0)));
+  marker_last : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !marker_push || !(a_token || m_token || d_token || p1_token));
+  push_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !item_push || (pass_state != PASS_IDLE));
 
 endmodule

@@ -31,10 +31,10 @@ module lane_fifo
       count <= '0;
     end else begin
       if (push) begin
-        wr_ptr <= wr_ptr + 1'b1;
+        wr_ptr <= (wr_ptr == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
       end
       if (pop) begin
-        rd_ptr <= rd_ptr + 1'b1;
+        rd_ptr <= (rd_ptr == PTR_W'(DEPTH - 1)) ? '0 : rd_ptr + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;
@@ -51,7 +51,7 @@ module lane_fifo
     end
   end
 
-  // the lane reserves an entry before it reads, so a push never meets a full buffer
+  // the lane pushes only into a free place or one that a pop frees in the same cycle
   // The checks hold once the reset has been low for eight cycles, so that
   // a start from an unknown state, whose reset pipeline may hold a few
   // zeros, is not judged before a real reset has reached this unit.

@@ -124,6 +124,7 @@ module pre_part
     lane u_lane (
       .clk(lane_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .look_valid(look_valid[l]),
       .look_source(look_source),
       .look_dest(look_dest),
