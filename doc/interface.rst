@@ -248,10 +248,10 @@ Ports of pre_top
      - read data, response always OKAY (0)
 
 ``N`` is ``pre_pkg::SCAN_PORTS``, which is
-``TOP_CHAINS + PARTS * PART_CHAINS`` or 40 + 8 x 32 = 296.
+``TOP_CHAINS + PARTS * PART_CHAINS`` or 40 + 8 x 34 = 312.
 Bits 0 to 39 are the top's own chains, of which bit 39 is timed against
 ``cfg_clk`` and the others against ``core_clk``.
-Partition p uses the 32 bits from bit 40 + 32p up.
+Partition p uses the 34 bits from bit 40 + 34p up.
 The AXI4-Lite port has no PROT signals.
 
 

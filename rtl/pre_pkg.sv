@@ -4,7 +4,7 @@ package pre_pkg;
   localparam int LANES = 4;
   localparam int PARTS = 8;
   localparam int SLOTS = 256;
-  localparam int PART_CHAINS = 32;
+  localparam int PART_CHAINS = 34;
   localparam int TOP_CHAINS = 40;
   localparam int SCAN_PORTS = TOP_CHAINS + PARTS * PART_CHAINS;
 

@@ -33,7 +33,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
 # placement and scan chains
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS_core_clk = 0 32
+export SCAN_CHAINS_core_clk = 0 $(PART_SCAN_CHAINS)
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree: root gate at the pin, skew held to 30 ps, macros a stage ahead
