@@ -369,7 +369,7 @@ Every input but ``up_ready`` is registered at the pin, and every output,
      - 32
      - ``core_clk``
      - 428 ps
-     - new price, or the end marker's pass length and stall flag
+     - new price, or the end marker's pass length and deferral flag
    * - ``up_watermark``
      - out
      - 32
@@ -879,8 +879,7 @@ reset value by the core reset only.
      - RO, core
      - 0
      - [15:0] cycles of the last completed scan, saturating, [31] a lane
-       stalled in its main pass, which every lane that deferred records
-       did
+       deferred records in it
    * - 0x034
      - ``SCAN_WAIT``
      - RO, core

@@ -53,7 +53,7 @@ package pre_pkg;
     logic [31:0] handle;
   } record_t;
 
-  // item on the merge links; an end marker carries the pass length and the stall flag in price
+  // item on the merge links; an end marker carries the pass length and the deferral flag in price
   typedef struct packed {
     logic marker;
     logic [31:0] seq;
@@ -66,10 +66,9 @@ package pre_pkg;
     logic [31:0] seq;
   } bound_t;
 
-  // lane queue and output buffer sizes, and the cycles of still output before a stalled pass defers
+  // lane queue and output buffer sizes
   localparam int QUEUE_DEPTH = 4;
   localparam int LANE_FIFO_DEPTH = 6;
-  localparam int DEFER_WAIT = 16;
 
   // one reference price set, midpoints precomputed
   typedef struct packed {

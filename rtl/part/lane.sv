@@ -450,9 +450,8 @@ module lane
   logic [7:0] read_ptr;
   logic [7:0] last_slot;
   logic [7:0] ring_start;
-  logic       stall;
+  logic       defer_start;
   logic       deferring;
-  logic [$clog2(DEFER_WAIT+1)-1:0] quiet;
   logic       exit_marker;
   logic       walk_done;
   logic [1:0] found_count;
@@ -460,11 +459,11 @@ module lane
 
   assign ring_start = wrapped ? tail : 8'h00;
   assign has_place = (credits != '0) || fifo_pop;
-  assign issue_read = (pass_state == PASS_READ) && (deferring || has_place);
+  assign issue_read = (pass_state == PASS_READ);
   assign issue_end = (pass_state == PASS_END);
   assign issue_phase = (pass_state == PASS_PHASE) && (found_count != '0) && has_place;
   assign credited_issue = ((pass_state == PASS_READ) && !deferring && has_place) || issue_phase;
-  assign stall = (pass_state == PASS_READ) && !deferring && !has_place;
+  assign defer_start = (pass_state == PASS_READ) && !deferring && !has_place;
   assign marker_push = ((pass_state == PASS_DRAIN) && exit_marker && !deferring && has_place) || ((pass_state == PASS_CLOSE) && pipe_empty && has_place);
 
   always_ff @(posedge clk) begin
@@ -518,26 +517,15 @@ module lane
     end
   end
 
-  // A pass that stalls when its output has not moved for DEFER_WAIT cycles
-  // stops waiting: later reads take no place and their moved records are
-  // deferred to a second read after the pass, so that a lane held back by
-  // the merge order alone does not stall its reads.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet <= '0;
-    end else if ((pass_state == PASS_FIND) || fifo_pop) begin
-      quiet <= '0;
-    end else if (int'(quiet) != DEFER_WAIT) begin
-      quiet <= quiet + 1'b1;
-    end
-  end
-
+  // A read that finds no free place is issued without one, and so is every
+  // later read of the pass, so that the main pass never waits for the merge.
+  // Their moved records are deferred to a second read after the pass.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deferring <= 1'b0;
     end else if (pass_state == PASS_FIND) begin
       deferring <= 1'b0;
-    end else if (stall && int'(quiet) == DEFER_WAIT) begin
+    end else if (defer_start) begin
       deferring <= 1'b1;
     end
   end
@@ -687,10 +675,10 @@ module lane
   assign item_push = exit_moved && p2_credit;
   assign defer_now = exit_moved && !p2_credit;
 
-  // pass length and stall flag, from scan arrival to the end token leaving
+  // pass length and deferral flag, from scan arrival to the end token leaving
   logic        counting;
   logic [15:0] pass_cycles;
-  logic        stalled;
+  logic        deferred_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -705,13 +693,13 @@ module lane
   always_ff @(posedge clk) begin
     if (is_scan) begin
       pass_cycles <= 16'd1;
-      stalled <= 1'b0;
+      deferred_any <= 1'b0;
     end else if (counting && !exit_marker) begin
       if (pass_cycles != 16'hffff) begin
         pass_cycles <= pass_cycles + 1'b1;
       end
-      if (stall) begin
-        stalled <= 1'b1;
+      if (defer_start) begin
+        deferred_any <= 1'b1;
       end
     end
   end
@@ -728,7 +716,7 @@ module lane
       fifo_item.marker = 1'b1;
       fifo_item.seq = '0;
       fifo_item.handle = '0;
-      fifo_item.price = {stalled, 15'd0, pass_cycles};
+      fifo_item.price = {deferred_any, 15'd0, pass_cycles};
     end else begin
       fifo_item.marker = 1'b0;
       fifo_item.seq = p2_seq;
