@@ -45,6 +45,9 @@ Moved orders leave the lane in ring order through its pricing pipeline and
 its output FIFO.
 When no live slot remains ahead of its read pointer, the lane closes its
 stream with an end-of-scan marker.
+A lane whose moved orders the merge cannot take yet, because other lanes
+still hold older ones, defers them to a second read after its pass
+instead of stalling its reads (see Deferred records).
 
 Lanes and rings
 ---------------
@@ -302,7 +305,7 @@ An order carries its ring sequence on ``up_seq``, its handle on
 ``up_handle`` and its new price on ``up_price``.
 An end marker carries on ``up_price[15:0]`` the largest lane pass length
 over the lanes merged into it, and on ``up_price[31]`` a 1 if any of those
-lanes stalled in that pass.
+lanes deferred records in its pass (see Pass length).
 Its other bits are 0.
 Inside the merge trees the same contents travel as ``pre_pkg::item_t``
 (marker, seq, handle, price) with a ``pre_pkg::bound_t`` (known, seq).
@@ -402,8 +405,10 @@ Cancels can only clear live bits during a pass, so that bound is computed
 in the first cycles of the pass.
 An empty ring sends its end marker without reading.
 A read takes one cycle from registered address to registered data.
-The pass stalls only while the output FIFO (``LANE_FIFO_DEPTH``, eight
-entries) is full.
+The main pass issues one read a cycle from its first read to its last and
+never waits for a place in the lane's output FIFO (``LANE_FIFO_DEPTH``,
+six entries): a read that finds no place defers its moved order (see
+Deferred records).
 
 Each slot read gives, at the exit of the pricing pipeline, a watermark
 update and, for a moved order, an entry in the output FIFO.
@@ -415,13 +420,16 @@ A cancel that reaches the lane in cycle k drops a record of that slot
 that would enter the output FIFO after cycle k.
 A record that enters the output FIFO at the end of cycle k or earlier is
 requeued.
+For a deferred record these rules apply to its second read, which is the
+read whose exit enters the FIFO.
 
 A CANCEL accepted on ``ord_`` in cycle t that waits behind no held op and
 no queued reference is offered on ``dn_valid`` in cycle t + 4, is taken by
 the partition in that cycle, and reaches its lane
 ``PART_DOWNLINK_CYCLES`` later, where it clears the live bit in the cycle
 it arrives.
-A pass that reads the slot after that cycle does not requeue the order.
+A pass that reads the slot after that cycle, in its main pass or in its
+deferred phase, does not requeue the order.
 A CANCEL accepted after a reference makes its order optional in that
 reference's scan.
 The scan may requeue the order or not (the match engine discards such a
@@ -432,24 +440,96 @@ A read issued in cycle c leaves the pricing pipeline in cycle c + 5,
 through the address register, the macro, the data register and the two
 stages of ``lane_price`` (sum, then saturate and clamp).
 The pricing pipeline proper is the last three of these.
-A place in the output FIFO is reserved when a read or the end marker is
-issued and returned if the slot leaves nothing, and the lane stalls in a
-cycle in which it has a read or its marker to issue and no place is free.
+A read reserves a place in the output FIFO when it is issued and returns
+it if the slot leaves nothing.
+A place that the merge frees in the same cycle counts as free.
+A read issued in a cycle with no free place takes none, and the pass then
+defers.
 
 When the scan start reaches a lane with an empty queue in cycle s, the
 lane computes the pass bound in cycles s + 1 and s + 2 and issues its first
 read in cycle s + 3.
-It issues the end marker in the cycle after the last read, or in cycle
-s + 3 for an empty ring, and the marker takes the same five cycles.
-An unstalled pass of n slots therefore has a pass length of n + 8 cycles.
+It issues an end token in the cycle after the last read, or in cycle
+s + 3 for an empty ring.
+The token takes no place and the same five cycles, and the main pass ends
+when it leaves the pipeline.
+If the pass has not started deferring and a place is free in that cycle,
+the end marker enters the output FIFO in the same cycle.
+Otherwise a deferring pass first runs its deferred phase (see Deferred
+records), and the end marker enters the FIFO in the first cycle after the
+last record of the pass in which a place is free.
+A pass of n slots therefore has a pass length of n + 8 cycles.
 Each queued INSERT or MOVE ahead of the scan start adds its write time.
+
+Deferred records
+----------------
+
+Once MOVEs have separated the lanes' sequence ranges, a lane whose
+sequences lie above another lane's cannot pass its moved orders through
+the merge until that lane's watermark or end marker passes them.
+Waiting for FIFO places would then stall its pass with the requeue port
+idle (design review case S5), so the lane never waits and defers those
+orders instead.
+
+The first read of the main pass that finds no free place in the output
+FIFO is issued without one, and the pass starts deferring.
+Every later read of the main pass is issued without a place too.
+A moved order among those reads sets the deferred bit of its ring position
+instead of entering the FIFO.
+Reads issued earlier keep their places and enter the FIFO as usual, so
+everything that the lane sends in its main pass lies before the first
+deferred record in ring order.
+
+When the end token of a deferring pass leaves the pipeline, the deferred
+phase reads the deferred slots again in ring order.
+Each read of the phase reserves its place at issue, as the reads of the
+main pass do before deferring starts.
+A record is sent when its second read finds it live, of the scan's
+instrument, with good parity in both banks and moved.
+It is priced with the scan's reference, which the partition holds until
+the scan completes, so the price is that of its first read.
+A cancel drops a deferred record by the rules of Read pass, applied to its
+second read.
+A live record that fails parity on its second read is reported and
+skipped as in the main pass.
+A record whose first read fails parity is never deferred, so each failure
+is reported once.
+
+The deferred bits are indexed by ring position, the slot less the pass's
+first slot, modulo 256, so that ascending positions are ring order also
+across the wrap from slot 255 to slot 0 of a wrapped ring.
+The 256 bits form 16 groups of 16, and a 16-bit group register marks every
+group that holds a deferred bit.
+The walk takes the lowest marked group into a word register and clears its
+mark.
+In every cycle in which one of its two found places is free, it moves the
+lowest bit of the word into a found place, and in the cycle in which it
+takes the last bit of the word it takes the next marked group, so that a
+group boundary costs no cycle.
+A read is issued from the older found place.
+The phase issues its first read three cycles after the end token leaves
+and then one read a cycle while deferred slots and FIFO places remain.
+The walk depends on the lane's registers alone, and the FIFO's pop in the
+same cycle only chooses between the two found places.
+
+The deferred bits are plain flops with a synchronous clear behind a clock
+gate of their own (see Clocking).
+They are set one cycle after their record leaves the pipeline and are all
+cleared in the cycle in which the walk ends, and by a core reset.
+
+The phase is part of the pass.
+INSERT and MOVE writes wait for the end marker, and CANCELs apply at once
+during the phase as during the main pass.
 
 Watermark
 ---------
 
 The lane's watermark is the sequence of the last slot that left the
-pricing pipeline in this pass, with a valid bit that is 0 from pass start
-until the first slot leaves.
+pricing pipeline in this pass with good parity, with a valid bit that is 0
+from pass start until the first such slot leaves.
+In a deferring pass the watermark takes the sequence of the first deferred
+record and then follows only the second reads of the deferred phase, every
+one with good parity, live or dead.
 Every item that the lane sends later in the pass has a sequence at or
 above the watermark.
 When the lane's output FIFO is empty, its link shows the watermark as its
@@ -459,11 +539,12 @@ Pass length
 -----------
 
 Each lane counts the cycles from the arrival of the scan start in its queue
-to its end marker leaving the pricing pipeline.
-The count (16 bits, saturating) and a stall flag, set if the lane stalled
-in any cycle of the pass, travel on the end marker.
+to the cycle in which its end token leaves the pricing pipeline.
+The count (16 bits, saturating) and a deferral flag, set if the lane
+issued a read without a place in its main pass, travel on the end marker.
 Queued writes ahead of the scan start are therefore part of the pass
 length.
+The deferred phase and a wait of the end marker for a FIFO place are not.
 
 
 Merge
@@ -485,7 +566,7 @@ Node
 ``merge_node`` serves both levels.
 Each input has a FIFO (``FIFO_DEPTH``) with a head register, and the
 output is a register.
-The depth is two in the partitions, whose lanes hold eight-entry output
+The depth is two in the partitions, whose lanes hold six-entry output
 FIFOs ahead of the nodes, four at the top's first level, and two at the
 top's upper levels, which sit behind two-place register slices.
 A link carries valid, ready, an item and a bound.
@@ -505,7 +586,7 @@ value with ``head(A).seq`` at or before it.
 The rule for B is symmetric, and a tie goes to A.
 Nothing is popped against an unknown key.
 When both heads are end markers, one combined marker is emitted (count the
-larger of the two, stall flag the OR) and both pop.
+larger of the two, deferral flag the OR) and both pop.
 One item is popped a cycle.
 The compare, select and pop close in one cycle, which is the loop that
 the requirements fix.
@@ -608,7 +689,7 @@ The top measures each scan.
      - interval
    * - ``SCAN_CYCLES``
      - largest lane pass length of the scan plus ``BROADCAST_CYCLES``, with
-       the stall flag
+       the deferral flag
    * - ``SCAN_WAIT``
      - from acceptance of the reference to its scan start leaving the queue
    * - ``SCAN_DRAIN``
@@ -626,7 +707,7 @@ While an INSERT or MOVE waits in the dispatch register, its lane looks up
 the live bits of its slots, so that the rejection decode in the next cycle
 needs no 256-way select.
 The workload run prints ``FIGURE scan_cycles N``, the largest
-``SCAN_CYCLES`` over the scans in which no lane stalled.
+``SCAN_CYCLES`` over every scan of the run.
 
 
 Registers
@@ -683,8 +764,9 @@ enable register resets to open, so a reset reaches every flop behind a
 gate that was closed.
 
 A core reset alone empties every ring (tails, wrapped flags and live bits),
-every lane queue, the held-op registers, the scan queue and the scan in
-flight, every hazard entry and held query, and the merge trees.
+every lane queue and every lane's deferred bits, the held-op registers, the
+scan queue and the scan in flight, every hazard entry and held query, and
+the merge trees.
 It sets ``NEXT_STAMP``, ``OFFSET_BOUND`` and the core's counts and
 information registers to their reset values.
 It leaves ``MAX_OFFSET`` and the macros' contents alone.
@@ -866,8 +948,10 @@ In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at
 Scan flops replace every flop but the reset synchronizers, in chains of at
 most 400 flops that never mix clocks.
 ``scan_en`` drives the test enable of every clock gate.
-Each partition has 32 chains (``PART_CHAINS``), the longest of 386
-flops.
+Each partition has 34 chains (``PART_CHAINS``), so that its 12,893 flops
+in the synthesis of commit 724b899 give at most 380 a chain.
+At 32 chains the deferred bits would have taken the longest chain past
+400 flops.
 The top has 40 chains of its own (``TOP_CHAINS``), the longest of 349
 flops.
 Chains 0 to 38 hold its ``core_clk`` flops, and chain 39 holds its 152
@@ -1039,6 +1123,9 @@ downlink transfer so that the enable arrives in time.
 Each lane gate is placed at the center of the registers and gates that it
 clocks.
 Lane, merge and pipeline-group gates sit below the root gate.
+Each lane's 256 deferred bits sit behind a gate of their own below the lane
+gate, whose enable is high only in the cycles that set or clear them and
+while the core is in reset.
 Once reset has been released, a gate below the root gate has its enable
 low in every cycle in which the root gate's enable is low, because the
 logic behind it is idle then.
@@ -1214,8 +1301,9 @@ Sizes and margins
    * - item
      - figure
    * - cells, ``pre_part``
-     - 36,000 planned, sign-off ceiling 72,000, and 46,964 cells with
-       12,345 flops and 8 macros (12,889.7 um2 with the macros) in the
+     - 36,000 planned, sign-off ceiling 72,000, and 51,139 cells with
+       12,893 flops (13,355.4 um2 with the macros) in the synthesis of the
+       deferred read phase, against 46,964 cells and 12,345 flops in the
        build of ``2610f4e``
    * - cells, ``pre_top``
      - 35,000 planned, sign-off ceiling 70,000, and 38,558 cells with
@@ -1266,13 +1354,50 @@ The scan figure of a full ring is 256 read cycles plus the fill below.
    * - largest fill
      - 29
 
-An unstalled scan therefore takes 269 cycles with empty lane queues and
-285 at most, against the limit of 288.
+A scan therefore takes 269 cycles with empty lane queues and 285 at most,
+against the limit of 288, since no lane waits for the merge in its main
+pass.
+The figure counts every scan, those with a deferring lane too.
+On the RTL of the never-waiting main pass, the sign-off bench's workload
+run prints ``FIGURE scan_cycles 273``, and 3 of its 16 scans have a lane
+that defers.
 
-Scans in which a lane stalled are reported apart and are not part of the
-figure.
-Over seeds 1 to 9 the workload run prints ``FIGURE scan_cycles`` of 275 to
-281, with a queue wait of about 216 to 220 cycles and no drain.
+The deferred bits and the walk, less the two FIFO entries of 97 bits that
+each lane gives up, add 548 flops and 4,167 cells to the partition
+(synthesis of commit 724b899 against 2610f4e).
+The standard cells grow from 7,271.8 to 7,737.5 um2.
+By the outline's derivation in Floorplan, with 0.0803 um2 for each flop
+that scan enlarges, the partition starts at 65.7% instead of 61.9% in the
+same outline, and the 62.9% measured at the start of placement would
+become about 67%.
+These are estimates from synthesis, and the layout has not been rebuilt.
+The synthesis estimate of the worst setup path falls from +9.1 to +4.9 ps.
+It lies on the pricing path from the data register into ``lane_price``,
+which the change does not touch, and the estimate's wires grow with the
+area.
+
+A read reserves its place in the output FIFO when it is issued in cycle c
+and holds it until the merge takes its item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - read issued, place reserved
+     - c
+   * - record leaves the pricing pipeline and enters the FIFO
+     - c + 5
+   * - item at the head of the FIFO, taken by the merge node
+     - c + 6
+   * - place free again for a read issued in the same cycle
+     - c + 6
+
+A place is therefore held for six cycles, and ``LANE_FIFO_DEPTH`` is six,
+so that a lane whose items the merge takes every cycle reads one slot a
+cycle in its main pass and in its deferred phase.
+Before the deferred phase the depth was eight, for a loop of seven cycles
+in which a freed place counted only from the next cycle.
 
 Sizes by unit and by kind
 -------------------------
@@ -2005,26 +2130,31 @@ at the first of them in the order of its table, and a chain that ends at a
 logic input is not followed on to its register.
 
 
-Limitation
-==========
 
-Once MOVEs have separated the lanes' sequence ranges, a lane whose
-sequences all lie above every other lane's can stall with the requeue
-idle.
-Its moved orders cannot pass the first merge node until the other lanes'
-watermarks or end markers reach them, which happens only near the end of
-the other lanes' passes.
-Its output FIFO and the merge FIFOs on its path fill, the lane stalls, and
-its pass resumes at one order a cycle when the other lanes have finished.
-Such a scan can take up to about twice the read length, about 512 cycles
-plus fill, and it keeps its hazard entry, and the queries that entry
-holds, open that much longer.
-In ``+test=priority`` a case with separated sequence ranges gives
-``SCAN_CYCLES`` of 412 with the stall flag set.
-The scan's stall flag is set, so ``SCAN_CYCLES`` bit 31 shows it and the
-workload figure, which counts only unstalled scans, does not include it.
-A per-slot moved bit with a second read of the marked slots would remove
-the stall, but it is not built.
+Limits of the deferred phase
+============================
+
+The deferred phase removes the stall of design review case S5.
+What remains is the following.
+
+* Orders whose sequences lie above another lane's still reach the requeue
+  port after that lane's older orders, because time priority requires it.
+  A scan with a deferring lane completes after its phase, and its hazard
+  entry holds queries until then.
+* A lane defers as soon as its output FIFO is full, whatever the cause.
+  Under requeue back-pressure, or when every record moves and the lanes'
+  sequences interleave, the lanes behind a frozen watermark defer in turn,
+  and once the orders already in the merge have left, the requeue port is
+  idle until the main passes end.
+  Such a scan completes later than it would if its lanes stalled, because
+  its deferred records are read twice.
+  A lane that stalled while the requeue port is busy would avoid this, but
+  that needs a requeue-busy input to every partition, and the main pass is
+  kept free of stalls instead.
+* The phase is counted neither in ``SCAN_CYCLES`` nor in ``SCAN_DRAIN``,
+  so a deferring scan shows only by its deferral flag.
+* During the phase the lane's queue fills with the MOVEs that follow its
+  requeues, and a fifth op holds ``ord_ready`` low until its end marker.
 
 
 Ordering models
@@ -2255,6 +2385,8 @@ What the models leave out
   hazard band arithmetic (a query is placed inside or outside each band
   directly),
 * the full ``FIFO_DEPTH`` of four and the two-place slices of the top,
+* the lanes' deferred phase (section Deferred records), which neither model
+  contains,
 * more than three orders, more than two scans or queries, and sequences
   beyond three in the merge node model.
 

@@ -4,7 +4,7 @@ package pre_pkg;
   localparam int LANES = 4;
   localparam int PARTS = 8;
   localparam int SLOTS = 256;
-  localparam int PART_CHAINS = 32;
+  localparam int PART_CHAINS = 34;
   localparam int TOP_CHAINS = 40;
   localparam int SCAN_PORTS = TOP_CHAINS + PARTS * PART_CHAINS;
 
@@ -53,7 +53,7 @@ package pre_pkg;
     logic [31:0] handle;
   } record_t;
 
-  // item on the merge links; an end marker carries the pass length and the stall flag in price
+  // item on the merge links; an end marker carries the pass length and the deferral flag in price
   typedef struct packed {
     logic marker;
     logic [31:0] seq;
@@ -68,7 +68,7 @@ package pre_pkg;
 
   // lane queue and output buffer sizes
   localparam int QUEUE_DEPTH = 4;
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 6;
 
   // one reference price set, midpoints precomputed
   typedef struct packed {
