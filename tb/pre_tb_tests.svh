@@ -1475,6 +1475,62 @@
       end
   endtask
 
+  // lane held reads one order at an even sequence w, then 20 dead slots with bad parity, which
+  // leave its watermark at w, then one order above every other sequence; lane mover holds 24
+  // moving orders from w + 1 on, which stall until that last order leaves
+  task automatic held_watermark_scan(int part, int held, int mover, int instrument, output logic [31:0] value);
+    int first_dead;
+    fresh_core();
+    hold_requeue_moves = 1'b1;
+    if (seq_counter[0])
+      void'(next_seq());
+    send(insert_op(part, held, order(instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    for (int n = 0; n < 24; n++)
+      send(insert_op(part, mover, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    first_dead = 1;
+    for (int n = 0; n < 21; n++)
+      send(insert_op(part, held, order(instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    for (int n = 0; n < 20; n++)
+      send(cancel_op(part, held, first_dead + n), 0);
+    wait_ops_sent(1000);
+    for (int n = 0; n < 20; n++)
+      inject_fault(part, held, 0, first_dead + n, 64'h0000000000000001);
+    wait_cycles(16);
+    send_reference(make_reference(instrument, 1, 0));
+    finish_scan(2000);
+    axi_read(R_SCAN_CYCLES, value);
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(1000, $sformatf("watermark of lane %0d held for lane %0d of partition %0d", held, mover, part));
+    if (!value[31])
+      fail($sformatf("lane %0d of partition %0d did not stall behind the held watermark of lane %0d: SCAN_CYCLES %08x",
+                     mover, part, held, value));
+  endtask
+
+  // the same two lanes with their roles swapped must give the same SCAN_CYCLES, for partners
+  // under one node and, where a power-of-two lane count makes the tree symmetric, across nodes
+  task automatic held_watermark(int instrument);
+    logic [31:0] forward;
+    logic [31:0] backward;
+    int distance;
+    for (int part = 0; part < part_count; part++)
+      for (int first = 0; first < lane_count; first++)
+        for (int step = 0; step < 2; step++) begin
+          distance = 1 << step;
+          if ((first & distance) != 0 || (first ^ distance) >= NL)
+            continue;
+          if (step == 1 && (NL & (NL - 1)) != 0)
+            continue;
+          held_watermark_scan(part, first, first ^ distance, instrument, forward);
+          held_watermark_scan(part, first ^ distance, first, instrument, backward);
+          note($sformatf("held watermark in partition %0d: lane %0d held gives SCAN_CYCLES %0d, lane %0d held gives %0d", part,
+                         first, forward[15:0], first ^ distance, backward[15:0]));
+          if (forward !== backward)
+            fail($sformatf("held watermark in partition %0d: SCAN_CYCLES %08x with lane %0d held for lane %0d, %08x the other way",
+                           part, forward, first, first ^ distance, backward));
+        end
+  endtask
+
   task automatic test_priority();
     record_t record;
     record_t m_order;
@@ -1656,6 +1712,9 @@
 
     // stalled passes of the same rings in each partition
     stall_in_each_partition(11);
+
+    // a watermark held by dead slots with bad parity
+    held_watermark(12);
 
     // S5: a lane whose sequences lie above its partner's
     fresh_core();
