@@ -260,6 +260,13 @@ package pre_model_pkg;
       end
   endfunction
 
+  // a cancel after a reference that reaches its lane only after the deciding read
+  function automatic void require(int unsigned handle);
+    foreach (expected[i])
+      if (expected[i].handle == handle)
+        expected[i].optional = 1'b0;
+  endfunction
+
   function automatic void forbid(int unsigned handle);
     foreach (expected[i])
       if (expected[i].handle == handle)

@@ -166,31 +166,13 @@ module pre_tb;
     end
   end
 
-  `include "pre_tb_engine.svh"
-  `include "pre_tb_axi.svh"
-  `include "pre_tb_tests.svh"
-
-  // assertions for the simulator; the same relations are checked in the sampling code
-  property slot0_latency;
-    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
-      hz_ans_valid[0] |-> $past(hz_valid && hz_ready, 3) && hz_ans_data[7:0] == $past(hz_data[47:40], 3);
-  endproperty
-  assert property (slot0_latency)
-    else fail("slot 0 answer not three cycles after its query (assertion)");
-
-  property requeue_held;
-    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
-      rq_valid && !rq_ready |=> rq_valid && $stable(rq_data);
-  endproperty
-  assert property (requeue_held)
-    else fail("rq_valid or rq_data changed before the transfer (assertion)");
-
   // clock edges at each lane's macros, from the macro model; a macro's instance path names its
   // partition and lane in the RTL and in the netlists alike
   int macro_part [MACROS];
   int macro_lane [MACROS];
   int unsigned macro_edges [MACROS];
   int unsigned lane_edges [NP][NL];
+  int macro_bank [MACROS];
   bit macros_placed = '0;
 
   function automatic int number_after(string text, string prefix);
@@ -221,6 +203,7 @@ module pre_tb;
       path = pre_fault_pkg::activity[m].path;
       macro_part[m] = number_after(path, "u_part");
       macro_lane[m] = number_after(path, "lanes[");
+      macro_bank[m] = number_after(path, "u_bank");
       macro_edges[m] = pre_fault_pkg::activity[m].edges;
       if (macro_part[m] < 0 || macro_part[m] >= NP || macro_lane[m] < 0 || macro_lane[m] >= NL) begin
         fail($sformatf("macro %s has no partition and lane in its path", path));
@@ -255,6 +238,272 @@ module pre_tb;
       sample_macros();
     end
 
+  // reads of each main pass: from its first read to its last, every cycle reads the next slot in
+  // ring order, and the pass reaches every slot that was live at its start; its deferred phase
+  // then reads moved records of the pass again in ring order. Ring start, length and moved
+  // records are taken from the model when the reference is accepted.
+  typedef struct {
+    int start;
+    int length;
+    bit moved [SLOTS];
+    int unsigned owner [SLOTS];
+  } ring_view_t;
+
+  typedef enum int {READS_IDLE, READS_MAIN, READS_PHASE} read_state_t;
+
+  ring_view_t views [NP][NL][$];
+  ring_view_t view [NP][NL];
+  read_state_t read_state [NP][NL];
+  int main_reads [NP][NL];
+  int phase_position [NP][NL];
+  bit read_seen [NP][NL][2];
+  bit write_seen [NP][NL][2];
+  logic [7:0] read_slot [NP][NL][2];
+  int unsigned macro_reads [MACROS];
+  int unsigned macro_writes [MACROS];
+  int views_taken = '0;
+  int pass_reads = '0;
+  int hidden_read = -1;
+  int main_passes = '0;
+  int phase_reads = '0;
+  int nonempty_views = '0;
+
+  // every pass of each lane since the last core reset, for the deferred-phase cases
+  typedef struct {
+    int first;
+    int last;
+    int reads;
+    int phase_first;
+    int phase_last;
+    int phase_count;
+    int phase_start;
+  } pass_record_t;
+
+  pass_record_t lane_passes [NP][NL][$];
+
+  initial void'($value$plusargs("hide_read=%d", hidden_read));
+
+  function automatic void take_views(int index);
+    ring_view_t entry;
+    int slot;
+    for (int part = 0; part < NP; part++)
+      for (int lane = 0; lane < NL; lane++) begin
+        entry.start = wrapped[part][lane] ? int'(tail[part][lane]) : 0;
+        entry.length = 0;
+        for (int position = 0; position < SLOTS; position++) begin
+          slot = (entry.start + position) % SLOTS;
+          entry.moved[position] = 1'b0;
+          entry.owner[position] = live[part][lane][slot] ? owner[part][lane][slot] : 0;
+          if (live[part][lane][slot])
+            entry.length = position + 1;
+        end
+        if (entry.length > 0)
+          nonempty_views++;
+        views[part][lane].push_back(entry);
+      end
+    foreach (expected[i])
+      if (int'(expected[i].scan) == index) begin
+        slot = int'(expected[i].slot);
+        views[expected[i].part][expected[i].lane][$].moved[(slot - views[expected[i].part][expected[i].lane][$].start + SLOTS) % SLOTS] = 1'b1;
+      end
+  endfunction
+
+  // last position of the view whose order is still live in its slot; the pass must reach it
+  function automatic int still_live(int part, int lane, ring_view_t entry);
+    int slot;
+    for (int position = entry.length - 1; position >= 0; position--) begin
+      slot = (entry.start + position) % SLOTS;
+      if (entry.owner[position] != 0 && live[part][lane][slot] && owner[part][lane][slot] == entry.owner[position])
+        return position;
+    end
+    return -1;
+  endfunction
+
+  function automatic void end_main_run(int part, int lane);
+    int last;
+    last = still_live(part, lane, view[part][lane]);
+    if (main_reads[part][lane] < last + 1)
+      fail($sformatf("main pass of lane %0d of partition %0d stopped after %0d reads in one-a-cycle order, while ring position %0d (slot %0d) is still live",
+                     lane, part, main_reads[part][lane], last, (view[part][lane].start + last) % SLOTS));
+    main_passes++;
+    read_state[part][lane] = READS_PHASE;
+    phase_position[part][lane] = 0;
+  endfunction
+
+  // a read that is neither the next of a main pass nor a deferred one starts the next scan's pass;
+  // scans whose rings were empty, or emptied by cancels before the pass, read nothing
+  function automatic void start_pass(int part, int lane, int slot);
+    pass_record_t record;
+    while (views[part][lane].size() > 0 && (views[part][lane][0].length == 0
+                                              || (views[part][lane][0].start != slot && still_live(part, lane, views[part][lane][0]) < 0)))
+      void'(views[part][lane].pop_front());
+    if (views[part][lane].size() == 0) begin
+      fail($sformatf("lane %0d of partition %0d read slot %0d, which is neither in order in its pass nor the ring start of a scan",
+                     lane, part, slot));
+      read_state[part][lane] = READS_IDLE;
+      return;
+    end
+    view[part][lane] = views[part][lane].pop_front();
+    if (view[part][lane].start != slot)
+      fail($sformatf("lane %0d of partition %0d began a pass at slot %0d, its ring starts at slot %0d", lane, part, slot,
+                     view[part][lane].start));
+    main_reads[part][lane] = 1;
+    read_state[part][lane] = READS_MAIN;
+    record.first = cycle;
+    record.last = cycle;
+    record.reads = 1;
+    record.phase_first = 0;
+    record.phase_last = 0;
+    record.phase_count = 0;
+    record.phase_start = 0;
+    lane_passes[part][lane].push_back(record);
+  endfunction
+
+  function automatic void pass_read(int part, int lane, int slot);
+    int position;
+    case (read_state[part][lane])
+      READS_MAIN: begin
+        if (slot != (view[part][lane].start + main_reads[part][lane]) % SLOTS)
+          fail($sformatf("main pass of lane %0d of partition %0d read slot %0d after %0d reads from slot %0d", lane, part, slot,
+                         main_reads[part][lane], view[part][lane].start));
+        main_reads[part][lane]++;
+        lane_passes[part][lane][$].last = cycle;
+        lane_passes[part][lane][$].reads = main_reads[part][lane];
+        if (main_reads[part][lane] > view[part][lane].length)
+          fail($sformatf("main pass of lane %0d of partition %0d read %0d slots, past the last live one of %0d", lane, part,
+                         main_reads[part][lane], view[part][lane].length));
+      end
+      READS_PHASE: begin
+        position = (slot - view[part][lane].start + SLOTS) % SLOTS;
+        if (position < main_reads[part][lane] && position > phase_position[part][lane] && view[part][lane].moved[position]) begin
+          phase_position[part][lane] = position;
+          phase_reads++;
+          if (lane_passes[part][lane][$].phase_count == 0) begin
+            lane_passes[part][lane][$].phase_first = cycle;
+            lane_passes[part][lane][$].phase_start = position;
+          end
+          lane_passes[part][lane][$].phase_last = cycle;
+          lane_passes[part][lane][$].phase_count++;
+        end
+        else
+          start_pass(part, lane, slot);
+      end
+      default:
+        start_pass(part, lane, slot);
+    endcase
+  endfunction
+
+  function automatic void clear_reads();
+    for (int part = 0; part < NP; part++)
+      for (int lane = 0; lane < NL; lane++) begin
+        views[part][lane].delete();
+        lane_passes[part][lane].delete();
+        read_state[part][lane] = READS_IDLE;
+        read_seen[part][lane][0] = 1'b0;
+        read_seen[part][lane][1] = 1'b0;
+        write_seen[part][lane][0] = 1'b0;
+        write_seen[part][lane][1] = 1'b0;
+      end
+  endfunction
+
+  // a read followed two cycles later by a write of its lane is the source read of a MOVE
+  function automatic void track_reads();
+    bit reads_now [NP][NL];
+    bit writes_now [NP][NL];
+    logic [7:0] slots_now [NP][NL];
+    int unsigned count;
+    if (!macros_placed)
+      return;
+    for (int part = 0; part < NP; part++)
+      for (int lane = 0; lane < NL; lane++) begin
+        reads_now[part][lane] = 1'b0;
+        writes_now[part][lane] = 1'b0;
+        slots_now[part][lane] = '0;
+      end
+    foreach (pre_fault_pkg::activity[m]) begin
+      if (m >= MACROS || macro_bank[m] != 0)
+        continue;
+      count = pre_fault_pkg::activity[m].reads;
+      if (count != macro_reads[m]) begin
+        reads_now[macro_part[m]][macro_lane[m]] = 1'b1;
+        slots_now[macro_part[m]][macro_lane[m]] = pre_fault_pkg::activity[m].address;
+      end
+      macro_reads[m] = count;
+      count = pre_fault_pkg::activity[m].writes;
+      if (count != macro_writes[m])
+        writes_now[macro_part[m]][macro_lane[m]] = 1'b1;
+      macro_writes[m] = count;
+    end
+    if (core_rst_n !== 1'b1) begin
+      clear_reads();
+      views_taken = scans.size();
+      return;
+    end
+    while (views_taken < scans.size()) begin
+      take_views(views_taken);
+      views_taken++;
+    end
+    for (int part = 0; part < NP; part++)
+      for (int lane = 0; lane < NL; lane++) begin
+        // writes and the source reads of MOVEs come only outside a pass
+        if (write_seen[part][lane][1] || (read_seen[part][lane][1] && writes_now[part][lane])) begin
+          if (read_state[part][lane] == READS_MAIN)
+            end_main_run(part, lane);
+          read_state[part][lane] = READS_IDLE;
+        end
+        else if (read_seen[part][lane][1]) begin
+          pass_reads++;
+          if (pass_reads == hidden_read) begin
+            note($sformatf("read of slot %0d by lane %0d of partition %0d hidden from the read check", read_slot[part][lane][1], lane,
+                           part));
+            if (read_state[part][lane] == READS_MAIN)
+              end_main_run(part, lane);
+          end
+          else
+            pass_read(part, lane, int'(read_slot[part][lane][1]));
+        end
+        else if (read_state[part][lane] == READS_MAIN)
+          end_main_run(part, lane);
+        read_seen[part][lane][1] = read_seen[part][lane][0];
+        read_slot[part][lane][1] = read_slot[part][lane][0];
+        write_seen[part][lane][1] = write_seen[part][lane][0];
+        read_seen[part][lane][0] = reads_now[part][lane];
+        read_slot[part][lane][0] = slots_now[part][lane];
+        write_seen[part][lane][0] = writes_now[part][lane];
+      end
+  endfunction
+
+  initial
+    forever begin
+      @(core_drive);
+      track_reads();
+    end
+
+  function automatic void report_reads();
+    $display("READS %0d main passes checked, %0d deferred reads", main_passes, phase_reads);
+    if (nonempty_views > 0 && main_passes == 0)
+      fail("scans of non-empty rings ran, but no main pass was seen at the macros");
+  endfunction
+
+  `include "pre_tb_engine.svh"
+  `include "pre_tb_axi.svh"
+  `include "pre_tb_tests.svh"
+
+  // assertions for the simulator; the same relations are checked in the sampling code
+  property slot0_latency;
+    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
+      hz_ans_valid[0] |-> $past(hz_valid && hz_ready, 3) && hz_ans_data[7:0] == $past(hz_data[47:40], 3);
+  endproperty
+  assert property (slot0_latency)
+    else fail("slot 0 answer not three cycles after its query (assertion)");
+
+  property requeue_held;
+    @(posedge core_clk) disable iff (!core_judged || core_model_reset_due || core_quiet)
+      rq_valid && !rq_ready |=> rq_valid && $stable(rq_data);
+  endproperty
+  assert property (requeue_held)
+    else fail("rq_valid or rq_data changed before the transfer (assertion)");
+
   // watchdog
   initial begin
     watchdog_cycles = $test$plusargs("test=pass_end") ? 150000 : 60000;
@@ -280,6 +529,7 @@ module pre_tb;
       wait (test_finished);
     end
     flush_model_errors();
+    report_reads();
     finished = 1'b1;
     if (error_count == 0)
       $display("BENCH PASS");

@@ -301,11 +301,10 @@
   bit poll_scans = '0;
   bit poll_active = '0;
   int figure_scans = '0;
-  int figure_stalled = '0;
+  int figure_deferred = '0;
   int figure_longest = '0;
   int figure_wait = '0;
   int figure_drain = '0;
-  int figure_stalled_longest = '0;
   int figure_over_goal = '0;
   logic [31:0] polled_tag = '0;
   logic [31:0] polled_count = '0;
@@ -335,19 +334,14 @@
     polled_tag = tag;
     polled_count = count;
     figure_scans++;
-    if (cycles[31]) begin
-      figure_stalled++;
-      if (cycles[15:0] > figure_stalled_longest)
-        figure_stalled_longest = cycles[15:0];
-    end
-    else begin
-      if (cycles[15:0] > SCAN_GOAL)
-        figure_over_goal++;
-      if (cycles[15:0] > figure_longest) begin
-        figure_longest = cycles[15:0];
-        figure_wait = waited[15:0];
-        figure_drain = drained[15:0];
-      end
+    if (cycles[31])
+      figure_deferred++;
+    if (cycles[15:0] > SCAN_GOAL)
+      figure_over_goal++;
+    if (cycles[15:0] > figure_longest) begin
+      figure_longest = cycles[15:0];
+      figure_wait = waited[15:0];
+      figure_drain = drained[15:0];
     end
     if (cycles[15:0] == 16'd0)
       fail($sformatf("SCAN_CYCLES reads 0 after scan tag %06x completed", tag[23:0]));
@@ -355,11 +349,10 @@
 
   task automatic reset_figures();
     figure_scans = 0;
-    figure_stalled = 0;
+    figure_deferred = 0;
     figure_longest = 0;
     figure_wait = 0;
     figure_drain = 0;
-    figure_stalled_longest = 0;
     figure_over_goal = 0;
     polled_tag = 32'd0;
     polled_count = 32'd0;

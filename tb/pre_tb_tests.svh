@@ -217,11 +217,12 @@
     stop_polling();
     read_scan_figures();
     check_registers("workload");
-    note($sformatf("%0d scans measured, %0d stalled, %0d requeues, %0d ops", figure_scans, figure_stalled, rq_count, accepted_ops));
+    note($sformatf("%0d scans measured, %0d with a deferring lane, %0d requeues, %0d ops", figure_scans, figure_deferred, rq_count,
+                   accepted_ops));
     if (figure_scans != scans_wanted)
       fail($sformatf("scan figures read for %0d of %0d scans", figure_scans, scans_wanted));
-    if (figure_longest == 0)
-      fail("no scan of the workload ran without a stall");
+    if (figure_over_goal != 0)
+      fail($sformatf("%0d scans of the workload took more than %0d cycles", figure_over_goal, SCAN_GOAL));
 
     idle_start = $realtime;
     wait_cycles(idle_cycles);
@@ -231,7 +232,7 @@
     $display("FIGURE scan_cycles %0d", figure_longest);
     $display("FIGURE scan_wait_cycles %0d", figure_wait);
     $display("FIGURE scan_drain_cycles %0d", figure_drain);
-    $display("FIGURE stalled_scans %0d", figure_stalled);
+    $display("FIGURE deferred_scans %0d", figure_deferred);
     $display("FIGURE busy_start_ns %0.3f", busy_start);
     $display("FIGURE busy_end_ns %0.3f", busy_end);
     $display("FIGURE idle_start_ns %0.3f", idle_start);
@@ -270,21 +271,23 @@
     int accepted_before;
     start_bench(20, 10);
 
-    // one lane with more moved orders than its path can hold stalls while the port is stopped
+    // one lane with more moved orders than its path can hold defers while the port is stopped
     offset_span = 0;
     for (int n = 0; n < 150; n++)
       send(insert_op(0, 0, order(7, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
     wait_ops_sent(1000);
+    wait_cycles(16);
     rq_mode = 2;
     send_reference(make_reference(7, 3, 3));
     wait_cycles(500);
     rq_mode = 0;
     wait_scans_done(2000);
     axi_read(R_SCAN_CYCLES, status);
-    note($sformatf("scan with the requeue port stopped: SCAN_CYCLES %0d, stall %0d", status[15:0], status[31]));
-    if (!status[31])
-      fail($sformatf("SCAN_CYCLES reads %08x after a scan with a lane stalled on the stopped requeue port", status));
-    settle(2000, "stalled scan");
+    note($sformatf("scan with the requeue port stopped: SCAN_CYCLES %0d, deferral %0d", status[15:0], status[31]));
+    if (status !== {1'b1, 15'd0, 16'(150 + PASS_FILL + BROADCAST)})
+      fail($sformatf("SCAN_CYCLES reads %08x after a scan of 150 slots with the requeue port stopped, expected the deferral flag and %0d",
+                     status, 150 + PASS_FILL + BROADCAST));
+    settle(2000, "deferred scan");
 
     offset_span = 20;
     instrument_count = 4;
@@ -331,8 +334,7 @@
     stop_polling();
     read_scan_figures();
     check_registers("backpressure");
-    note($sformatf("%0d scans, %0d stalled (longest stalled %0d cycles), longest unstalled %0d", figure_scans, figure_stalled,
-                   figure_stalled_longest, figure_longest));
+    note($sformatf("%0d scans, %0d with a deferring lane, longest %0d cycles", figure_scans, figure_deferred, figure_longest));
   endtask
 
   // wait for a query and return whether it was answered on slot 0
@@ -1389,13 +1391,13 @@
   endtask
 
   // scan cycles of the last completed scan against the goal
-  task automatic expect_scan_cycles(string what, bit allow_stall);
+  task automatic expect_scan_cycles(string what, bit allow_deferral);
     logic [31:0] value;
     axi_read(R_SCAN_CYCLES, value);
-    note($sformatf("%s: SCAN_CYCLES %0d, stall %0d", what, value[15:0], value[31]));
-    if (value[31] && !allow_stall)
-      fail($sformatf("%s: scan stalled", what));
-    if (!value[31] && value[15:0] > SCAN_GOAL)
+    note($sformatf("%s: SCAN_CYCLES %0d, deferral %0d", what, value[15:0], value[31]));
+    if (value[31] && !allow_deferral)
+      fail($sformatf("%s: a lane deferred", what));
+    if (value[15:0] > SCAN_GOAL)
       fail($sformatf("%s: scan took %0d cycles, goal %0d", what, value[15:0], SCAN_GOAL));
   endtask
 
@@ -1434,20 +1436,304 @@
     end
   endtask
 
+  function automatic int last_phase_count(int part, int lane);
+    if (lane_passes[part][lane].size() == 0)
+      return 0;
+    return lane_passes[part][lane][$].phase_count;
+  endfunction
+
+  // Design review case S5 and the deferred phase. Lane 0 holds count_low orders that do not
+  // move, lane 1 count_high orders, those marked in moving moved by the reference, with
+  // sequences above every order of lane 0, so that lane 1's moved orders wait for lane 0's end
+  // marker. Sequences are given from first_seq, lane 0 first, so that both lanes fill together.
+  // The first shift slots of lane 1 are then cancelled and written again, which puts its ring
+  // start at slot shift of a wrapped ring.
+  task automatic separated_rings(int part, int count_low, int count_high, int shift, logic [31:0] first_seq, int instrument,
+                                 logic [255:0] moving);
+    record_t record;
+    int total;
+    fresh_core();
+    total = count_low > count_high ? count_low : count_high;
+    seq_counter = first_seq + 32'(count_low + count_high + shift);
+    for (int n = 0; n < total; n++) begin
+      if (n < count_low) begin
+        record = order(instrument, 2'd0, 1'b0, 0, 32'd2000);
+        record.seq = first_seq + 32'(n);
+        send(make_op(OP_INSERT, part, 0, record_image(record)), 0);
+      end
+      if (n < count_high) begin
+        record = order(instrument, 2'd0, 1'b0, 0, moving[n] ? 32'hFFFFFFFF : 32'd2000);
+        record.seq = first_seq + 32'(count_low + n);
+        send(make_op(OP_INSERT, part, 1, record_image(record)), 0);
+      end
+    end
+    for (int n = 0; n < shift; n++)
+      send(cancel_op(part, 1, n), 0);
+    for (int n = 0; n < shift; n++) begin
+      record = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
+      record.seq = first_seq + 32'(count_low + count_high + n);
+      send(make_op(OP_INSERT, part, 1, record_image(record)), 0);
+    end
+    wait_ops_sent(4000);
+    wait_cycles(32);
+  endtask
+
+  // the deferred reads of lane 1's first pass since the reset: every moved order from the first
+  // deferred one on, one a cycle, the first of them three cycles after the end token leaves, which
+  // is nine cycles after the last main read; moving is by ring position
+  function automatic void expect_phase(int part, logic [255:0] moving, string what);
+    pass_record_t record;
+    int count;
+    if (lane_passes[part][1].size() == 0) begin
+      fail($sformatf("%s: no pass of lane 1 of partition %0d seen", what, part));
+      return;
+    end
+    record = lane_passes[part][1][0];
+    count = 0;
+    if (record.phase_count > 0)
+      for (int position = record.phase_start; position < record.reads; position++)
+        count += int'(moving[position]);
+    note($sformatf("%s: %0d main reads, %0d deferred reads from ring position %0d, in cycles %0d to %0d after the last main read",
+                   what, record.reads, record.phase_count, record.phase_start, record.phase_first - record.last,
+                   record.phase_last - record.last));
+    if (record.phase_count != count)
+      fail($sformatf("%s: %0d deferred reads from ring position %0d, expected %0d", what, record.phase_count, record.phase_start,
+                     count));
+    if (record.phase_count > 0 && record.phase_last - record.phase_first + 1 != record.phase_count)
+      fail($sformatf("%s: %0d deferred reads over %0d cycles, expected one a cycle", what, record.phase_count,
+                     record.phase_last - record.phase_first + 1));
+    if (record.phase_count > 0 && record.phase_first - record.last != 9)
+      fail($sformatf("%s: first deferred read %0d cycles after the last main read, expected 9", what, record.phase_first - record.last));
+  endfunction
+
+  task automatic expect_first_scan(logic [31:0] expected_cycles, string what);
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [31:0] tag;
+    int start;
+    start = cycle;
+    do begin
+      axi_read(R_SCAN_COUNT, count);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: no scan completed", what));
+        return;
+      end
+    end while (count == 32'd0);
+    axi_read(R_SCAN_CYCLES, value);
+    axi_read(R_SCAN_COUNT, count);
+    note($sformatf("%s: SCAN_CYCLES %0d, deferral %0d", what, value[15:0], value[31]));
+    if (count != 32'd1)
+      fail($sformatf("%s: a second scan completed before SCAN_CYCLES of the first was read", what));
+    if (value !== expected_cycles)
+      fail($sformatf("%s: SCAN_CYCLES %08x, expected %08x", what, value, expected_cycles));
+  endtask
+
+  // S5 itself: 200 orders in each lane of partition 7; the reads end in 200 cycles plus fill, and
+  // lane 1 reads its 194 deferred orders again at one a cycle. The requeue MOVEs flow meanwhile, so
+  // the lane's queue fills and holds a fifth MOVE, and a second reference waits in the scan queue.
+  // One deferred order fails parity between its two reads, and is reported and skipped.
+  task automatic separated_ranges(int instrument);
+    int unsigned upset;
+    int held_cycles;
+    int ref_cycle;
+    bit counting;
+    separated_rings(7, 200, 200, 0, seq_counter, instrument, '1);
+    upset = handle_at(7, 1, 150);
+    send_reference(make_reference(instrument, 4, 4));
+    wait_references_sent(100);
+    ref_cycle = ref_accept_cycle;
+    held_cycles = 0;
+    counting = 1'b1;
+    fork
+      while (counting) begin
+        @(core_drive);
+        if (ord_valid && ord_ready !== 1'b1)
+          held_cycles++;
+      end
+    join_none
+    while (cycle < ref_cycle + 230)
+      @(core_drive);
+    inject_fault(7, 1, 0, 150, 64'h0000000000000002);
+    release_order(upset);
+    forbid(upset);
+    count_parity(upset, 7, 1, 150, 2'b01);
+    send_reference(make_reference(instrument + 100, 4, 4));
+    expect_first_scan({1'b1, 15'd0, 16'(200 + PASS_FILL + BROADCAST)}, "separated sequence ranges");
+    expect_phase(7, '1, "separated sequence ranges");
+    if (lane_passes[7][1][0].phase_count == 0)
+      fail("separated sequence ranges: lane 1 deferred nothing");
+    settle(4000, "separated sequence ranges");
+    counting = 1'b0;
+    check_registers("separated sequence ranges");
+    note($sformatf("separated sequence ranges: order ops waited %0d cycles on ord_ready", held_cycles));
+    if (held_cycles == 0)
+      fail("separated sequence ranges: the requeue MOVEs for the deferring lane never filled its queue");
+  endtask
+
+  // the largest deferral: full rings in partition 3, lane 1 wrapped with its ring start at slot
+  // 10, so that its 250 deferred orders run across slot 255 to slot 0, and sequences that wrap
+  // past 2^32 among them; one deferred order is cancelled in the main pass after its first read,
+  // one in the middle of the phase and the last three during the phase
+  task automatic full_deferral(int instrument);
+    int unsigned handles [5];
+    int positions [5];
+    int ref_cycle;
+    positions = '{100, 200, 253, 254, 255};
+    separated_rings(3, 256, 256, 10, 32'hFFFFFE80, instrument, '1);
+    foreach (positions[i])
+      handles[i] = handle_at(3, 1, (10 + positions[i]) % SLOTS);
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(instrument, 4, 4));
+    wait_references_sent(100);
+    ref_cycle = ref_accept_cycle;
+    wait_cycles(115);
+    send_now(cancel_op(3, 1, (10 + positions[0]) % SLOTS), 0, 50);
+    while (cycle < ref_cycle + 300)
+      @(core_drive);
+    for (int i = 1; i < 5; i++)
+      send(cancel_op(3, 1, (10 + positions[i]) % SLOTS), 0);
+    wait_ops_sent(50);
+    foreach (handles[i])
+      forbid(handles[i]);
+    expect_first_scan({1'b1, 15'd0, 16'(256 + PASS_FILL + BROADCAST)}, "full rings");
+    expect_phase(3, '1, "full rings");
+    if (lane_passes[3][1][0].phase_start > 16)
+      fail($sformatf("full rings: lane 1 deferred only from ring position %0d", lane_passes[3][1][0].phase_start));
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(4000, "full rings");
+  endtask
+
+  // one moved order in every group of 16 slots, so that each deferred read crosses a group
+  task automatic sparse_deferral(int instrument);
+    logic [255:0] moving;
+    for (int n = 0; n < SLOTS; n++)
+      moving[n] = (n % 16 == 7);
+    separated_rings(5, 256, 256, 0, seq_counter, instrument, moving);
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(instrument, 4, 4));
+    expect_first_scan({1'b1, 15'd0, 16'(256 + PASS_FILL + BROADCAST)}, "one moved order a group");
+    expect_phase(5, moving, "one moved order a group");
+    if (last_phase_count(5, 1) < 8)
+      fail($sformatf("one moved order a group: only %0d deferred reads", last_phase_count(5, 1)));
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(2000, "one moved order a group");
+  endtask
+
+  // the output FIFO filling at each of the last exits of lane 1's main pass: its last moved
+  // orders, one to eight of them, wait behind lane 0, whose pass is longer; the end marker must
+  // follow every one of them
+  task automatic late_deferral(int instrument);
+    logic [255:0] moving;
+    logic [31:0] value;
+    for (int count = 1; count <= 8; count++) begin
+      moving = '0;
+      for (int n = 20 - count; n < 20; n++)
+        moving[n] = 1'b1;
+      separated_rings(2, 30, 20, 0, seq_counter, instrument, moving);
+      hold_requeue_moves = 1'b1;
+      send_reference(make_reference(instrument, 4, 4));
+      finish_scan(1000);
+      axi_read(R_SCAN_CYCLES, value);
+      note($sformatf("last %0d orders moved: SCAN_CYCLES %0d, deferral %0d, %0d deferred reads", count, value[15:0], value[31],
+                     last_phase_count(2, 1)));
+      if (value[15:0] != 16'(30 + PASS_FILL + BROADCAST))
+        fail($sformatf("last %0d orders moved: SCAN_CYCLES %08x, expected %0d", count, value, 30 + PASS_FILL + BROADCAST));
+      expect_phase(2, moving, $sformatf("last %0d orders moved", count));
+      requeue_moves.delete();
+      hold_requeue_moves = 1'b0;
+      settle(1000, "late deferral");
+    end
+  endtask
+
+  // a cancel accepted in cycle t reaches the lane in t + 7, and the deferred order whose second
+  // read the macro shows in bench cycle r (issued in r - 3, entering the FIFO at the end of
+  // r + 2) is dropped for t <= r - 6 and requeued for t >= r - 5; the same rings are run again
+  // with the cancel in each cycle around that bound
+  task automatic cancel_at_second_read(int instrument);
+    pass_record_t record;
+    int unsigned handle;
+    int target;
+    int offset;
+    int ref_cycle;
+    int accepted;
+    int dropped;
+    int requeued;
+    separated_rings(4, 40, 40, 0, seq_counter, instrument, '1);
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(instrument, 4, 4));
+    wait_references_sent(100);
+    ref_cycle = ref_accept_cycle;
+    finish_scan(1000);
+    record = lane_passes[4][1][$];
+    offset = record.phase_first + (30 - record.phase_start) - ref_cycle;
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(1000, "second read timing");
+    dropped = 0;
+    requeued = 0;
+    for (int step = -2; step <= 1; step++) begin
+      separated_rings(4, 40, 40, 0, seq_counter, instrument, '1);
+      handle = handle_at(4, 1, 30);
+      hold_requeue_moves = 1'b1;
+      send_reference(make_reference(instrument, 4, 4));
+      wait_references_sent(100);
+      target = ref_accept_cycle + offset - 5 + step;
+      while (cycle < target - 2)
+        @(core_drive);
+      send_now(cancel_op(4, 1, 30), 0, 50);
+      accepted = ord_accept_cycle;
+      finish_scan(1000);
+      record = lane_passes[4][1][$];
+      if (record.phase_first + (30 - record.phase_start) - ref_accept_cycle != offset)
+        fail("second read timing: the same rings read their deferred orders in other cycles");
+      if (accepted <= ref_accept_cycle + offset - 6) begin
+        forbid(handle);
+        dropped++;
+      end
+      else begin
+        require(handle);
+        requeued++;
+      end
+      note($sformatf("cancel accepted %0d cycles before the second read seen in cycle %0d: %s", ref_accept_cycle + offset - accepted,
+                     ref_accept_cycle + offset, accepted <= ref_accept_cycle + offset - 6 ? "dropped" : "requeued"));
+      requeue_moves.delete();
+      hold_requeue_moves = 1'b0;
+      settle(1000, "cancel at the second read");
+    end
+    if (dropped == 0 || requeued == 0)
+      fail($sformatf("cancels around the second read: %0d dropped and %0d requeued, both outcomes expected", dropped, requeued));
+  endtask
+
+  // a core reset in the deferred phase, then the same rings again: the walk of the second pass
+  // must read only its own deferred orders
+  task automatic reset_in_phase(int instrument);
+    separated_rings(6, 40, 40, 0, seq_counter, instrument, '1);
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(instrument, 4, 4));
+    while (lane_passes[6][1].size() == 0 || lane_passes[6][1][$].phase_count < 4)
+      @(core_drive);
+    hold_requeue_moves = 1'b0;
+    separated_rings(6, 40, 40, 0, seq_counter, instrument, '1);
+    hold_requeue_moves = 1'b1;
+    send_reference(make_reference(instrument, 4, 4));
+    expect_first_scan({1'b1, 15'd0, 16'(40 + PASS_FILL + BROADCAST)}, "after a reset in the phase");
+    expect_phase(6, '1, "after a reset in the phase");
+    requeue_moves.delete();
+    hold_requeue_moves = 1'b0;
+    settle(1000, "after a reset in the phase");
+  endtask
+
   // the same rings in one partition and lane pair at a time: the pair interleaved, every order
   // of its first lane moving and the second moving after its first eight slots, so that both
-  // stall behind their merge; identical partitions must give the same SCAN_CYCLES for a pair,
-  // and so must both pairs where a power-of-two lane count puts their merges at one depth
-  task automatic stall_in_each_partition(int instrument);
+  // defer behind their merge; every pair reads 32 slots, with the deferral flag
+  task automatic defer_in_each_partition(int instrument);
     logic [31:0] value;
-    logic [31:0] first [2];
     int low;
-    int group;
-    first = '{default: '0};
     for (int pair = 0; pair < 2; pair++)
       for (int part = 0; part < part_count; part++) begin
         low = pair * (NL - 2);
-        group = ((NL & (NL - 1)) == 0) ? 0 : pair;
         fresh_core();
         hold_requeue_moves = 1'b1;
         for (int n = 0; n < 32; n++) begin
@@ -1461,24 +1747,20 @@
         axi_read(R_SCAN_CYCLES, value);
         requeue_moves.delete();
         hold_requeue_moves = 1'b0;
-        settle(1000, $sformatf("stalled lanes %0d and %0d of partition %0d", low, low + 1, part));
-        note($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %0d, stall %0d", low, low + 1, part,
-                       value[15:0], value[31]));
-        if (part == 0 && (pair == 0 || group == 1))
-          first[group] = value;
-        else if (value !== first[group])
-          fail($sformatf("stalled lanes %0d and %0d of partition %0d: SCAN_CYCLES %08x, lanes %0d and %0d of partition 0 gave %08x",
-                         low, low + 1, part, value, group * (NL - 2), group * (NL - 2) + 1, first[group]));
-        if (!value[31])
-          fail($sformatf("lanes %0d and %0d of partition %0d interleaved behind one merge did not stall: SCAN_CYCLES %08x",
-                         low, low + 1, part, value));
+        settle(1000, $sformatf("deferring lanes %0d and %0d of partition %0d", low, low + 1, part));
+        if (part == 0)
+          note($sformatf("interleaved lanes %0d and %0d: SCAN_CYCLES %0d, deferral %0d, %0d and %0d deferred reads", low, low + 1,
+                         value[15:0], value[31], last_phase_count(part, low), last_phase_count(part, low + 1)));
+        if (value !== {1'b1, 15'd0, 16'(32 + PASS_FILL + BROADCAST)})
+          fail($sformatf("lanes %0d and %0d of partition %0d interleaved behind one merge: SCAN_CYCLES %08x, expected the deferral flag and %0d",
+                         low, low + 1, part, value, 32 + PASS_FILL + BROADCAST));
       end
   endtask
 
   // lane held reads one order at an even sequence w, then 20 dead slots with bad parity, which
   // leave its watermark at w, then one order above every other sequence; lane mover holds 24
   // moving orders from w + 1 on, which stall until that last order leaves
-  task automatic held_watermark_scan(int part, int held, int mover, int instrument, output logic [31:0] value);
+  task automatic held_watermark_scan(int part, int held, int mover, int instrument, output logic [31:0] value, output int deferred);
     int first_dead;
     fresh_core();
     hold_requeue_moves = 1'b1;
@@ -1499,19 +1781,23 @@
     send_reference(make_reference(instrument, 1, 0));
     finish_scan(2000);
     axi_read(R_SCAN_CYCLES, value);
+    deferred = last_phase_count(part, mover);
     requeue_moves.delete();
     hold_requeue_moves = 1'b0;
     settle(1000, $sformatf("watermark of lane %0d held for lane %0d of partition %0d", held, mover, part));
-    if (!value[31])
-      fail($sformatf("lane %0d of partition %0d did not stall behind the held watermark of lane %0d: SCAN_CYCLES %08x",
-                     mover, part, held, value));
+    if (!value[31] || deferred == 0)
+      fail($sformatf("lane %0d of partition %0d did not defer behind the held watermark of lane %0d: SCAN_CYCLES %08x, %0d deferred reads",
+                     mover, part, held, value, deferred));
   endtask
 
-  // the same two lanes with their roles swapped must give the same SCAN_CYCLES, for partners
-  // under one node and, where a power-of-two lane count makes the tree symmetric, across nodes
+  // the same two lanes with their roles swapped must give the same SCAN_CYCLES and the same count
+  // of deferred reads, for partners under one node and, where a power-of-two lane count makes the
+  // tree symmetric, across nodes
   task automatic held_watermark(int instrument);
     logic [31:0] forward;
     logic [31:0] backward;
+    int forward_deferred;
+    int backward_deferred;
     int distance;
     for (int part = 0; part < part_count; part++)
       for (int first = 0; first < lane_count; first++)
@@ -1521,13 +1807,14 @@
             continue;
           if (step == 1 && (NL & (NL - 1)) != 0)
             continue;
-          held_watermark_scan(part, first, first ^ distance, instrument, forward);
-          held_watermark_scan(part, first ^ distance, first, instrument, backward);
-          note($sformatf("held watermark in partition %0d: lane %0d held gives SCAN_CYCLES %0d, lane %0d held gives %0d", part,
-                         first, forward[15:0], first ^ distance, backward[15:0]));
-          if (forward !== backward)
-            fail($sformatf("held watermark in partition %0d: SCAN_CYCLES %08x with lane %0d held for lane %0d, %08x the other way",
-                           part, forward, first, first ^ distance, backward));
+          held_watermark_scan(part, first, first ^ distance, instrument, forward, forward_deferred);
+          held_watermark_scan(part, first ^ distance, first, instrument, backward, backward_deferred);
+          if (part == 0)
+            note($sformatf("held watermark: lane %0d held gives SCAN_CYCLES %0d and %0d deferred reads, lane %0d held gives %0d and %0d",
+                           first, forward[15:0], forward_deferred, first ^ distance, backward[15:0], backward_deferred));
+          if (forward !== backward || forward_deferred != backward_deferred)
+            fail($sformatf("held watermark in partition %0d: SCAN_CYCLES %08x and %0d deferred reads with lane %0d held for lane %0d, %08x and %0d the other way",
+                           part, forward, forward_deferred, first, first ^ distance, backward, backward_deferred));
         end
   endtask
 
@@ -1710,22 +1997,19 @@
     hold_requeue_moves = 1'b0;
     settle(2000, "sequences across the wrap");
 
-    // stalled passes of the same rings in each partition
-    stall_in_each_partition(11);
+    // deferring passes of the same rings in each partition
+    defer_in_each_partition(11);
 
     // a watermark held by dead slots with bad parity
     held_watermark(12);
 
-    // S5: a lane whose sequences lie above its partner's
-    fresh_core();
-    for (int n = 0; n < 200; n++)
-      send(insert_op(7, 0, order(5, 2'd0, 1'b0, 0, 32'd2000)), 0);
-    for (int n = 0; n < 200; n++)
-      send(insert_op(7, 1, order(5, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
-    wait_ops_sent(1000);
-    send_reference(make_reference(5, 4, 4));
-    settle(3000, "separated sequence ranges");
-    expect_scan_cycles("separated sequence ranges (known limit)", 1'b1);
+    // S5: a lane whose sequences lie above its partner's, and its deferred phase
+    separated_ranges(5);
+    full_deferral(13);
+    sparse_deferral(14);
+    late_deferral(15);
+    cancel_at_second_read(16);
+    reset_in_phase(17);
     check_registers("priority end");
   endtask
 
