@@ -3,20 +3,35 @@ model_saved_goal := $(.DEFAULT_GOAL)
 MODEL_DIR := build/model
 MODEL_THREADS := 8
 MODEL_LIMIT := 300
-MODEL_NAMES := pre_messages merge_node
+MODEL_NAMES := pre_messages pre_messages_wide merge_node
+
+# the message model again with a lane output FIFO of two and no hazard queries
+pre_messages_wide_SOURCE := $(MODEL_DIR)/pre_messages_wide.m
+
+$(MODEL_DIR)/pre_messages_wide.m: models/pre_messages.m
+	@mkdir -p $(@D)
+	sed -e 's/^  FIFO_DEPTH: 1;/  FIFO_DEPTH: 2;/' -e 's/^  HAZARD_QUERIES: true;/  HAZARD_QUERIES: false;/' $< > $@
+	grep -q '^  FIFO_DEPTH: 2;' $@
+	grep -q '^  HAZARD_QUERIES: false;' $@
 
 # deadlock mode of each verifier
 pre_messages_DEADLOCK := stuck
+pre_messages_wide_DEADLOCK := stuck
 merge_node_DEADLOCK := off
 
 # rule switches that must each produce a counterexample when cleared
-pre_messages_FAULTS := NODE_CLEARS_BOUND REQUEUE_WAITS_FOR_ACCEPT RELEASE_ON_LAST_HOLDER MARKER_KEY_INFINITE
+pre_messages_FAULTS := LANE_CLEARS_WATERMARK REQUEUE_WAITS_FOR_ACCEPT RELEASE_ON_LAST_HOLDER MARKER_KEY_INFINITE \
+  DEFERS_AFTER_FIRST_MISS WATERMARK_HOLDS_AT_DEFERRAL PHASE_CHECKS_LIVE PHASE_TAKES_PLACE \
+  RETURNS_ONLY_TAKEN_PLACES PHASE_WALKS_RING_ORDER
+pre_messages_wide_FAULTS := MARKER_AFTER_TOKEN_EXIT MARKER_AFTER_LAST_RECORD WALK_TAKES_BIT_AT_ISSUE
 merge_node_FAULTS := KEY_IGNORES_BOUND_WITH_ITEM LANE_CLEARS_BOUND_AT_END SERIAL_COMPARE MARKER_KEY_INFINITE
 
 MODEL_CC := cc -O2 -mcx16
 
+model_source = $(or $($(1)_SOURCE),models/$(1).m)
+
 define model_rules
-$(MODEL_DIR)/$(1).c: models/$(1).m
+$(MODEL_DIR)/$(1).c: $(call model_source,$(1))
 	@mkdir -p $$(@D)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $($(1)_DEADLOCK) --output $$@ $$<
 
@@ -38,7 +53,7 @@ endef
 
 # a cleared switch must end in an error trace, never in a pass or a time-out
 define model_fault_rules
-$(MODEL_DIR)/fault/$(1)-$(2).m: models/$(1).m
+$(MODEL_DIR)/fault/$(1)-$(2).m: $(call model_source,$(1))
 	@mkdir -p $$(@D)
 	sed 's/^  $(2): true;/  $(2): false;/' $$< > $$@
 	grep -q '^  $(2): false;' $$@

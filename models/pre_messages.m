@@ -1,17 +1,28 @@
 const
-  ORDERS: 3;
+  ORDERS: 4;
   LANES: 2;
   SCANS: 2;
   QUERIES: 2;
   DOWN_DEPTH: 2;
-  LINK_DEPTH: 2;
+  PIPE_DEPTH: 2;
+  FIFO_DEPTH: 1;
   ANSWER_DEPTH: 2;
+  HAZARD_QUERIES: true;
 
   -- rule switches, true is the specified behaviour
-  NODE_CLEARS_BOUND: true;
+  LANE_CLEARS_WATERMARK: true;
   REQUEUE_WAITS_FOR_ACCEPT: true;
   RELEASE_ON_LAST_HOLDER: true;
   MARKER_KEY_INFINITE: true;
+  DEFERS_AFTER_FIRST_MISS: true;
+  WATERMARK_HOLDS_AT_DEFERRAL: true;
+  MARKER_AFTER_TOKEN_EXIT: true;
+  MARKER_AFTER_LAST_RECORD: true;
+  PHASE_CHECKS_LIVE: true;
+  PHASE_TAKES_PLACE: true;
+  RETURNS_ONLY_TAKEN_PLACES: true;
+  PHASE_WALKS_RING_ORDER: true;
+  WALK_TAKES_BIT_AT_ISSUE: true;
 
 type
   Order: 1..ORDERS;
@@ -34,15 +45,26 @@ type
     count: 0..DOWN_DEPTH;
   end;
 
-  LinkKind: enum {L_ITEM, L_BOUND, L_END};
+  ReadKind: enum {R_PASS, R_PHASE};
+  Read: record
+    kind: ReadKind;
+    order: Order;
+    placed: boolean;
+  end;
+  Pipeline: record
+    entry: array [0..PIPE_DEPTH-1] of Read;
+    count: 0..PIPE_DEPTH;
+  end;
+
+  LinkKind: enum {L_ITEM, L_END};
   LinkMessage: record
     kind: LinkKind;
     order: Order;
     scan: Scan;
   end;
-  LinkChannel: record
-    entry: array [0..LINK_DEPTH-1] of LinkMessage;
-    count: 0..LINK_DEPTH;
+  OutputFifo: record
+    entry: array [0..FIFO_DEPTH-1] of LinkMessage;
+    count: 0..FIFO_DEPTH;
   end;
   UpChannel: record
     entry: array [0..0] of LinkMessage;
@@ -68,8 +90,10 @@ type
     scan: Scan;
     next: 1..ORDERS+1;
     last: Sequence;
-    piped: boolean;
-    pipe: Order;
+    deferring: boolean;
+    seen: boolean;
+    places: 0..FIFO_DEPTH;
+    watermark: Bound;
   end;
 
   EntryState: enum {E_FREE, E_OPEN, E_RETIRED};
@@ -80,11 +104,12 @@ var
   home: array [Order] of Home;
   moved: array [Order] of array [Scan] of boolean;
   live: array [Order] of boolean;
+  deferred: array [Order] of boolean;
 
   down: array [Lane] of DownChannel;
   lane: array [Lane] of LaneState;
-  link: array [Lane] of LinkChannel;
-  bound: array [Lane] of Bound;
+  pipe: array [Lane] of Pipeline;
+  fifo: array [Lane] of OutputFifo;
   up: UpChannel;
 
   accepted: ScanCount;
@@ -102,7 +127,9 @@ var
   cancels_left: 0..1;
   cancelled: array [Order] of boolean;
   emitted: array [Order] of array [Scan] of boolean;
+  dropped: array [Order] of array [Scan] of boolean;
   requeued: array [Order] of array [Scan] of boolean;
+  last_merged: Sequence;
   last_requeued: Sequence;
   band: array [Query] of EntryMask;
   holders: array [Query] of EntryMask;
@@ -126,20 +153,41 @@ begin
   c.count := c.count - 1;
 end;
 
-procedure link_push(var c: LinkChannel; m: LinkMessage);
+procedure pipe_push(l: Lane; kind: ReadKind; o: Order; placed: boolean);
 begin
-  assert c.count < LINK_DEPTH "link overflow";
-  c.entry[c.count] := m;
-  c.count := c.count + 1;
+  assert pipe[l].count < PIPE_DEPTH "pricing pipeline overflow";
+  pipe[l].entry[pipe[l].count].kind := kind;
+  pipe[l].entry[pipe[l].count].order := o;
+  pipe[l].entry[pipe[l].count].placed := placed;
+  pipe[l].count := pipe[l].count + 1;
 end;
 
-procedure link_pop(var c: LinkChannel);
+procedure pipe_pop(l: Lane);
 begin
-  for i: 0..LINK_DEPTH-2 do
-    c.entry[i] := c.entry[i+1];
+  for i: 0..PIPE_DEPTH-2 do
+    pipe[l].entry[i] := pipe[l].entry[i+1];
   endfor;
-  undefine c.entry[LINK_DEPTH-1];
-  c.count := c.count - 1;
+  undefine pipe[l].entry[PIPE_DEPTH-1];
+  pipe[l].count := pipe[l].count - 1;
+end;
+
+procedure fifo_push(l: Lane; m: LinkMessage);
+begin
+  assert fifo[l].count < FIFO_DEPTH "lane output FIFO overflow";
+  fifo[l].entry[fifo[l].count] := m;
+  fifo[l].count := fifo[l].count + 1;
+end;
+
+procedure fifo_pop(l: Lane);
+var i: 0..FIFO_DEPTH;
+begin
+  i := 1;
+  while i < FIFO_DEPTH do
+    fifo[l].entry[i-1] := fifo[l].entry[i];
+    i := i + 1;
+  endwhile;
+  undefine fifo[l].entry[FIFO_DEPTH-1];
+  fifo[l].count := fifo[l].count - 1;
 end;
 
 procedure up_push(m: LinkMessage);
@@ -174,36 +222,129 @@ begin
   answer[s].count := answer[s].count - 1;
 end;
 
+-- lane helpers
+
+procedure take_place(l: Lane);
+begin
+  assert lane[l].places > 0 "place taken from an empty count";
+  lane[l].places := lane[l].places - 1;
+end;
+
+procedure return_place(l: Lane);
+begin
+  if lane[l].places = FIFO_DEPTH then
+    error "place returned to a full count";
+  endif;
+  lane[l].places := lane[l].places + 1;
+end;
+
+function pass_reads_in_pipe(l: Lane): boolean;
+begin
+  return exists i: 0..PIPE_DEPTH-1 do
+           i < pipe[l].count & pipe[l].entry[i].kind = R_PASS
+         endexists;
+end;
+
+-- the end token follows the last read and takes no place, so the main pass
+-- has ended once its last read has left the pipeline
+function last_read_issued(l: Lane): boolean;
+begin
+  return lane[l].busy & lane[l].next > lane[l].last;
+end;
+
+function main_pass_ended(l: Lane): boolean;
+begin
+  return last_read_issued(l) & !pass_reads_in_pipe(l);
+end;
+
+-- the walk takes deferred slots in ring order from the pass start; the
+-- switch cleared walks physical slots from 0, and every ring has wrapped
+-- before its last order
+function walk_rank(o: Order): 0..ORDERS;
+begin
+  if PHASE_WALKS_RING_ORDER then
+    return o;
+  endif;
+  return o % ORDERS;
+end;
+
+function next_deferred(l: Lane): 0..ORDERS;
+var found: 0..ORDERS;
+begin
+  found := 0;
+  for o: Order do
+    if home[o] = l & deferred[o] then
+      if found = 0 then
+        found := o;
+      elsif walk_rank(o) < walk_rank(found) then
+        found := o;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+procedure follow(l: Lane; o: Order);
+begin
+  lane[l].watermark.known := true;
+  lane[l].watermark.seq := o;
+end;
+
+-- the lane has sent its end marker for scan k
+function pass_over(l: Lane; k: Scan): boolean;
+begin
+  return in_flight & k = started & !lane[l].busy
+       & !(exists i: 0..DOWN_DEPTH-1 do
+             i < down[l].count & down[l].entry[i].kind = D_START
+           endexists);
+end;
+
+procedure send(l: Lane; o: Order);
+var m: LinkMessage;
+begin
+  if !live[o] then
+    error "record sent after its cancel reached the lane";
+  endif;
+  if emitted[o][lane[l].scan] then
+    error "order sent twice in one scan";
+  endif;
+  m.kind := L_ITEM;
+  m.order := o;
+  m.scan := lane[l].scan;
+  fifo_push(l, m);
+  emitted[o][lane[l].scan] := true;
+end;
+
 -- merge keys
 
 function key_known(l: Lane): boolean;
 begin
-  if link[l].count > 0 & link[l].entry[0].kind = L_ITEM then
+  if fifo[l].count > 0 & fifo[l].entry[0].kind = L_ITEM then
     return true;
   endif;
-  if link[l].count > 0 & link[l].entry[0].kind = L_END then
+  if fifo[l].count > 0 & fifo[l].entry[0].kind = L_END then
     return MARKER_KEY_INFINITE;
   endif;
-  return bound[l].known;
+  return lane[l].watermark.known;
 end;
 
 function key_infinite(l: Lane): boolean;
 begin
-  return MARKER_KEY_INFINITE & link[l].count > 0 & link[l].entry[0].kind = L_END;
+  return MARKER_KEY_INFINITE & fifo[l].count > 0 & fifo[l].entry[0].kind = L_END;
 end;
 
 function key_value(l: Lane): Sequence;
 begin
-  if link[l].count > 0 & link[l].entry[0].kind = L_ITEM then
-    return link[l].entry[0].order;
+  if fifo[l].count > 0 & fifo[l].entry[0].kind = L_ITEM then
+    return fifo[l].entry[0].order;
   endif;
-  return bound[l].seq;
+  return lane[l].watermark.seq;
 end;
 
 function wins(l: Lane; other: Lane): boolean;
 var s: Sequence;
 begin
-  s := link[l].entry[0].order;
+  s := fifo[l].entry[0].order;
   if !key_known(other) then
     return false;
   endif;
@@ -247,10 +388,80 @@ begin
        & (forall l: Lane do down[l].count = 0 endforall);
 end;
 
--- start states: every placement of three orders over two lanes, each moved or not in each scan
+procedure place(moves: 0..255);
+begin
+  for o: Order do
+    live[o] := home[o] != LANES;
+    deferred[o] := false;
+    cancelled[o] := false;
+    for k: Scan do
+      moved[o][k] := home[o] != LANES & (moves & (1 << (4 * (k - 1) + o - 1))) != 0;
+      emitted[o][k] := false;
+      dropped[o][k] := false;
+      requeued[o][k] := false;
+    endfor;
+  endfor;
+end;
+
+procedure reset_units(queries: boolean);
+begin
+  for l: Lane do
+    undefine down[l].entry;
+    down[l].count := 0;
+    undefine pipe[l].entry;
+    pipe[l].count := 0;
+    undefine fifo[l].entry;
+    fifo[l].count := 0;
+    lane[l].busy := false;
+    undefine lane[l].scan;
+    undefine lane[l].next;
+    undefine lane[l].last;
+    undefine lane[l].deferring;
+    undefine lane[l].seen;
+    lane[l].places := FIFO_DEPTH;
+    lane[l].watermark.known := false;
+    undefine lane[l].watermark.seq;
+  endfor;
+  undefine up.entry;
+  up.count := 0;
+
+  accepted := 0;
+  started := 0;
+  completed := 0;
+  in_flight := false;
+  requeue_full := false;
+  undefine requeue_item;
+  last_merged := 0;
+  last_requeued := 0;
+  cancels_left := 1;
+
+  for k: Scan do
+    entry[k] := E_FREE;
+  endfor;
+  for q: Query do
+    undefine mask[q];
+    undefine band[q];
+    undefine holders[q];
+    if queries then
+      query[q] := Q_IDLE;
+      answered[q] := false;
+    else
+      query[q] := Q_ANSWERED;
+      answered[q] := true;
+    endif;
+  endfor;
+  for s: Slot do
+    undefine answer[s].entry;
+    answer[s].count := 0;
+  endfor;
+end;
+
+-- start states: three orders over two lanes in three ways, each moved in
+-- exactly one scan, with the hazard queries, and four orders over two lanes
+-- in every way and with every pair of moved patterns, without them
 
 ruleset placement: 0..2; m: 0..7 do
-startstate "orders placed"
+startstate "three orders placed"
 begin
   switch placement
   case 0:
@@ -266,68 +477,20 @@ begin
     home[2] := 0;
     home[3] := 1;
   endswitch;
-  for o: Order do
-    live[o] := home[o] != LANES;
-    cancelled[o] := false;
-    for k: Scan do
-      emitted[o][k] := false;
-      requeued[o][k] := false;
-    endfor;
-  endfor;
-  moved[1][1] := (m & 1) != 0;
-  moved[2][1] := (m & 2) != 0;
-  moved[3][1] := (m & 4) != 0;
-  for o: Order do
-    moved[o][2] := !moved[o][1];
-  endfor;
-  for o: Order do
-    if home[o] = LANES then
-      for k: Scan do
-        moved[o][k] := false;
-      endfor;
-    endif;
-  endfor;
+  home[4] := LANES;
+  place(m | ((7 - m) << 4));
+  reset_units(HAZARD_QUERIES);
+end;
+endruleset;
 
-  for l: Lane do
-    undefine down[l].entry;
-    down[l].count := 0;
-    undefine link[l].entry;
-    link[l].count := 0;
-    lane[l].busy := false;
-    undefine lane[l].scan;
-    lane[l].next := 1;
-    undefine lane[l].last;
-    lane[l].piped := false;
-    undefine lane[l].pipe;
-    bound[l].known := false;
-    undefine bound[l].seq;
+ruleset placement: 0..15; first: 0..15; second: 0..15 do
+startstate "four orders placed"
+begin
+  for o: Order do
+    home[o] := (placement >> (o - 1)) & 1;
   endfor;
-  undefine up.entry;
-  up.count := 0;
-
-  accepted := 0;
-  started := 0;
-  completed := 0;
-  in_flight := false;
-  requeue_full := false;
-  undefine requeue_item;
-  last_requeued := 0;
-  cancels_left := 1;
-
-  for k: Scan do
-    entry[k] := E_FREE;
-  endfor;
-  for q: Query do
-    query[q] := Q_IDLE;
-    undefine mask[q];
-    undefine band[q];
-    undefine holders[q];
-    answered[q] := false;
-  endfor;
-  for s: Slot do
-    undefine answer[s].entry;
-    answer[s].count := 0;
-  endfor;
+  place(first | (second << 4));
+  reset_units(false);
 end;
 endruleset;
 
@@ -401,106 +564,169 @@ begin
         lane[l].last := o;
       endif;
     endfor;
+    lane[l].deferring := false;
+    lane[l].seen := false;
   case D_CANCEL:
     if home[m.order] != l then
       error "cancel reached the wrong lane";
     endif;
     live[m.order] := false;
+    -- the cancel is in time for every scan whose pass has not yet passed the record
+    for k: Scan do
+      if k > completed & !emitted[m.order][k] & !pass_over(l, k) then
+        dropped[m.order][k] := true;
+      endif;
+    endfor;
   endswitch;
 end;
 
+-- main pass, never waits for the output FIFO
 rule "lane reads slot"
-  lane[l].busy & !lane[l].piped & lane[l].next <= lane[l].last
+  lane[l].busy & lane[l].next <= lane[l].last & pipe[l].count < PIPE_DEPTH
 ==>
 var o: Order;
+var placed: boolean;
 begin
   o := lane[l].next;
   while home[o] != l do
     o := o + 1;
   endwhile;
-  lane[l].piped := true;
-  lane[l].pipe := o;
+  placed := lane[l].places > 0 & (!lane[l].deferring | !DEFERS_AFTER_FIRST_MISS);
+  if placed then
+    take_place(l);
+  else
+    lane[l].deferring := true;
+  endif;
+  pipe_push(l, R_PASS, o, placed);
   lane[l].next := o + 1;
 end;
 
-rule "lane pipeline exit"
-  lane[l].piped & link[l].count < LINK_DEPTH
+-- deferred phase, one place a read
+rule "lane reads deferred slot"
+  main_pass_ended(l) & next_deferred(l) != 0 & pipe[l].count < PIPE_DEPTH
+  & (lane[l].places > 0 | !PHASE_TAKES_PLACE)
 ==>
-var m: LinkMessage;
 var o: Order;
 begin
-  o := lane[l].pipe;
-  m.order := o;
-  m.scan := lane[l].scan;
-  if live[o] & moved[o][lane[l].scan] then
-    m.kind := L_ITEM;
-    emitted[o][lane[l].scan] := true;
-  else
-    m.kind := L_BOUND;
+  o := next_deferred(l);
+  if WALK_TAKES_BIT_AT_ISSUE then
+    deferred[o] := false;
   endif;
-  link_push(link[l], m);
-  lane[l].piped := false;
-  undefine lane[l].pipe;
+  if PHASE_TAKES_PLACE then
+    take_place(l);
+  endif;
+  pipe_push(l, R_PHASE, o, PHASE_TAKES_PLACE);
 end;
 
-rule "lane end of pass"
-  lane[l].busy & !lane[l].piped & lane[l].next > lane[l].last
-  & link[l].count < LINK_DEPTH
+-- the marker takes its place when it is pushed
+rule "lane pushes end marker"
+  lane[l].places > 0
+  & ((main_pass_ended(l) & next_deferred(l) = 0
+      & (pipe[l].count = 0 | !MARKER_AFTER_LAST_RECORD))
+     | (!MARKER_AFTER_TOKEN_EXIT & last_read_issued(l) & !lane[l].deferring))
 ==>
 var m: LinkMessage;
 begin
+  for o: Order do
+    if home[o] = l & deferred[o] then
+      error "deferred record left behind by the end marker";
+    endif;
+  endfor;
+  take_place(l);
   m.kind := L_END;
   undefine m.order;
   m.scan := lane[l].scan;
-  link_push(link[l], m);
+  fifo_push(l, m);
   lane[l].busy := false;
   undefine lane[l].scan;
-  lane[l].next := 1;
+  undefine lane[l].next;
   undefine lane[l].last;
+  undefine lane[l].deferring;
+  undefine lane[l].seen;
+  if LANE_CLEARS_WATERMARK then
+    lane[l].watermark.known := false;
+    undefine lane[l].watermark.seq;
+  endif;
+end;
+
+rule "lane pipeline exit"
+  pipe[l].count > 0
+==>
+var r: Read;
+var k: Scan;
+begin
+  r := pipe[l].entry[0];
+  pipe_pop(l);
+  if !lane[l].busy then
+    error "pipeline exit after the lane's end marker";
+  endif;
+  k := lane[l].scan;
+  switch r.kind
+  case R_PASS:
+    if live[r.order] & moved[r.order][k] & r.placed then
+      send(l, r.order);
+      follow(l, r.order);
+    elsif live[r.order] & moved[r.order][k] then
+      if !lane[l].watermark.known then
+        error "record deferred while the watermark is unknown";
+      endif;
+      deferred[r.order] := true;
+      if !lane[l].seen | !WATERMARK_HOLDS_AT_DEFERRAL then
+        follow(l, r.order);
+      endif;
+      lane[l].seen := true;
+    else
+      if r.placed | !RETURNS_ONLY_TAKEN_PLACES then
+        return_place(l);
+      endif;
+      if r.placed | !lane[l].seen | !WATERMARK_HOLDS_AT_DEFERRAL then
+        follow(l, r.order);
+      endif;
+    endif;
+  case R_PHASE:
+    deferred[r.order] := false;
+    if live[r.order] | !PHASE_CHECKS_LIVE then
+      send(l, r.order);
+    elsif r.placed then
+      return_place(l);
+    endif;
+    follow(l, r.order);
+  endswitch;
 end;
 
 -- merge node inputs
 
-rule "node takes bound"
-  link[l].count > 0 & link[l].entry[0].kind = L_BOUND
-==>
-begin
-  bound[l].known := true;
-  bound[l].seq := link[l].entry[0].order;
-  link_pop(link[l]);
-end;
-
 rule "node pops order"
-  link[l].count > 0 & link[l].entry[0].kind = L_ITEM
+  fifo[l].count > 0 & fifo[l].entry[0].kind = L_ITEM
   & wins(l, 1 - l) & up.count = 0
 ==>
 begin
-  up_push(link[l].entry[0]);
-  bound[l].known := true;
-  bound[l].seq := link[l].entry[0].order;
-  link_pop(link[l]);
+  if fifo[l].entry[0].order <= last_merged then
+    error "merge output out of sequence order";
+  endif;
+  last_merged := fifo[l].entry[0].order;
+  up_push(fifo[l].entry[0]);
+  fifo_pop(l);
+  return_place(l);
 end;
 
 endruleset;
 
 rule "node pops markers"
-  link[0].count > 0 & link[0].entry[0].kind = L_END
-  & link[1].count > 0 & link[1].entry[0].kind = L_END
+  fifo[0].count > 0 & fifo[0].entry[0].kind = L_END
+  & fifo[1].count > 0 & fifo[1].entry[0].kind = L_END
   & up.count = 0
 ==>
 begin
-  if link[0].entry[0].scan != link[1].entry[0].scan then
+  if fifo[0].entry[0].scan != fifo[1].entry[0].scan then
     error "end markers of different scans met in the merge node";
   endif;
-  up_push(link[0].entry[0]);
-  link_pop(link[0]);
-  link_pop(link[1]);
-  if NODE_CLEARS_BOUND then
-    for l: Lane do
-      bound[l].known := false;
-      undefine bound[l].seq;
-    endfor;
-  endif;
+  up_push(fifo[0].entry[0]);
+  fifo_pop(0);
+  fifo_pop(1);
+  return_place(0);
+  return_place(1);
+  last_merged := 0;
 end;
 
 -- requeue unit
@@ -555,8 +781,8 @@ begin
     if emitted[o][k] != requeued[o][k] & !(requeue_full & requeue_item.order = o) then
       error "moved order lost before the end of its scan";
     endif;
-    if home[o] != LANES & moved[o][k] & !cancelled[o] & !requeued[o][k] & !(requeue_full & requeue_item.order = o) then
-      error "moved live order missing from its scan";
+    if home[o] != LANES & moved[o][k] & !emitted[o][k] & !dropped[o][k] then
+      error "moved order neither sent nor dropped by its cancel";
     endif;
   endfor;
   in_flight := false;
@@ -570,6 +796,7 @@ begin
       requeued[o][k] := false;
       moved[o][k] := false;
     endif;
+    dropped[o][k] := false;
   endfor;
   last_requeued := 0;
 end;
@@ -590,7 +817,6 @@ begin
   query[q] := Q_FLIGHT;
 end;
 endruleset;
-
 ruleset q: Query do
 rule "store query"
   query[q] = Q_FLIGHT & answer[0].count < ANSWER_DEPTH
@@ -669,7 +895,14 @@ cover "empty lane beside a busy one"
   completed = SCANS & (home[1] = 1 & home[2] = 1 & home[3] = 1);
 
 cover "query released on slot 1"
-  exists q: Query do query[q] = Q_RELEASED endexists;
+  !HAZARD_QUERIES
+  | exists q: Query do query[q] = Q_RELEASED endexists;
 
 cover "second reference accepted during the first scan"
   accepted = 2 & completed = 0 & started = 1;
+
+cover "record deferred"
+  exists o: Order do deferred[o] endexists;
+
+cover "deferred record cancelled"
+  exists o: Order do deferred[o] & !live[o] endexists;
