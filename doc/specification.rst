@@ -2160,10 +2160,12 @@ What remains is the following.
 Ordering models
 ===============
 
-Two Murphi models check the merge rules and the hazard rules of this
-specification.
+Two Murphi models check the merge rules, the lanes' deferred phase and the
+hazard rules of this specification.
 ``make model`` generates each verifier with Rumur under ``build/model``,
-compiles it and runs it with 8 threads.
+compiles it and runs it with ``MODEL_THREADS`` threads (8 unless given).
+The message model runs twice, with a lane output FIFO of one place and of
+two.
 A run prints one line, ``PASS`` with the state count and the time, or
 ``FAIL``, and a run that has not finished after 300 seconds fails.
 
@@ -2185,7 +2187,8 @@ error.
    * - top to each lane
      - scan start, CANCEL
    * - lane to merge node
-     - order item, bound update, end marker
+     - order item, end marker, through the lane's output FIFO, and the
+       lane's watermark as the bound while that FIFO is empty
    * - merge node to requeue unit
      - order item, combined end marker
    * - requeue port
@@ -2193,26 +2196,50 @@ error.
    * - hazard table to match engine
      - answer on slot 0, answer on slot 1
 
-Three orders with sequences 1, 2 and 3 are placed in three ways: spread
-over both lanes (two ways), and all in lane 1 with lane 0 empty.
-Each order moves in exactly one of the two scans, in every combination.
-A lane reads its slots in sequence order through a one-place pricing
-pipeline and sends an item for a live moved record, and a bound update for
-every other slot.
-At message level an item also carries the bound that follows it.
+Each lane follows the sections Read pass, Deferred records and Watermark
+through a pricing pipeline of two places and an output FIFO of one place.
+It keeps the count of free places from reset.
+A main-pass read takes a place at issue while one is free and the pass
+has not started deferring, and otherwise goes without one and starts the
+deferral.
+At the exit, a moved record with a place enters the FIFO, and one without
+a place sets its deferred bit.
+Once the last main-pass read has left the pipeline, the lane reads its
+deferred slots again in ring order, each with a place taken at issue, and
+sends a record whose second read finds it live.
+The end marker takes its place when it is pushed, after the last record of
+the pass has left the pipeline.
+
+Orders are numbered by sequence, and a lane's slots in ring order hold its
+orders in sequence order.
+Three orders are placed in three ways, spread over both lanes (two ways)
+and all in lane 1 with lane 0 empty, and each moves in exactly one of the
+two scans, in every combination.
+Four orders are placed over the two lanes in all 16 ways, with every
+pattern of moved orders in each scan, and without hazard queries.
 The second reference can be accepted at any point of the first scan, each
 query can fall inside either band, both or neither, and one CANCEL can
 reach any order at any point, including while its record is in the
-pipeline or already on its way to the requeue port.
+pipeline, deferred, or already on its way to the requeue port.
+The second run has a lane output FIFO of two places and no hazard queries
+(``build/model/pre_messages_wide.m``, written by ``make model`` from the
+model).
 
 The model checks the following:
 
-* requeues of one scan leave in sequence order, and no order is requeued
-  twice or left out,
+* the merge node's output and the requeues of one scan leave in sequence
+  order, and no order is requeued twice,
+* every moved order of a scan is sent by its lane exactly once, or dropped
+  because a CANCEL reached the lane before its record left the pricing
+  pipeline for the last time, and no record is sent after its CANCEL
+  reached the lane,
+* no record leaves a lane's pipeline after the lane's end marker, and no
+  deferred bit is set when the marker is pushed,
+* the output FIFO never overflows, and the count of free places stays
+  between 0 and the FIFO depth,
+* the watermark is known whenever a record is deferred,
 * every requeue of scan 1 is accepted before the first of scan 2, and a
   scan start never reaches a lane during its pass,
-* an order cancelled before its record left the pricing pipeline is not
-  requeued,
 * a query is answered exactly once, never while an entry that held it at
   acceptance is open or has a requeue waiting, on slot 1 with held = 1
   only if it was held, and on slot 0 with held = 0 otherwise,
@@ -2220,7 +2247,8 @@ The model checks the following:
 
 Every rule of the message model consumes a message or advances a counter,
 so its state graph has no cycles, and the absence of a stuck state means
-that every scan completes and every query is answered.
+that every scan completes and every query is answered, also while a
+lane's watermark stays frozen over its deferred records.
 
 Merge node model
 ----------------
@@ -2239,6 +2267,8 @@ cycle, and no other bypass or stall is modeled.
 Each input is driven by a lane that, in every cycle, may wait, raise its
 watermark, skip a sequence, send an order with the next allowed sequence
 or send its end marker.
+A deferring lane, whose watermark stays while it reads on and whose
+orders follow later, is one of these behaviours.
 Orders of one lane rise strictly within a scan, and both lanes draw from
 the same sequences, so equal sequences meet at the node.
 A watermark never exceeds the lane's next order.
@@ -2257,7 +2287,7 @@ The model checks the following:
 * no order leaves after a known output bound that is later than its own
   sequence and was shown since the last end marker,
 * every order leaves exactly once, before the end marker of its own scan,
-* the combined end marker carries the OR of the two stall flags,
+* the combined end marker carries the OR of the two deferral flags,
 * from every reachable state both scans can still reach the output
   (Rumur's liveness property), so no state deadlocks while the lanes go
   on.
@@ -2287,6 +2317,7 @@ queued writes, and a bound kept from the last pass would let the other
 lane's orders of the new scan pass older ones.
 The node keeps no bound of its own across a marker, because the slices
 and the FIFO head carry the link's current value.
+In the message model the node reads the lane's watermark directly.
 
 The registered output bound is one cycle old.
 Within a scan every key only rises, so an older minimum is still a true
@@ -2300,11 +2331,52 @@ on slot 0 with held = 0.
 The models treat this as correct, because the answer still follows the
 retirement and every requeue of the scans that held it.
 
+The models fix the following readings of the deferred phase.
+
+The end token is modeled by its effect: the main pass has ended once its
+last read has left the pipeline, and only then does the lane choose
+between the phase and the end marker.
+The pipeline has two places, so that a marker can be tried ahead of a read
+that is still in flight.
+A first version of the model, written from the change as first planned,
+decided deferral at the pipeline's exit and issued the end marker in the
+cycle after the last read when nothing was deferred yet.
+That rule fails with a single moved order in a lane: the marker takes the
+only place, the read finds none at its exit and is deferred, and the
+marker then closes the stream over the deferred bit.
+The specified lane decides deferral at issue and closes the main pass with
+the end token, which leaves the pipeline after every main-pass read.
+
+A CANCEL counts as having reached the lane before the record left when the
+lane takes it while its pass for that scan has neither sent the order nor
+pushed its end marker, so a deferred record is dropped by a CANCEL that
+arrives before its second read leaves.
+A record of the scan's instrument is moved or not for the whole scan,
+because the partition holds the scan's reference, so a second read finds
+the same price as the first.
+
+The walk is modeled as taking the lowest deferred ring position and
+clearing its bit when the second read is issued, which is what the walk's
+word register does.
+The physical slots are laid out so that every ring wraps before its last
+order, which matters only to a walk by physical slot number.
+In a deferring pass the watermark takes the sequence of the first deferred
+record, stays there until the phase, and then follows every second read,
+live or dead.
+
+With one FIFO place a lane has at most one read with a place in flight, so
+a walk that finds the same slot twice and a marker that overtakes a read
+cannot show, and the run with two places is kept for them.
+A watermark that leaves the first deferred record needs four orders: a
+record in the FIFO, a deferred one and a later unmoved one in one lane,
+and an order of the other lane between the last two.
+
 Findings
 --------
 
-With the rules as read above, both models pass.
-Each rule switch in a model is also run with the rule removed, and
+With the rules as read above, every model run passes.
+Each rule switch in a model is also run with the rule removed, in the
+run that the table names, and
 ``make model`` fails unless that run ends in a counterexample.
 Every counterexample is kept as a test case in ``tests/cases``.
 
@@ -2320,12 +2392,8 @@ Every counterexample is kept as a test case in ``tests/cases``.
      - output bound above an order still to come
      - ``merge_bound_with_item``
    * - watermark invalid between passes
-     - merge node
-     - output bound of scan 1 given in scan 2
-     - ``stale_bound_across_scans``
-   * - node forgets an input bound at the end marker
-     - message
-     - scan 2 requeues 2 before 1
+     - both
+     - output bound of scan 1 given in scan 2, scan 2 requeues 2 before 1
      - ``stale_bound_across_scans``
    * - serial compare
      - merge node
@@ -2343,33 +2411,90 @@ Every counterexample is kept as a test case in ``tests/cases``.
      - message
      - query answered before its requeue is accepted
      - ``hazard_answer_before_requeue``
+   * - every main-pass read after the first without a place goes without
+       one
+     - message
+     - a later record takes a freed place and leaves the merge ahead of a
+       deferred one
+     - ``deferred_then_room``
+   * - after the first deferred record only second reads move the
+       watermark
+     - message
+     - an unmoved slot lifts the bound and the other lane's order passes
+       the deferred record
+     - ``frozen_watermark_at_deferral``
+   * - a place is returned only by a read that took one
+     - message
+     - place returned to a full count
+     - ``phase_without_places``
+   * - every second read takes a place at issue
+     - message
+     - output FIFO overflow
+     - ``phase_without_places``
+   * - the second read checks the live bit
+     - message
+     - order sent after its CANCEL reached the lane
+     - ``deferred_record_cancelled``
+   * - the walk in ring position order
+     - message
+     - a wrapped ring sends its later record first
+     - ``deferred_across_ring_wrap``
+   * - the walk takes a bit when it issues the second read
+     - message, two places
+     - a deferred order sent twice
+     - ``deferred_slot_read_once``
+   * - the end marker waits for the end token
+     - message, two places
+     - a read leaves the pipeline after the marker
+     - ``pass_end_with_reads_in_flight``
+   * - the end marker waits for the last second read
+     - message, two places
+     - a second read leaves the pipeline after the marker
+     - ``deferred_slot_read_once``
+   * - marker and phase chosen after the last main-pass read has left
+     - message, first version (not a switch of the model as kept)
+     - a one-order lane's record deferred behind the end marker
+     - ``pass_end_with_reads_in_flight``
 
 Results
 -------
+
+Figures are from ``make model MODEL_THREADS=4`` on the models of commit
+``7cbd485``, which took 14 minutes in all.
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - states
-     - run time, 8 threads
-   * - message model
-     - 16,787,274
-     - 26 to 36 s
+     - run time, 4 threads
+   * - message model, one place
+     - 31,322,236
+     - 116 s
+   * - message model, two places
+     - 11,077,224
+     - 39 s
    * - merge node model
      - 155,127
-     - 56 s, of which the liveness check takes about 52 s
+     - 66 s, of which the liveness check takes most
    * - each run with a rule removed
      - stops at the counterexample
-     - 1 to 100 s
+     - 0 to 88 s
 
 The merge node model with sequences 0 to 3 has 799,079 states and runs
-for 5.2 minutes, so it is cut to sequences 0 to 2.
+for 5.2 minutes with 8 threads, so it is cut to sequences 0 to 2.
 The message model with every placement of the three orders and every
 pair of moved flags explored 725 million states without error in 20
-minutes, but its liveness check did not finish, so it is cut to the three
-placements and the complementary moved flags above, and its deadlock
-check rests on the stuck-state check.
+minutes, but its liveness check did not finish, so the three-order starts
+are cut to the three placements and the complementary moved flags above,
+and the deadlock check rests on the stuck-state check.
+In a working version of the deferred lane, one four-order placement with
+the hazard queries took 24.9 million states in 118 s with 4 threads, so
+the four-order starts have no queries, and the hazard rules rest on the
+three-order starts.
+The end token as a pipeline entry of its own, with a pass stage register,
+took 84 million states and 360 s in another working version, so it is
+modeled by its effect.
 
 What the models leave out
 -------------------------
@@ -2377,17 +2502,22 @@ What the models leave out
 * the cycle timing of the lanes, the broadcast and the hazard table
   (answer latency t + 3, the cycle from which a new entry holds a query,
   one slot-1 answer a cycle),
+* the deferred phase's timing: the five-cycle pipeline (two places in the
+  model), the six cycles for which a read holds its place, the phase's start three cycles
+  after the token, one second read a cycle, and the walk's group register
+  and two found places,
+* the full ``LANE_FIFO_DEPTH`` of six (one and two places in the model),
+  the full ``FIFO_DEPTH`` of four and the two-place slices of the top,
 * more than two lanes, more than one node level, and the ``part_uplink``
   and spine slices between levels,
-* INSERT and MOVE ops, the write queue ahead of a pass and the window
-  before a MOVE lands (the message model places the orders at reset),
-* more than one CANCEL, parity failures, the pass length count and the
-  hazard band arithmetic (a query is placed inside or outside each band
+* INSERT and MOVE ops, the write queue ahead of a pass, the ops held
+  behind a phase and the window before a MOVE lands (the message model
+  places the orders at reset),
+* more than one CANCEL, parity failures on either read, the pass length
+  count, the deferral flag, a core reset during the phase and the hazard
+  band arithmetic (a query is placed inside or outside each band
   directly),
-* the full ``FIFO_DEPTH`` of four and the two-place slices of the top,
-* the lanes' deferred phase (section Deferred records), which neither model
-  contains,
-* more than three orders, more than two scans or queries, and sequences
+* more than four orders, more than two scans or queries, and sequences
   beyond three in the merge node model.
 
 
