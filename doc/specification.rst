@@ -2503,9 +2503,9 @@ What the models leave out
   (answer latency t + 3, the cycle from which a new entry holds a query,
   one slot-1 answer a cycle),
 * the deferred phase's timing: the five-cycle pipeline (two places in the
-  model), the six cycles for which a read holds its place, the phase's start three cycles
-  after the token, one second read a cycle, and the walk's group register
-  and two found places,
+  model), the six cycles for which a read holds its place, the phase's
+  start three cycles after the token, one second read a cycle, and the
+  walk's group register and two found places,
 * the full ``LANE_FIFO_DEPTH`` of six (one and two places in the model),
   the full ``FIFO_DEPTH`` of four and the two-place slices of the top,
 * more than two lanes, more than one node level, and the ``part_uplink``
