@@ -4,10 +4,11 @@
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# At the top, scan data into the partitions and out to the ports crosses the
-# die; its setup is judged in shift mode at 10 ns, and at the mission clock it
-# only held the repair back on paths that never run at speed.
+# At the top, scan data into the partitions crosses the die; its setup is
+# judged in shift mode at 10 ns, and at the mission clock it only held the
+# repair back on paths that never run at speed. The scan outputs stay timed,
+# because in mission mode each follows a mission register and keeps its port
+# budget at sign-off.
 if {$::env(DESIGN_NAME) eq "pre_top"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
-  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
