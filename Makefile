@@ -104,11 +104,12 @@ bumps: $(TOP_FINAL_DIR)/pre_top.def scripts/bump_sources.py
 # Every level from the sources to GDS, then the full sign-off of each level,
 # partition first, and the project's own checks; outside CI. The placed DEFs
 # are written too, because the utilization check reads them.
+# SIGNOFF_FLAGS=--release runs the sign-off at the release bars.
 signoff:
 	$(MAKE) final-part views-part final-top place-part place-top
 	status=0; \
-	signoff run signoff/pre_part.toml --out build/signoff/pre_part || status=1; \
-	signoff run signoff/pre_top.toml --out build/signoff/pre_top || status=1; \
+	signoff run signoff/pre_part.toml $(SIGNOFF_FLAGS) --out build/signoff/pre_part || status=1; \
+	signoff run signoff/pre_top.toml $(SIGNOFF_FLAGS) --out build/signoff/pre_top || status=1; \
 	for check in scan-shift-part scan-shift-top reset-x reset-start flat-timing skew slvt-share gating-share idle-power utilization scan-port-paths; do \
 		$(MAKE) $$check || status=1; \
 	done; \
