@@ -506,7 +506,7 @@ module pre_tb;
 
   // watchdog
   initial begin
-    watchdog_cycles = $test$plusargs("test=pass_end") ? 150000 : 60000;
+    watchdog_cycles = ($test$plusargs("test=pass_end") || $test$plusargs("test=priority")) ? 150000 : 60000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= watchdog_cycles);
     if (!finished) begin

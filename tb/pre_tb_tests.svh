@@ -1621,6 +1621,24 @@
     settle(2000, "one moved order a group");
   endtask
 
+  // moved orders in every other group of 16 slots, so that an empty group lies between every two
+  // groups that the walk reads again, and the walk must skip it without a cycle
+  task automatic group_gaps(int instrument);
+    logic [255:0] moving;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int n = 0; n < SLOTS; n++)
+        moving[n] = ((n / 16) % 2 == parity);
+      separated_rings(5, 256, 256, 0, seq_counter, instrument, moving);
+      hold_requeue_moves = 1'b1;
+      send_reference(make_reference(instrument, 4, 4));
+      expect_first_scan({1'b1, 15'd0, 16'(256 + PASS_FILL + BROADCAST)}, $sformatf("moved orders in groups of parity %0d", parity));
+      expect_phase(5, moving, $sformatf("moved orders in groups of parity %0d", parity));
+      requeue_moves.delete();
+      hold_requeue_moves = 1'b0;
+      settle(2000, "moved orders in every other group");
+    end
+  endtask
+
   // the output FIFO filling at each of the last exits of lane 1's main pass: its last moved
   // orders, one to eight of them, wait behind lane 0, whose pass is longer; the end marker must
   // follow every one of them
@@ -1757,25 +1775,29 @@
       end
   endtask
 
-  // lane held reads one order at an even sequence w, then 20 dead slots with bad parity, which
-  // leave its watermark at w, then one order above every other sequence; lane mover holds 24
-  // moving orders from w + 1 on, which stall until that last order leaves
+  // lane held reads one order at an even sequence w, then 80 dead slots with bad parity, which
+  // leave its watermark at w, then one order above every other sequence; lane mover holds 12
+  // orders below w that do not move, then 72 orders from w + 1 on of which every third moves,
+  // from w + 1 itself; its moved orders wait until that last order leaves, and the first of them
+  // meets the held watermark well before the lane defers
   task automatic held_watermark_scan(int part, int held, int mover, int instrument, output logic [31:0] value, output int deferred);
     int first_dead;
     fresh_core();
     hold_requeue_moves = 1'b1;
     if (seq_counter[0])
       void'(next_seq());
+    for (int n = 0; n < 12; n++)
+      send(insert_op(part, mover, order(instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
     send(insert_op(part, held, order(instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
-    for (int n = 0; n < 24; n++)
-      send(insert_op(part, mover, order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    for (int n = 0; n < 72; n++)
+      send(insert_op(part, mover, order(n % 3 == 0 ? instrument : instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
     first_dead = 1;
-    for (int n = 0; n < 21; n++)
+    for (int n = 0; n < 81; n++)
       send(insert_op(part, held, order(instrument + 1, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
-    for (int n = 0; n < 20; n++)
+    for (int n = 0; n < 80; n++)
       send(cancel_op(part, held, first_dead + n), 0);
     wait_ops_sent(1000);
-    for (int n = 0; n < 20; n++)
+    for (int n = 0; n < 80; n++)
       inject_fault(part, held, 0, first_dead + n, 64'h0000000000000001);
     wait_cycles(16);
     send_reference(make_reference(instrument, 1, 0));
@@ -2007,6 +2029,7 @@
     separated_ranges(5);
     full_deferral(13);
     sparse_deferral(14);
+    group_gaps(18);
     late_deferral(15);
     cancel_at_second_read(16);
     reset_in_phase(17);
