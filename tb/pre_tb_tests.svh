@@ -1442,12 +1442,15 @@
     return lane_passes[part][lane][$].phase_count;
   endfunction
 
-  // Design review case S5 and the deferred phase. Lane 0 holds count_low orders that do not
-  // move, lane 1 count_high orders, those marked in moving moved by the reference, with
-  // sequences above every order of lane 0, so that lane 1's moved orders wait for lane 0's end
-  // marker. Sequences are given from first_seq, lane 0 first, so that both lanes fill together.
-  // The first shift slots of lane 1 are then cancelled and written again, which puts its ring
-  // start at slot shift of a wrapped ring.
+  // Design review case S5 and the deferred phase. The lower lane holds count_low orders that
+  // do not move, the upper lane count_high orders, those marked in moving moved by the
+  // reference, with sequences above every order of the lower lane, so that the upper lane's
+  // moved orders wait for the lower lane's end marker. Sequences are given from first_seq, lower
+  // lane first, so that both lanes fill together. The first shift slots of the upper lane are
+  // then cancelled and written again, which puts its ring start at slot shift of a wrapped ring.
+  int lower_lane = 0;
+  int upper_lane = 1;
+
   task automatic separated_rings(int part, int count_low, int count_high, int shift, logic [31:0] first_seq, int instrument,
                                  logic [255:0] moving);
     record_t record;
@@ -1459,36 +1462,36 @@
       if (n < count_low) begin
         record = order(instrument, 2'd0, 1'b0, 0, 32'd2000);
         record.seq = first_seq + 32'(n);
-        send(make_op(OP_INSERT, part, 0, record_image(record)), 0);
+        send(make_op(OP_INSERT, part, lower_lane, record_image(record)), 0);
       end
       if (n < count_high) begin
         record = order(instrument, 2'd0, 1'b0, 0, moving[n] ? 32'hFFFFFFFF : 32'd2000);
         record.seq = first_seq + 32'(count_low + n);
-        send(make_op(OP_INSERT, part, 1, record_image(record)), 0);
+        send(make_op(OP_INSERT, part, upper_lane, record_image(record)), 0);
       end
     end
     for (int n = 0; n < shift; n++)
-      send(cancel_op(part, 1, n), 0);
+      send(cancel_op(part, upper_lane, n), 0);
     for (int n = 0; n < shift; n++) begin
       record = order(instrument, 2'd0, 1'b0, 0, 32'hFFFFFFFF);
       record.seq = first_seq + 32'(count_low + count_high + n);
-      send(make_op(OP_INSERT, part, 1, record_image(record)), 0);
+      send(make_op(OP_INSERT, part, upper_lane, record_image(record)), 0);
     end
     wait_ops_sent(4000);
     wait_cycles(32);
   endtask
 
-  // the deferred reads of lane 1's first pass since the reset: every moved order from the first
+  // the deferred reads of the upper lane's first pass since the reset: every moved order from the first
   // deferred one on, one a cycle, the first of them three cycles after the end token leaves, which
   // is nine cycles after the last main read; moving is by ring position
   function automatic void expect_phase(int part, logic [255:0] moving, string what);
     pass_record_t record;
     int count;
-    if (lane_passes[part][1].size() == 0) begin
-      fail($sformatf("%s: no pass of lane 1 of partition %0d seen", what, part));
+    if (lane_passes[part][upper_lane].size() == 0) begin
+      fail($sformatf("%s: no pass of lane %0d of partition %0d seen", what, upper_lane, part));
       return;
     end
-    record = lane_passes[part][1][0];
+    record = lane_passes[part][upper_lane][0];
     count = 0;
     if (record.phase_count > 0)
       for (int position = record.phase_start; position < record.reads; position++)
@@ -1529,7 +1532,7 @@
   endtask
 
   // S5 itself: 200 orders in each lane of partition 7; the reads end in 200 cycles plus fill, and
-  // lane 1 reads its 194 deferred orders again at one a cycle. The requeue MOVEs flow meanwhile, so
+  // lane 1 reads its deferred orders again at one a cycle. The requeue MOVEs flow meanwhile, so
   // the lane's queue fills and holds a fifth MOVE, and a second reference waits in the scan queue.
   // One deferred order fails parity between its two reads, and is reported and skipped.
   task automatic separated_ranges(int instrument);
@@ -1568,6 +1571,28 @@
     note($sformatf("separated sequence ranges: order ops waited %0d cycles on ord_ready", held_cycles));
     if (held_cycles == 0)
       fail("separated sequence ranges: the requeue MOVEs for the deferring lane never filled its queue");
+  endtask
+
+  // a small S5 with each lane of every partition as the deferring one, below its node partner:
+  // its deferred reads from ring position 8 or so run across two slot groups at one a cycle
+  task automatic deferral_in_every_lane(int instrument);
+    for (int part = 0; part < part_count; part++)
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if ((lane ^ 1) >= NL)
+          continue;
+        upper_lane = lane;
+        lower_lane = lane ^ 1;
+        separated_rings(part, 48, 48, 0, seq_counter, instrument, '1);
+        hold_requeue_moves = 1'b1;
+        send_reference(make_reference(instrument, 4, 4));
+        expect_first_scan({1'b1, 15'd0, 16'(48 + PASS_FILL + BROADCAST)}, $sformatf("lane %0d of partition %0d deferring", lane, part));
+        expect_phase(part, '1, $sformatf("lane %0d of partition %0d deferring", lane, part));
+        requeue_moves.delete();
+        hold_requeue_moves = 1'b0;
+        settle(1000, "deferral in every lane");
+      end
+    lower_lane = 0;
+    upper_lane = 1;
   endtask
 
   // the largest deferral: full rings in partition 3, lane 1 wrapped with its ring start at slot
@@ -1745,9 +1770,11 @@
 
   // the same rings in one partition and lane pair at a time: the pair interleaved, every order
   // of its first lane moving and the second moving after its first eight slots, so that both
-  // defer behind their merge; every pair reads 32 slots, with the deferral flag
+  // defer behind their merge; every pair reads 32 slots, with the deferral flag, and identical
+  // partitions must defer the same reads
   task automatic defer_in_each_partition(int instrument);
     logic [31:0] value;
+    int counts [2];
     int low;
     for (int pair = 0; pair < 2; pair++)
       for (int part = 0; part < part_count; part++) begin
@@ -1769,6 +1796,13 @@
         if (part == 0)
           note($sformatf("interleaved lanes %0d and %0d: SCAN_CYCLES %0d, deferral %0d, %0d and %0d deferred reads", low, low + 1,
                          value[15:0], value[31], last_phase_count(part, low), last_phase_count(part, low + 1)));
+        if (part == 0) begin
+          counts[0] = last_phase_count(part, low);
+          counts[1] = last_phase_count(part, low + 1);
+        end
+        else if (last_phase_count(part, low) != counts[0] || last_phase_count(part, low + 1) != counts[1])
+          fail($sformatf("interleaved lanes %0d and %0d of partition %0d deferred %0d and %0d reads, those of partition 0 %0d and %0d",
+                         low, low + 1, part, last_phase_count(part, low), last_phase_count(part, low + 1), counts[0], counts[1]));
         if (value !== {1'b1, 15'd0, 16'(32 + PASS_FILL + BROADCAST)})
           fail($sformatf("lanes %0d and %0d of partition %0d interleaved behind one merge: SCAN_CYCLES %08x, expected the deferral flag and %0d",
                          low, low + 1, part, value, 32 + PASS_FILL + BROADCAST));
@@ -2027,6 +2061,7 @@
 
     // S5: a lane whose sequences lie above its partner's, and its deferred phase
     separated_ranges(5);
+    deferral_in_every_lane(19);
     full_deferral(13);
     sparse_deferral(14);
     group_gaps(18);
