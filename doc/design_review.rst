@@ -190,10 +190,11 @@ phase.
      - A lane defers moved records that find its output FIFO full and
        reads them again after its pass, as the section Deferred read
        phase below describes.
-     - ``+test=priority`` (separated sequence ranges, with the stall flag
-       and ``SCAN_CYCLES`` given in the specification's section
-       Limitation)
-     - fix planned, see D-rows
+     - ``+test=priority`` (separated sequence ranges: 200 slots a lane
+       read in 200 cycles plus fill, ``SCAN_CYCLES`` 213 with the
+       deferral flag at commit 09b5fba, every deferred order read again
+       one a cycle)
+     - covered
    * - S6
      - A MOVE of a record that fails parity writes fresh parity, so the
        corrupted record becomes valid and is priced from bad fields.
@@ -213,8 +214,9 @@ A moved record that finds the FIFO full, and every moved record after it
 in the pass, is marked in a per-slot deferred bit, the watermark stays
 below it, and the lane reads the marked slots again after its last read,
 before its end marker.
-The rows below were found in that plan and are open until the change
-and its tests exist.
+The rows below were found in that plan.
+The change is built, and the last two columns give the run that covers
+each row on its RTL and whether the row is closed.
 Cycle counts and areas in the rows are worked out from the plan and the
 present RTL, in which a read issued in cycle c leaves the pricing
 pipeline in cycle c + 5, and come from no simulation or flow run.
@@ -242,10 +244,12 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        registered requeue-busy bit from the top has been clear for enough
        cycles to cover the merge tree. After the first deferral reads
        never wait. Requeue stalls keep a flag of their own.
-     - ``+test=priority`` (two interleaved lanes, every record moved,
-       completion at most 8 + 512 + fill + 10 and the requeue port busy
-       between the first and last requeue)
-     - open
+     - ``+test=priority`` (interleaved lanes deferring in every
+       partition, full rings), ``+test=backpressure`` (a deferring
+       scan with the requeue port stopped)
+     - open, since the fix was not built: the specification's section
+       Limits of the deferred phase states the cost, and no test bounds
+       the completion
    * - D2
      - In S5 the sequence wait is inherent to time priority, so the scan
        completes and its hazard entry closes no sooner, yet
@@ -258,9 +262,11 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        lane deferred. The workload run also prints each scan's completion
        against a stated bound, and the specification's section Limitation
        keeps the sequence wait and the hazard hold.
-     - ``+test=priority`` (S5, register fields against the testbench's
-       count), ``+test=workload`` (completion figure)
-     - open
+     - ``+test=priority`` (pass length and deferral flag of S5),
+       ``+test=workload`` (``FIGURE scan_cycles`` over every scan, a
+       scan over 288 cycles fails)
+     - open for the phase figure, which was not built, and covered for
+       the flag and the pass length
    * - D3
      - The last main read is issued in cycle L and the marker in L + 1,
        since nothing is deferred yet. The FIFO fills at the exit of the
@@ -271,10 +277,10 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        itself and for every main read still in the pipeline. Otherwise
        the lane chooses between the marker and the phase when the last
        main read has left.
-     - ``+test=priority`` (FIFO filling at each of the last five exits),
-       assertion that a lane sends nothing after its end marker before
-       the next scan start
-     - open
+     - ``+test=priority`` (the last one to eight orders moved, so that
+       the FIFO fills at each of the last exits), the reference
+       model's check that no order follows its scan's end marker
+     - covered
    * - D4
      - A phase credit returns in 7 cycles (issue c, push c + 5, pop
        c + 6, issue c + 7), so the planned depth of 6 gives 6 reads in 7
@@ -285,18 +291,20 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        7-cycle loop. Credits are loaded with the free places when the
        phase or the marker starts, and count only phase reads and the
        marker.
-     - assertion of one phase read a cycle while the link is popped every
-       cycle, ``credit_range`` and ``no_overflow`` in every run
-     - open
+     - the testbench's read check at the record macros in every run,
+       ``+test=priority`` (deferred reads one a cycle in S5, full
+       rings and every lane of every partition), the RTL's place
+       assertions
+     - covered, with six places counted as the specification derives
    * - D5
      - 1,024 deferred flops and the walker bring ``pre_part`` from 12,345
        flops to about 13,000 or more, over 400 a chain at 32 chains.
      - high
      - ``PART_CHAINS`` rises to 34, with the scan ports of both levels and
        the partition pin plan updated.
-     - scan shift simulation through every chain, CI scan check (longest
-       chain at most 400)
-     - open
+     - scan shift simulation through every chain, CI scan check
+       (longest chain at most 400)
+     - fix built (34 chains), the runs are not recorded here
    * - D6
      - The deferred flops (373 um2 as scan flops), their set and clear
        logic and the walker take about 650 to 750 um2 a partition, which
@@ -306,9 +314,10 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - Trial synthesis and placement of ``pre_part`` before the change
        lands, with the figures in the specification's sizes table. Set
        and clear share the slot decodes of the live bits.
-     - CI flow of ``pre_part`` through detailed routing, floorplan check,
-       early sign-off run
-     - open
+     - CI flow of ``pre_part`` through detailed routing, floorplan
+       check, early sign-off run
+     - open, synthesis figures only in the specification's section
+       Sizes and margins
    * - D7
      - Deferred slots one per 16-slot group cost a group-summary walker a
        cycle at each crossing. A bit cleared at the exit of its read is
@@ -319,10 +328,10 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        registered group summary with the next group found a cycle ahead,
        a walk upward modulo 256 from the first deferred slot, one start
        cycle and one cycle a slot.
-     - assertion of one phase read a cycle, ``+test=priority`` (one
-       deferred slot per group, deferred slots across slot 0, sequences
-       wrapping 2^32)
-     - open
+     - ``+test=priority`` (one moved order a group, moved orders in
+       every other group, full rings deferring across slot 0 with
+       sequences wrapping past 2^32), the read check
+     - covered
    * - D8
      - The last deferred records are cancelled during the phase, and the
        watermark, raised only by sent records, holds other lanes' orders
@@ -331,8 +340,11 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - In the phase the watermark follows every re-read slot with good
        parity, live or dead, as in the main pass. An assertion shows the
        watermark known at the first deferral.
-     - ``+test=priority`` (S5, last deferred records cancelled)
-     - open
+     - ``+test=priority`` (full rings, with the last three deferred
+       orders and one in the middle cancelled during the phase and one
+       in the main pass after its deferral)
+     - covered for the dropped orders, while the effect of the
+       watermark on other lanes is not measured
    * - D9
      - A CANCEL reaching the lane in the exit cycle of a re-read does not
        drop the record and one a cycle earlier does. A record that passed
@@ -341,10 +353,11 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - The specification's section Read pass names the re-read as the
        deciding read for cancels and parity. A record that fails in the
        main pass is never deferred, so it is reported once.
-     - ``+test=priority`` (CANCEL in each cycle around a re-read exit and
-       in the main pass after deferral), ``+test=errors`` (upset between
-       the two reads)
-     - open
+     - ``+test=priority`` (a cancel accepted in each of four cycles
+       around a second read, dropped when accepted six cycles or more
+       before the read that the macro shows and requeued from five,
+       and a parity failure between the two reads in S5)
+     - covered
    * - D10
      - A core reset in the phase, with the deferred bits behind a closed
        gate that the reset does not open, leaves bits set, and the next
@@ -354,9 +367,11 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        the bits has the reset in its enable and is closed whenever the
        lane gate is. Bits and walker reset, and are asserted clear at pass
        start.
-     - ``+test=reset_core`` (reset in the phase, then a scan),
-       ``make reset-x``, clock-gate bench on S5
-     - open
+     - ``+test=priority`` (core reset during the phase, then the same
+       rings deferring again with no read beyond their own deferred
+       orders)
+     - covered by the testbench, while ``make reset-x`` and the
+       clock-gate bench were not run on this case
    * - D11
      - The S5 lane receives its own requeue MOVEs during the phase. The
        fifth waits in the held-op register and ``ord_ready`` falls until
@@ -364,9 +379,10 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - low
      - None, the phase waits only for the requeue port. The
        specification's section Limitation states it.
-     - ``+test=priority`` (S5 with six requeue MOVEs and a queued
-       reference during the phase)
-     - open
+     - ``+test=priority`` (S5 with the requeue MOVEs of the lane sent
+       at once, its queue full and order ops waiting on ``ord_ready``,
+       and a second reference queued during the phase)
+     - covered
    * - D12
      - The FIFO is empty at every pass start, so a pass cannot defer all
        256 slots or its first moved record, and tests of these cannot be
@@ -374,8 +390,9 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - low
      - The largest reachable case replaces them, with 256 moved records
        in the upper lane of S5.
-     - ``+test=priority`` (deferred count checked)
-     - open
+     - ``+test=priority`` (full rings with 256 moved orders in the
+       upper lane, every one from its first deferral on read again)
+     - covered
    * - D13
      - D3 and D4 are cycle faults that the message-level ordering model
        cannot show.
@@ -383,5 +400,7 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - The merge node model gains the defer rule, the frozen watermark,
        the credited phase and the marker choice at two lanes, four slots
        and a FIFO depth of 2, and checks order and deadlock.
-     - ``make model``
-     - open
+     - ``make model`` (the message model with the deferred phase,
+       figures in the specification's section Ordering models)
+     - covered by the model runs recorded there, not run again with
+       this testbench
