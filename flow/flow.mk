@@ -165,7 +165,7 @@ TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 # The hold margin of 12 ps covers the change from the ECO's estimated wires to
 # the routed ones on the nets that it routes again: with 3 ps, one west port
 # path met hold in the ECO and missed by 6 ps at sign-off.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_UNPAD_MARGIN=40 ECO_HOLD_MARGIN=12 ECO_HOLD_SETUP_MARGIN=15 ECO_HOLD_BUFFER_PERCENT=30
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=30 ECO_UNPAD_MARGIN=40 ECO_HOLD_MARGIN=12 ECO_HOLD_SETUP_MARGIN=30 ECO_HOLD_BUFFER_PERCENT=30
 # the settings are kept in a file that changes only with them, so that new
 # margins run the ECO again
 TOP_ECO_SETTINGS_FILE := $(BUILD_DIR)/pre_top/eco_settings.txt

@@ -41,6 +41,62 @@ detailed_placement
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
 
+# Some of the west ports' capture registers sit near the root of their
+# column's tree and are clocked about 50 ps before the mean arrival, from
+# which the port budgets count, which left their input paths about 1 ps at
+# sign-off. Each leaf net gets one delay buffer for those of its registers
+# that capture from the ref_ and ord_ inputs with under 25 ps of setup slack
+# here, where the constraints are read behind the tree.
+set queue {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(ref|ord)_(valid|data)} [$port getName]] && [$port getIoType] eq "INPUT"} {
+    lappend queue [$port getNet]
+  }
+}
+set seen [dict create]
+set captures [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    if {[$master isSequential]} {
+      dict set captures [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+set leaves [dict create]
+foreach name [dict keys $captures] {
+  set data [get_pins -quiet "$name/D"]
+  set clock [get_pins -quiet "$name/CLK"]
+  if {$data eq "" || $clock eq ""} continue
+  set slack [get_property $data slack_max]
+  if {$slack eq "" || $slack >= 25.0} continue
+  dict lappend leaves [get_full_name [get_nets -of_objects $clock]] $clock
+}
+set delayed 0
+dict for {net pins} $leaves {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name port_clock_delay -net_name port_clock_delay
+  incr delayed [llength $pins]
+}
+puts [format "top_post_cts: %d of %d port registers on %d leaf nets delayed" $delayed [dict size $captures] [dict size $leaves]]
+if {$delayed > 0} {
+  estimate_parasitics -placement
+  detailed_placement
+}
+
+
 # Every input port keeps a buffer of its own before any logic, which the
 # repair can take away; the scan inputs into the chain gating lost theirs.
 set added 0
