@@ -1,0 +1,78 @@
+==========================================
+Top: margin for the west ports' registers
+==========================================
+
+Cause
+=====
+
+With the deferred read phase and 34 scan chains a partition, the top's
+sign-off missed setup at SS in three ways, one after the other:
+
+::
+
+  fail output_setup/func/SS: -0.10354 ns, u_requeue.out_data[19]$_DFFE_PP_/QN to scan_out[38]
+  fail setup/func/SS: -0.000799 ns, ref_valid to u_intake.ref_epoch[0]$_DFFE_PP_/D; 2 of 30260 endpoints miss
+
+The scan outputs were left out of the flow's setup repair at the mission
+clock, although sign-off holds them to the 357 ps port budget in ``func``:
+``scan_out[38]`` followed a requeue register across the east end of the
+die through thirteen slew buffers.
+The west input paths were left about 1 ps because the tree clocks some of
+their capture registers (``ref_epoch``, ``ord_open``) about 50 ps before
+the mean arrival from which the budgets count (the reference register at
+698.9 ps, ``ref_epoch[0]`` at 608.7 ps).
+The ECO could not mend that: its estimate read those paths 14 ps better
+than sign-off, and it may not change the clock tree.
+
+Fix
+===
+
+* ``flow_sdc.tcl``: the scan outputs stay timed at the mission clock.
+* ``top_post_cts.tcl``: behind the tree, after the constraints are read
+  again, the registers that capture from ``ref_`` and ``ord_`` inputs with
+  under 25 ps of setup slack get one ``BUFx4`` on their leaf net
+  (50 registers on 18 leaf nets).
+* The ECO's setup margin goes from 15 to 30 ps (``TOP_ECO_SETTINGS``).
+
+Delaying all 449 such registers with ``BUFx2`` was tried first: setup met,
+but 132 port registers then lay more than 35.7 ps from the mean and 70
+clock pins had over 60 ps of slew at TT, so the selection by slack and the
+stronger buffer were taken.
+A selection by the tree's estimated arrival found none: behind the tree the
+estimate put all 449 within 4 ps of the mean.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup SS
+     - hold FF
+     - flat setup SS
+     - skew across the hierarchy
+   * - new partition views, scan outputs untimed
+     - -103.5 ps (``scan_out[38]``)
+     - +10.5 ps
+     - -178.3 ps
+     - 90.4 ps (partition tree built level by level)
+   * - scan outputs timed, no delay buffers
+     - -0.8 ps (``ref_valid``)
+     - +10.2 ps
+     - not run
+     - not run
+   * - all 449 delayed (``BUFx2``)
+     - +0.7 ps
+     - +4.4 ps
+     - not run
+     - clocks check failed (port skew, clock slew)
+   * - 50 delayed (``BUFx4``), ECO margin 30 ps
+     - +17.1 ps
+     - +2.5 ps
+     - +6.9 ps
+     - 146.2 ps
+
+The skew across the hierarchy now misses its 120 ps target, because the
+50 delayed registers are the latest of the top; it stands in the pending
+list.
