@@ -278,6 +278,66 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - 186,635
      - ECO hold margin
+   * - part-d-tree
+     - ``2acd803``, deferred read phase, partition tree built level by level
+     - routed, GDS
+     - +7.9 (sign-off)
+     - 0
+     - -0.4 at TT (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Partition tree built level by level
+   * - top-d-a
+     - ``2acd803``, on the views of part-d-tree, scan outputs untimed in the flow
+     - ECO, GDS
+     - -103.5 (sign-off)
+     - not measured
+     - +10.5 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top: margin for the west ports' registers
+   * - part-d
+     - ``2acd803``, deferred read phase, the builder's tree
+     - routed, GDS
+     - +13.0 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Partition tree built level by level
+   * - top-d-b
+     - ``2acd803``, scan outputs timed in the flow
+     - ECO, GDS
+     - -0.8 (sign-off)
+     - not measured
+     - +10.2 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top: margin for the west ports' registers
+   * - top-d-c
+     - ``2acd803``, all 449 west capture registers delayed
+     - ECO, GDS
+     - +0.7 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top: margin for the west ports' registers
+   * - top-d-d
+     - ``2acd803``, 50 west capture registers delayed, ECO setup margin 30 ps
+     - ECO, GDS
+     - +17.1 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Top: margin for the west ports' registers
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
