@@ -353,6 +353,7 @@ ADDED = [
     (r'clone_\d+_\S+', 'clock tree', 'tree clones', r'BUF|INV|CKINV|ICG'),
     (r'clk_trunk_\w+|clk_column_\d+', 'clock tree', 'top trunk drivers', r'BUF'),
     (r'cfg_clk_delay\d*', 'clock tree', 'cfg_clk delay buffers', r'BUF'),
+    (r'port_clock_delay\d*', 'clock tree', 'port register delay buffers', r'BUF'),
     (r'hold\d+', 'hold buffers', 'hold buffers', r'BUF|INV'),
     (r'rebuffer\d+', 'other repair', 'rebuffer', r'BUF|INV|CKINV'),
     (r'load_slew\d+|max_length\d+', 'other repair', 'slew, load and length buffers', r'BUF|INV'),
