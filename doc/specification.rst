@@ -1301,13 +1301,12 @@ Sizes and margins
    * - item
      - figure
    * - cells, ``pre_part``
-     - 36,000 planned, sign-off ceiling 72,000, and 51,139 cells with
-       12,893 flops (13,355.4 um2 with the macros) in the synthesis of the
-       deferred read phase, against 46,964 cells and 12,345 flops in the
-       build of ``2610f4e``
+     - 36,000 planned, sign-off ceiling 72,000, and 51,398 cells with
+       12,873 flops in the build of ``60d5365`` (46,964 cells and 12,345
+       flops before the deferred read phase)
    * - cells, ``pre_top``
-     - 35,000 planned, sign-off ceiling 70,000, and 38,558 cells with
-       13,742 flops of its own logic in the build of ``2610f4e``
+     - 35,000 planned, sign-off ceiling 70,000, and 38,762 cells with
+       13,742 flops of its own logic in the build of ``60d5365``
    * - lane count
      - 4, which gives eight macros a partition. The first synthesis gave
        33,238 cells at three lanes, 44,623 at four and 55,860 at five.
