@@ -46,7 +46,8 @@ source $::env(FLOW_SCRIPTS)/post_cts.tcl
 # which the port budgets count, which left their input paths about 1 ps at
 # sign-off. Each leaf net gets one delay buffer for those of its registers
 # that capture from the ref_ and ord_ inputs with under 25 ps of setup slack
-# here, where the constraints are read behind the tree.
+# here, where the constraints are read behind the tree, and that the tree
+# clocks before the mean, so that none is pushed past the port skew limit.
 set queue {}
 foreach port [$block getBTerms] {
   if {[regexp {^(ref|ord)_(valid|data)} [$port getName]] && [$port getIoType] eq "INPUT"} {
@@ -76,6 +77,7 @@ while {[llength $queue] > 0} {
     }
   }
 }
+set core_mean [mean_arrival core_clk]
 set leaves [dict create]
 foreach name [dict keys $captures] {
   set data [get_pins -quiet "$name/D"]
@@ -83,6 +85,8 @@ foreach name [dict keys $captures] {
   if {$data eq "" || $clock eq ""} continue
   set slack [get_property $data slack_max]
   if {$slack eq "" || $slack >= 25.0} continue
+  set arrival [get_property $clock arrival_max_rise]
+  if {$arrival eq "" || $arrival >= $core_mean} continue
   dict lappend leaves [get_full_name [get_nets -of_objects $clock]] $clock
 }
 set delayed 0
@@ -90,7 +94,8 @@ dict for {net pins} $leaves {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name port_clock_delay -net_name port_clock_delay
   incr delayed [llength $pins]
 }
-puts [format "top_post_cts: %d of %d port registers on %d leaf nets delayed" $delayed [dict size $captures] [dict size $leaves]]
+puts [format "top_post_cts: %d of %d port registers on %d leaf nets delayed, mean arrival core_clk %.1f ps" \
+  $delayed [dict size $captures] [dict size $leaves] $core_mean]
 if {$delayed > 0} {
   estimate_parasitics -placement
   detailed_placement
