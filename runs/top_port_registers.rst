@@ -71,8 +71,39 @@ Figures
      - +17.1 ps
      - +2.5 ps
      - +6.9 ps
-     - 146.2 ps
+     - 146.2 ps, clocks check failed (port skew)
+   * - 28 delayed (``BUFx4``), only those before the mean
+     - +7.7 ps
+     - +9.3 ps
+     - +6.9 ps
+     - 141.4 ps, clocks check passed
 
-The skew across the hierarchy now misses its 120 ps target, because the
-50 delayed registers are the latest of the top; it stands in the pending
-list.
+Second selection
+================
+
+With 50 registers delayed, sign-off's clocks check failed on port skew:
+
+::
+
+  fail port_skew/func/SS/core_clk: u_intake.ref_hold[151] ... 15 of 782 port registers over 35.7 ps
+
+Some of the 50 registers already sat at or after the mean arrival, and the
+buffer pushed them past the 35.7 ps that a port register may lie from it.
+The delay now goes only to registers with under 25 ps of setup slack that
+the tree also clocks before the mean arrival of ``core_clk`` (731.3 ps in
+the flow's estimate): 28 registers on 12 leaf nets.
+
+::
+
+  top_post_cts: 28 of 449 port registers on 12 leaf nets delayed, mean arrival core_clk 731.3 ps
+  pass setup/func/SS: 0.007738 ns, ord_data[101] to u_intake.slot[1][101]$_DFFE_PP_/D
+  pass hold/func/FF: 0.009302 ns, ord_valid to u_intake.ord_open$_DFF_P_/D
+  pass port_skew/func/SS/core_clk: 0.035642 ns (at most 0.0357), u_intake.less_03$_DFF_P_/CLK at 0.692, mean 0.6564
+
+Setup at SS gave back 9.4 ps of the first selection's margin, and port
+skew passes with 0.06 ps to spare, on a register that the buffers do not
+touch.
+The skew across the hierarchy is 141.4 ps against its 120 ps target and
+stays in the pending list: the latest register of the top is
+``u_intake.less_03`` at 697.1 ps and the earliest partition flop lies at
+555.7 ps (``make skew`` on the build of ``9710579``).
