@@ -434,7 +434,8 @@ module pre_tb;
         writes_now[macro_part[m]][macro_lane[m]] = 1'b1;
       macro_writes[m] = count;
     end
-    if (core_rst_n !== 1'b1) begin
+    // a core that has not been through its first reset runs from its start state and is in no pass
+    if (core_rst_n !== 1'b1 || !core_judged) begin
       clear_reads();
       views_taken = scans.size();
       return;
