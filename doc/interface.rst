@@ -505,6 +505,9 @@ A CANCEL is never rejected for a slot state, and a CANCEL of a dead slot
 does nothing and is not counted.
 An INSERT that passes the top's checks raises ``OFFSET_BOUND`` to its
 offset magnitude if larger, even when its lane then rejects it.
+It does so in the cycle after it is accepted, while it still waits in the
+order skid, so an INSERT that a lowered ``MAX_OFFSET`` then rejects with
+code 6 may already have raised it.
 
 
 Lane slot rule

@@ -100,6 +100,13 @@ module intake
   logic [3:0] head_reason;
   logic head_rejected;
 
+  logic [127:0] spare_payload;
+  logic [15:0] spare_offset;
+  logic [16:0] spare_magnitude;
+  logic spare_passes;
+  logic [16:0] bound_head;
+  logic [16:0] bound_next;
+
   logic ref_accept;
   logic ref_hold_valid;
   logic [159:0] ref_hold;
@@ -247,6 +254,20 @@ module intake
   end
 
   assign head_rejected = head_reason != 4'd0;
+
+  // W counts an INSERT from the cycle after it is accepted, in either skid
+  // slot, because a reference queued ahead of it can hold the skid full for
+  // longer than the 12 cycles that a query may see the old W.
+  assign spare_payload = order_spare.data[127:0];
+  assign spare_offset = spare_payload[F_OFFSET+16:F_OFFSET+1];
+  assign spare_magnitude = spare_offset[15] ? 17'd0 - {1'b1, spare_offset} : {1'b0, spare_offset};
+  assign spare_passes = order_spare_valid && order_spare.data[135:134] == OP_INSERT && order_spare.data[130:128] < 3'(LANES)
+                        && !((^spare_payload[63:0]) || (^spare_payload[127:64]))
+                        && spare_payload[F_RESERVED+3:F_RESERVED+1] == 3'd0 && spare_payload[F_PEG+2:F_PEG+1] != 2'd3
+                        && spare_magnitude <= max_offset;
+  assign bound_head = order_head_valid && head_insert && !head_rejected && head_magnitude > offset_bound ? head_magnitude
+                                                                                                         : offset_bound;
+  assign bound_next = spare_passes && spare_magnitude > bound_head ? spare_magnitude : bound_head;
   assign order_head_pop = order_head_valid && (head_rejected || !checked_valid || order_send);
 
   // rejections reach the status registers a cycle later, so that the error
@@ -282,9 +303,7 @@ module intake
       end else if (order_send) begin
         checked_valid <= 1'b0;
       end
-      if (order_head_pop && !head_rejected && head_insert && head_magnitude > offset_bound) begin
-        offset_bound <= head_magnitude;
-      end
+      offset_bound <= bound_next;
     end
   end
 
