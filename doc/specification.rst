@@ -2596,6 +2596,13 @@ gates never opened and closed, fails.
 It reads the gates' enables inside the RTL, so it is a bench for the RTL
 and its mutants only, and it does not run on the netlists.
 
+From the core's first reset on, the testbench reads the record macros'
+accesses in every cycle and checks that each lane's pass reads one slot a
+cycle in ring order from its first read to its last, and that its deferred
+reads come in ring order over the pass's moved slots.
+Each run reports the passes it checked, and ``+hide_read=N`` hides the Nth
+read from the check, which must then fail.
+
 The RTL's own assertions are judged only from their unit's first reset on,
 so that a start from an unknown state is not judged before the reset has
 reached the unit.
@@ -2613,3 +2620,15 @@ The sign-off bench runs them from the simulator's own start state, and its
 gate-level runs from random starts and all ones.
 The scan shift simulation through every chain and the four-state reset
 simulation are separate checks.
+
+Known gaps of the testbench:
+
+* The sign-off runs of ``+test=reset_core`` do not reach the case in which
+  an INSERT waits in the order skid behind a queued reference for longer
+  than the 12 cycles of the hazard table's rule; only ``make reset-start``
+  does.
+* The bench's match engine keeps offering an op that it held before a core
+  reset, so the first access after the reset can be that stale op, and the
+  first-access check compares only the cycle of acceptance.
+* The random start states differ only before the first reset; the runs
+  after it are those of the four-state start.
