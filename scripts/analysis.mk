@@ -7,6 +7,8 @@ ANALYSIS_THREADS ?= 4
 # targets
 SKEW_PARTITION_LIMIT ?= 60
 SKEW_HIERARCHY_LIMIT ?= 120
+SKEW_MACRO_OFFSET ?= 35
+SKEW_MACRO_TOLERANCE ?= 10
 SLVT_SHARE_LIMIT ?= 28
 GATING_SHARE_LIMIT ?= 90
 IDLE_POWER_LIMIT ?= 15
@@ -111,21 +113,23 @@ flat-timing-fault:
 
 # clock skew within each partition and across the hierarchy, with the macro offsets
 SKEW_DIR := $(ANALYSIS_DIR)/skew
-SKEW_ENVIRONMENT = SKEW_PARTITION_LIMIT=$(SKEW_PARTITION_LIMIT) SKEW_HIERARCHY_LIMIT=$(SKEW_HIERARCHY_LIMIT)
+SKEW_ENVIRONMENT = SKEW_PARTITION_LIMIT=$(SKEW_PARTITION_LIMIT) SKEW_HIERARCHY_LIMIT=$(SKEW_HIERARCHY_LIMIT) \
+	SKEW_MACRO_OFFSET=$(SKEW_MACRO_OFFSET) SKEW_MACRO_TOLERANCE=$(SKEW_MACRO_TOLERANCE)
 skew:
 	$(call analysis_inputs,$(SKEW_DIR),skew)
 	@$(call analysis_check,$(ANALYSIS_ENVIRONMENT) $(SKEW_ENVIRONMENT) ANALYSIS_INPUTS=$(SKEW_DIR)/inputs ANALYSIS_REPORTS=$(SKEW_DIR) \
 		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/skew.tcl,$(SKEW_DIR)/skew.log,skew)
 
-# A copy of the partition's parasitics in which the clock net of the leaf
-# buffer with the largest fanout has a thousand times its resistance must
-# fail, with the partition's skew at least 50 ps above that of the layout as
-# built.
+# A copy of the partition's parasitics in which the clock net of the clock
+# gate with the largest fanout has a thousand times its resistance must fail,
+# with the partition's skew at least 50 ps above that of the layout as built.
+# Nets with escaped names are passed over, as their names differ between the
+# netlist and the parasitics.
 SKEW_FAULT_DIR := $(ANALYSIS_DIR)/skew-fault
 SKEW_FAULT_NET = { line = $$0; \
 		while (match(line, /\([^()]*\)/)) { pins[substr(line, RSTART + 1, RLENGTH - 2)]++; line = substr(line, RSTART + RLENGTH) } } \
-	/^ *BUF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ clkbuf_/ { buffer = $$2 } \
-	buffer != "" && match($$0, /\.Y\([^()]*\)/) { output[buffer] = substr($$0, RSTART + 3, RLENGTH - 4); buffer = "" } \
+	/^ *ICGx[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { gate = $$2 } \
+	gate != "" && match($$0, /\.GCLK\([^()\\]*\)/) { output[gate] = substr($$0, RSTART + 6, RLENGTH - 7); gate = "" } \
 	END { for (name in output) if (pins[output[name]] > most) { most = pins[output[name]]; chosen = output[name] } print chosen }
 SKEW_FAULT_RESISTANCE = NR == FNR { if ($$2 == net) id = $$1; next } \
 	$$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \
@@ -144,7 +148,7 @@ skew-fault:
 	awk -v net="$$net" '$(SKEW_FAULT_RESISTANCE)' $(SKEW_FAULT_DIR)/inputs/pre_part.spef $(SKEW_FAULT_DIR)/inputs/pre_part.spef \
 		> $(SKEW_FAULT_DIR)/inputs/resistive.spef 2> $(SKEW_FAULT_DIR)/raised.log; \
 	if [ -z "$$net" ] || [ "$$(cat $(SKEW_FAULT_DIR)/raised.log)" = 0 ]; then \
-		echo "skew-fault: no leaf clock net found in the partition's views, FAIL"; exit 1; fi; \
+		echo "skew-fault: no gated clock net found in the partition's views, FAIL"; exit 1; fi; \
 	echo $$net > $(SKEW_FAULT_DIR)/net.log
 	@mv $(SKEW_FAULT_DIR)/inputs/resistive.spef $(SKEW_FAULT_DIR)/inputs/pre_part.spef
 	@if $(SKEW_RUN) > $(SKEW_FAULT_DIR)/skew.log 2>&1; then echo "skew-fault: the check passes a resistive clock net, FAIL"; exit 1; fi
@@ -237,7 +241,7 @@ idle-power:
 IDLE_POWER_FAULT_DIR := $(ANALYSIS_DIR)/idle-power-fault
 idle-power-fault:
 	$(call analysis_inputs,$(IDLE_POWER_FAULT_DIR),idle-power)
-	@sed -E '/_gate\.u_icg /s/\.ENA\([^)]*\)/.ENA(1'"'"'b1)/' $(IDLE_POWER_FAULT_DIR)/inputs/pre_part.v > $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v
+	@sed -E '/_gate\.u_icg(_[0-9]+)? /s/\.ENA\([^)]*\)/.ENA(1'"'"'b1)/' $(IDLE_POWER_FAULT_DIR)/inputs/pre_part.v > $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v
 	@if [ $$(grep -c "ENA(1'b1)" $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v) -eq 0 ]; then \
 		echo "idle-power-fault: no root or lane gate in the partition netlist, FAIL"; exit 1; fi
 	@mv $(IDLE_POWER_FAULT_DIR)/inputs/open_gates.v $(IDLE_POWER_FAULT_DIR)/inputs/pre_part.v
