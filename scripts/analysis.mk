@@ -1,4 +1,4 @@
-.PHONY: flat-timing skew slvt-share gating-share idle-power utilization analysis \
+.PHONY: flat-timing skew part-skew slvt-share gating-share idle-power utilization analysis \
 	flat-timing-fault skew-fault slvt-share-fault gating-share-fault idle-power-fault utilization-fault analysis-faults
 
 ANALYSIS_DIR := $(BUILD_DIR)/analysis
@@ -119,6 +119,18 @@ skew:
 	$(call analysis_inputs,$(SKEW_DIR),skew)
 	@$(call analysis_check,$(ANALYSIS_ENVIRONMENT) $(SKEW_ENVIRONMENT) ANALYSIS_INPUTS=$(SKEW_DIR)/inputs ANALYSIS_REPORTS=$(SKEW_DIR) \
 		$(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/skew.tcl,$(SKEW_DIR)/skew.log,skew)
+
+# the partition's own tree from its routed layout alone, by leaf gate and
+# stage count, before the top is built
+PART_SKEW_DIR := $(ANALYSIS_DIR)/part-skew
+part-skew:
+	@rm -rf $(PART_SKEW_DIR) && mkdir -p $(PART_SKEW_DIR)/inputs
+	@$(call analysis_copy,$(ANALYSIS_PART_FINAL_DEF),$(PART_SKEW_DIR)/inputs/pre_part.def,part-skew)
+	@$(call analysis_copy,$(ANALYSIS_PART_FINAL_SPEF),$(PART_SKEW_DIR)/inputs/pre_part.spef,part-skew)
+	@{ $(ANALYSIS_ENVIRONMENT) ANALYSIS_REPORTS=$(PART_SKEW_DIR) PART_SKEW_DEF=$(PART_SKEW_DIR)/inputs/pre_part.def \
+		PART_SKEW_SPEF=$(PART_SKEW_DIR)/inputs/pre_part.spef $(ANALYSIS_TOOL) $(PROJECT_DIR)/scripts/part_skew.tcl; } \
+		> $(PART_SKEW_DIR)/part_skew.log 2>&1 || { tail -n 20 $(PART_SKEW_DIR)/part_skew.log; exit 1; }
+	@grep '^part-skew:' $(PART_SKEW_DIR)/part_skew.log
 
 # A copy of the partition's parasitics in which the clock net of the clock
 # gate with the largest fanout has a thousand times its resistance must fail,
