@@ -37,24 +37,27 @@ export SCAN_CHAINS_core_clk = 0 $(PART_SCAN_CHAINS)
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree, built by part_clock.tcl and held (see the specification's
-# Clocking section): registers in leaf groups of up to 8 within 12 um, up to 8
-# leaf gates a branch gate, up to 16 branch gates a trunk region, macros 35 ps
-# ahead of their lane. The tree step builds nothing more.
+# Clocking section): leaf gates over 4 to 8 registers, split by place past
+# 20 um, branch gates over 4 to 8 leaf gates past 80 um, a trunk leaf over
+# up to 8 branch gates, macros 35 ps ahead of their lane. The branch level
+# takes the DC gates, whose drive the 80 um groups need and whose clock pins
+# are alike. The tree step builds nothing more.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/part_clock.tcl
 export TREE_LEAF_FANOUT = 8
-export TREE_LEAF_SPAN = 12
+export TREE_LEAF_SPAN = 20
 export TREE_BRANCH_FANOUT = 8
-export TREE_BRANCH_SPAN = 60
-export TREE_REGION_FANOUT = 16
+export TREE_BRANCH_SPAN = 80
+export TREE_REGION_FANOUT = 8
 export TREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export TREE_BRANCH_GATE = ICGx4_ASAP7_75t_R
+export TREE_BRANCH_GATE = ICGx5p33DC_ASAP7_75t_R
+export TREE_BRANCH_SIZES = ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
 export TREE_LEAF_GATE = ICGx3_ASAP7_75t_R
 export TREE_GATE_SIZES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-export TREE_MACRO_GATES = ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+export TREE_MACRO_GATES = ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
 export TREE_MACRO_OFFSET = 35
 export TREE_FREE_BUFFER = BUFx2_ASAP7_75t_L
 export TREE_FREE_LEAD = 20
-export TREE_MAX_SLEW = 80
+export TREE_MAX_SLEW = 60
 export CTS_ARGS = -clk_nets core_clk
 
 # Port budgets read again behind the tree, then timing repair. A hold margin

@@ -12,3 +12,11 @@ set_false_path -setup -from [get_ports scan_en]
 if {$::env(DESIGN_NAME) eq "pre_top"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
 }
+
+# The partition's free registers sit ahead of its mean arrival by a buffer
+# chain, and the estimate from placement reads that lead about 15 ps larger
+# than the routed layout does. The flow therefore asks 10 ps more hold on
+# dn_wake into root_enable, which sign-off otherwise passed by 0.2 ps at TT.
+if {$::env(DESIGN_NAME) eq "pre_part"} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min -10 [get_ports dn_wake]
+}

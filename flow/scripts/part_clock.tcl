@@ -86,11 +86,13 @@ proc split_into {items count} {
     [split_into [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
-# groups of at most limit items, each within a half perimeter of span
+# Groups of at most limit items and at least half as many, each within a half
+# perimeter of span where that minimum allows. Smaller groups would drive
+# less load than the rest of their level and arrive early whatever their size.
 proc split_groups {items limit span} {
   set count [expr {([llength $items] + $limit - 1) / $limit}]
   if {$count <= 1} {
-    if {[llength $items] <= 1 || [half_perimeter $items] <= $span} {
+    if {[llength $items] < $limit || [half_perimeter $items] <= $span} {
       return [list $items]
     }
     set count 2
@@ -193,8 +195,10 @@ if {[llength $branch_gates] == 0} {
 set parents [concat [list $root_gate] $branch_gates]
 
 # Leaf level. Every register is clocked by a leaf gate: one that synthesis
-# inferred, copied where its registers lie apart, or, for registers that hang
-# straight on the root or a branch gate, a copy of that gate.
+# inferred, a lane's deferred-bit gate, or, for registers that hang straight
+# on the root or a branch gate, a copy of that gate. Each leaf gate is copied
+# into groups of the same size range, whatever its register count, so that
+# every leaf net carries about the same load.
 set leaf_gates 0
 set leaf_copies 0
 foreach parent $parents {
@@ -214,7 +218,7 @@ foreach parent $parents {
       }
       lappend loads [pin_point $load]
     }
-    set groups [split_groups $loads [llength $loads] $leaf_span]
+    set groups [split_groups $loads $::env(TREE_LEAF_FANOUT) $leaf_span]
     set_master $inst $::env(TREE_LEAF_GATE)
     place_centred $inst {*}[centre [lindex $groups 0]]
     incr leaf_gates
@@ -331,12 +335,15 @@ proc worst_slew {pins} {
   return $worst
 }
 
-# Every gate size has the same clock pin load, so a gate's size sets its own
-# delay alone: each gate of a level takes the size that brings the mean
-# arrival at its loads nearest the level's median at both corners, within the
-# slew limit. With no derate the late arrival is the slow corner's and the
-# early one the fast corner's; the fast corner's error counts twice, as its
-# delays are about half.
+# Every gate size of a level has the same clock pin load, so a gate's size
+# sets its own delay alone. Each gate's mean load arrival is read at every
+# size. Where one target suits every gate, the level takes the earliest such
+# target, the latest of the fastest choices; otherwise it takes the target
+# halfway between that and the earliest of the slowest choices, which leaves
+# the least spread. Each gate then takes the size nearest the target at both
+# corners within the slew limit. With no derate the late arrival is the slow
+# corner's and the early one the fast corner's; the fast corner's error
+# counts twice, as its delays are about half.
 proc mean_arrivals {pins} {
   set slow 0.0
   set fast 0.0
@@ -347,27 +354,43 @@ proc mean_arrivals {pins} {
   list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]
 }
 
-proc median {values} {
+proc spread_of {values} {
   set values [lsort -real $values]
-  lindex $values [expr {[llength $values] / 2}]
+  expr {[lindex $values end] - [lindex $values 0]}
 }
 
 proc balance_level {gates sizes} {
-  set arrivals [lmap gate $gates {mean_arrivals [load_pins $gate]}]
-  set slow_target [median [lmap pair $arrivals {lindex $pair 0}]]
-  set fast_target [median [lmap pair $arrivals {lindex $pair 1}]]
-  set before [lsort -real [lmap pair $arrivals {lindex $pair 0}]]
+  set before [lmap gate $gates {mean_arrivals [load_pins $gate]}]
+  set choices {}
   foreach gate $gates {
     set pins [load_pins $gate]
-    set best [[$gate getMaster] getName]
-    set best_error 1e9
-    foreach size [concat [list $best] $sizes] {
+    set original [[$gate getMaster] getName]
+    set options {}
+    foreach size $sizes {
       set_master $gate $size
-      lassign [mean_arrivals $pins] slow fast
+      if {[worst_slew $pins] > $::env(TREE_MAX_SLEW)} continue
+      lappend options [list $size {*}[mean_arrivals $pins]]
+    }
+    if {[llength $options] == 0} {
+      set_master $gate [lindex $sizes end]
+      lappend options [list [lindex $sizes end] {*}[mean_arrivals $pins]]
+    }
+    set_master $gate $original
+    lappend choices $options
+  }
+  set targets {}
+  foreach corner {1 2} {
+    set fastest [tcl::mathfunc::max {*}[lmap options $choices {tcl::mathfunc::min {*}[lmap option $options {lindex $option $corner}]}]]
+    set slowest [tcl::mathfunc::min {*}[lmap options $choices {tcl::mathfunc::max {*}[lmap option $options {lindex $option $corner}]}]]
+    lappend targets [expr {min($fastest, ($fastest + $slowest) / 2.0)}]
+  }
+  lassign $targets slow_target fast_target
+  foreach gate $gates options $choices {
+    set best ""
+    set best_error 1e9
+    foreach option $options {
+      lassign $option size slow fast
       set error [expr {abs($slow - $slow_target) + 2.0 * abs($fast - $fast_target)}]
-      if {[worst_slew $pins] > $::env(TREE_MAX_SLEW)} {
-        set error [expr {$error + 1000.0}]
-      }
       if {$error < $best_error} {
         set best $size
         set best_error $error
@@ -376,11 +399,9 @@ proc balance_level {gates sizes} {
     set_master $gate $best
   }
   set after [lmap gate $gates {mean_arrivals [load_pins $gate]}]
-  set slow_after [lsort -real [lmap pair $after {lindex $pair 0}]]
-  set fast_after [lsort -real [lmap pair $after {lindex $pair 1}]]
   puts [format "part_clock: %d gates around %.1f ps, spread %.1f ps before sizing and %.1f ps after (%.1f ps at the fast corner)" \
-    [llength $gates] $slow_target [expr {[lindex $before end] - [lindex $before 0]}] \
-    [expr {[lindex $slow_after end] - [lindex $slow_after 0]}] [expr {[lindex $fast_after end] - [lindex $fast_after 0]}]]
+    [llength $gates] $slow_target [spread_of [lmap pair $before {lindex $pair 0}]] \
+    [spread_of [lmap pair $after {lindex $pair 0}]] [spread_of [lmap pair $after {lindex $pair 1}]]]
 }
 
 set branch_level {}
@@ -396,7 +417,7 @@ foreach gate $branch_level {
     lappend leaf_level [$iterm getInst]
   }
 }
-balance_level $branch_level $gate_sizes
+balance_level $branch_level $::env(TREE_BRANCH_SIZES)
 balance_level $leaf_level $gate_sizes
 
 # Each macro gate takes the size that brings its macro nearest the planned
