@@ -1146,12 +1146,72 @@ order, reference and query registers of the top, which run on the free
 clock and load the port while they are empty, and the requeue unit's
 output, stamp and count registers, which load on ``rq_ready``.
 
-The record macros leave the tree while it is built and are then tapped
-from the lane's register tree one stage above the leaf net nearest each
-macro, so that they are clocked ahead of the lane's registers.
-The plan's offset is about 40 ps, so that the macro inputs, which need
-50 ps of hold, take few hold buffers and the read path gains the same
-time.
+The partition's tree is built level by level before the tree step and
+then held, so that neither the tree step nor timing repair adds a stage.
+The root gate drives a trunk of ``BUFx16f`` buffers, each level split four
+ways at the centres of its loads.
+The trunk clocks the branch level, which holds copies of the lane gates
+and of the root gate.
+Below a branch gate every register has one leaf gate.
+It is a gate that synthesis inferred, a lane's deferred-bit gate, or a
+copy of the lane or root gate for registers that hang on that gate
+directly.
+Each leaf gate is copied until every copy clocks four to eight registers,
+each copy at the centre of its registers, and the branch level is grouped
+the same way over the leaf gates.
+Every flop therefore lies behind the root gate, the trunk, one branch
+gate and one leaf gate, and the deferred bits are no deeper than the
+lane's other registers.
+At each level the gate sizes are chosen so that the mean arrivals at the
+loads meet at SS and FF.
+The two registers on the free clock (``root_enable`` and the reset
+register) hang on a chain of buffers at the pin, long enough to clock
+them just ahead of the mean arrival (4 ps at SS on the routed partition),
+because both load from input ports whose hold a late clock would cost.
+
+Each record macro is clocked by a copy of its lane gate at the branch
+level, placed at the macro's clock pin, so that it skips the leaf level and
+is clocked ahead of its lane's registers.
+The offset is the lead of the macro's clock on the mean arrival at its
+lane's flops at SS.
+It is derived from the three kinds of path at the macro, whose view
+(``fakeram_256x64``) gives 218 ps from clock to read data and 50 ps of
+setup and of hold on every input, with the derate of 10% that a typical
+view takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - requirement
+     - bound on the offset
+   * - read, macro to the lane's ``d_image`` register
+     - 240 ps to the read data, about 15 ps of wire, the register's setup
+       and 21 ps of uncertainty within 714 ps
+     - none, since the read path keeps more than 400 ps of slack
+   * - input setup, lane register to ``addr_in``, ``we_in``, ``ce_in``
+       and ``wd_in``
+     - 50 ps of setup and 21 ps of uncertainty before the early macro clock
+     - at most the worst input path's setup slack at SS with the macro
+       clocked with its lane, 45.7 to 52.3 ps over the routed builds of
+       this tree
+   * - input hold at FF
+     - 50 ps of hold and 8 ps of uncertainty after the macro clock
+     - none, since hold buffers cover what the lead does not
+
+Every picosecond of offset moves a picosecond from the input paths' setup
+to the read path, which does not need it, and to the inputs' hold.
+The offset is therefore set as large as the input setup allows once the
+10 ps to which each macro is placed is taken off the smaller bound, so it
+is 35 ps.
+At FF the same tree gives the macro a lead of about 13 ps, because the
+leaf gate that it skips is faster there.
+A lane register's clock to output is about 33 ps at FF with the early
+derate, so an input path still needs about 12 ps of its own delay or of
+hold buffers.
+On the partition of the tree's build the leads were 34.4 to 36.8 ps at
+SS and 11.9 to 15.5 ps at FF.
+
 Skew targets are 60 ps among a partition's flops and 120 ps across the
 hierarchy, measured from flat timing, with the macro clock offsets
 reported beside them.
