@@ -56,3 +56,194 @@ the same RTL, and the partition skew stays a listed miss.
 What remains to be done: rebalance the leaf groups for the deferred bits'
 gates, give the partition's input ports their hold margin, and build the
 top's gated branches level by level as well.
+
+Third attempt
+=============
+
+The trial's tree was restored and built again on the RTL of the deferred
+phase, and it read the trial's 67.5 ps at SS and 26.6 ps at FF.
+``make part-skew`` then measured the routed partition alone, by leaf gate
+kind, load count and stage.
+Every flop lay behind the same seven stages (root gate, feeder, three trunk
+levels, one branch gate, one leaf gate), so no register was a stage deeper
+than the rest.
+The spread came from unequal loads at a level.
+The leaf gates had been split only by place (12 um), never by count, so
+the deferred bits' gates kept 17 to 32 registers each and arrived last,
+and inferred gates whose words lie apart were split down to one to three
+registers and arrived first::
+
+   deferred-bit gate 17-32       26 gates   mean 318.8 to 330.0 ps
+   inferred gate 1               88 gates   mean 270.0 to 305.9 ps
+   inferred gate 3               25 gates   mean 263.3 to 307.5 ps
+   stage 7 (leaf gate inputs)  1871 cells   232.5 to 268.1 ps, 35.6 ps
+
+The branch level showed the same: copies with one or two leaf gates arrived
+about 25 ps before those with eight, and the branch gates with eight loads
+were already at the largest size in the list, so sizing could not close
+the gap.
+
+The fix gives every gate of a level the same range of loads.
+Each leaf gate, the deferred bits' gate included, is split by count into
+groups of four to eight registers, and a group is split by place (now
+past 20 um) only while both halves keep four.
+The branch level is grouped the same way over up to eight leaf gates
+within 80 um and takes the DC clock gates, whose stronger drive those
+groups need.
+Each level is sized to the target that leaves the least spread, the
+earliest one that every gate can reach where there is one, in place of the
+median.
+The trunk has one level more, so that each of its 64 last buffers drives
+three or four branch gates, and the macros are placed 35 ps ahead of
+their lanes, the offset that the specification now derives.
+The flow asks 10 ps more hold on ``dn_wake``, because its estimate reads
+the free registers' lead about 15 ps larger than the routed layout does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial tree, restored
+     - third attempt
+   * - partition skew, SS (``make part-skew``)
+     - 67.5 ps
+     - 39.0 ps
+   * - partition skew, FF
+     - 26.6 ps
+     - 22.3 ps
+   * - spread at the leaf gate inputs, SS
+     - 35.6 ps
+     - 25.8 ps
+   * - macro lead on the lane, SS
+     - 31.2 to 37.0 ps
+     - 34.4 to 36.8 ps
+   * - macro lead on the lane, FF
+     - 9.4 to 14.1 ps
+     - 11.9 to 15.5 ps
+   * - leaf gates with fewer than four registers
+     - 295
+     - 0
+   * - stages from the pin to every flop
+     - 7 (the free registers 16)
+     - 8 (the free registers 16)
+   * - hold buffers in the routed partition
+     - not counted
+     - 4,598 (4,628 on the tree builder's tree of ``df63215``)
+
+Sign-off of the partition (``--only slack,clocks,electrical``) passes::
+
+   setup/func/SS   0.000898 ns (at least 0), up_ready to clockgate$_1/ENA
+   hold/func/SS    0.005825 ns (at least 0), dn_wake to root_enable$_SDFF_PP1_/D
+   hold/func/TT    0.002785 ns (at least 0), dn_wake to root_enable$_SDFF_PP1_/D
+   hold/func/FF    0.006713 ns (at least 0), lanes[0].u_lane.m_marker$_DFFE_PP_/QN to lanes[0].u_lane.a_marker$_DFFE_PP_/SI
+   port_skew/func/SS/core_clk 0.014688 ns (at most 0.0357)
+   slew/func/TT    47.963 ps (at most 60)
+
+The top was built on the views of that partition (``make final-top``) and
+judged with ``--only slack,clocks``, ``make skew`` and ``make
+flat-timing``.
+Before its timing ECO the top read -25.5 ps at SS on ``u_hazard``'s
+``tested_upper`` registers, as in the trial, and the ECO closed it
+(+0.455 ps in its own estimate).
+Setup and hold at sign-off pass at every corner, and so does the skew
+check, whose hierarchy figure falls from 146.2 ps to 90.4 ps::
+
+   setup/func/SS   0.004248 ns (at least 0), ref_data[98] to u_intake.less_01$_DFF_P_/D
+   hold/func/FF    0.009366 ns (at least 0), u_intake.send_data[3]$_DFFE_PP_/QN to u_broadcast.g_column[7].place[1][3]$_DFFE_PP_/D
+   hold/func/TT    0.01594 ns (at least 0), u_requeue.out_data[46]$_DFFE_PP_/QN to u_requeue.scan_drain[15]$_DFFE_PP_/SI
+   skew: partition 39.0 ps (u_part3 core_clk) at ss and 22.3 at ff against 60,
+     hierarchy 90.4 ps (hierarchy core_clk) at ss and 69.1 at ff against 120,
+     64 macros ahead of their lanes by 34.4 to 36.8 ps at ss against 35 +- 10
+     (11.9 to 15.5 at ff), mean core_clk arrival 584.8 ps at the top's
+     registers and 554.4 ps at the partitions' flops: PASS
+
+Two checks fail::
+
+   fail port_skew/func/SS/core_clk: 0.040737 ns (at most 0.0357),
+     u_intake.write_slot$_DFFE_PP_/CLK at 0.6258, mean 0.5851; 9 of 782 port registers over
+   flat-timing: func mode, setup -31.7 ps at ss and 125.0 at ff, hold 7.1 ps at ff
+     and 22.3 at ss, across partition pins setup 23.6 and hold 29.9 ps,
+     propagated clocks: FAIL
+
+The port registers over the limit are among the 27 west capture registers
+that the top's post-tree step delays by a buffer for their setup, which
+takes those already late past 35.7 ps.
+The flat setup misses are inside the partitions, on the lanes' price sums
+(``u_price.old_sum`` and ``new_sum``), worst in ``u_part3``.
+The same path (``d_image[121]`` to ``old_sum[32]`` in lane 1) has +17.0 ps
+alone in the partition, with the same clock arrivals after the common path
+is taken off.
+In the flat run its full adders read 9 to 14 ps slower each (``_087582_``
+50.2 ps against 41.2 ps on the same input slew and load), so the adder
+chain loses 48.6 ps, and the amount differs between the copies.
+Both runs see the same input slew (73.3 ps), load (1.97 fF) and unknown
+logic values at the adder's pins, and the two delays match two different
+tables that the view gives for ``A`` to ``CON`` on ``FAx1_ASAP7_75t_SL``,
+so the flat run takes another arc of the cell.
+Why it does was not found.
+The tree adds to it, since the launching register sits behind slower
+branch and leaf gates than the capturing one (71.2 ps apart at SS with the
+derates, 51.0 ps once the common path is credited).
+
+Two partitions were built with a setup margin for the repair, each in a
+build folder of its own with the top on its views (the top with the
+delay-buffer limit below), to see whether margin inside the partition
+covers the flat reading.
+The margin acts from placement on, so each tree was built on another
+placement, and the skew came out larger.
+Why the 60 ps run lost the macro leads (18.6 ps) was not looked into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup margin of the partition's repair
+     - 0 (as committed)
+     - 40 ps
+     - 60 ps
+   * - partition skew, SS and FF
+     - 39.0 and 22.3 ps
+     - 44.3 and 26.9 ps
+     - 66.6 and 39.9 ps
+   * - macro lead, SS
+     - 34.4 to 36.8 ps
+     - 33.6 to 37.3 ps
+     - 18.6 to 39.2 ps
+   * - hierarchy skew, SS
+     - 90.4 ps
+     - 74.5 ps
+     - 95.3 ps
+   * - flat setup, SS
+     - -31.7 ps
+     - -4.5 ps (one endpoint, the same ``old_sum[32]``)
+     - -2.0 ps
+   * - flat hold, FF
+     - +7.1 ps
+     - +7.4 ps
+     - +3.0 ps
+
+Neither margin was taken, and neither partition was judged by sign-off.
+
+For the port skew, the top's post-tree step was given a limit: a capture
+register more than 10 ps later than the mean arrival would keep its clock
+without a delay buffer.
+In the flow's estimate none of the 27 registers was that late, so the
+rebuilt top took the same buffers, and the limit was not kept.
+The estimate reads these registers early and the routed top reads them
+late, so a limit must come from the routed arrivals, for example in the
+top's ECO.
+
+Open and not run
+================
+
+- The top's clock check fails on port skew (9 registers, 40.7 ps against
+  35.7 ps at SS), and flat timing fails on setup inside the partitions
+  (-31.7 ps at SS). Both are new with this tree.
+- The partition passes with little to spare: setup +0.9 ps at SS
+  (``up_ready`` into a clock gate's enable) and hold +2.8 ps at TT on
+  ``dn_wake``.
+- The free registers still hang on a chain of 16 ``BUFx2``, so their
+  clock path is twice as deep as that of every other flop.
+- The hold buffers of the restored trial tree were not counted.
+- Only the sign-off groups named above were run: not the full sign-off,
+  equivalence, DRC or the design checks, and none on the partitions built
+  with a setup margin.

@@ -338,6 +338,26 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - not measured
      - Top: margin for the west ports' registers
+   * - part-d-tree3
+     - ``2acd803``, partition tree with four to eight loads a gate
+     - routed, GDS
+     - +0.9 (sign-off)
+     - 0
+     - +2.8 at TT (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Partition tree built level by level
+   * - top-d-tree3
+     - ``2acd803``, on the views of part-d-tree3
+     - ECO, GDS
+     - +4.2 (sign-off)
+     - not measured
+     - +9.4 (sign-off)
+     - n/a
+     - 0
+     - not measured
+     - Partition tree built level by level
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
