@@ -127,7 +127,7 @@ the free registers' lead about 15 ps larger than the routed layout does.
      - 7 (the free registers 16)
      - 8 (the free registers 16)
    * - hold buffers in the routed partition
-     - not counted
+     - 5,275
      - 4,598 (4,628 on the tree builder's tree of ``df63215``)
 
 Sign-off of the partition (``--only slack,clocks,electrical``) passes::
@@ -227,7 +227,8 @@ For the port skew, the top's post-tree step was given a limit: a capture
 register more than 10 ps later than the mean arrival would keep its clock
 without a delay buffer.
 In the flow's estimate none of the 27 registers was that late, so the
-rebuilt top took the same buffers, and the limit was not kept.
+rebuilt top took the same buffers and sign-off read the same figures, and
+the limit was not kept.
 The estimate reads these registers early and the routed top reads them
 late, so a limit must come from the routed arrivals, for example in the
 top's ECO.
@@ -243,7 +244,6 @@ Open and not run
   ``dn_wake``.
 - The free registers still hang on a chain of 16 ``BUFx2``, so their
   clock path is twice as deep as that of every other flop.
-- The hold buffers of the restored trial tree were not counted.
 - Only the sign-off groups named above were run: not the full sign-off,
   equivalence, DRC or the design checks, and none on the partitions built
   with a setup margin.
