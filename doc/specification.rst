@@ -1149,9 +1149,43 @@ output, stamp and count registers, which load on ``rq_ready``.
 The record macros leave the tree while it is built and are then tapped
 from the lane's register tree one stage above the leaf net nearest each
 macro, so that they are clocked ahead of the lane's registers.
-The plan's offset is about 40 ps, so that the macro inputs, which need
-50 ps of hold, take few hold buffers and the read path gains the same
-time.
+The offset is the lead of the macro's clock on the mean arrival at its
+lane's flops at SS.
+It is derived from the three kinds of path at the macro, whose view
+(``fakeram_256x64``) gives 218 ps from clock to read data and 50 ps of
+setup and of hold on every input, with the derate of 10% that a typical
+view takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - requirement
+     - bound on the offset
+   * - read, macro to the lane's ``d_image`` register
+     - 240 ps to the read data, about 15 ps of wire, the register's setup
+       and 21 ps of uncertainty within 714 ps
+     - none, since the read path keeps more than 400 ps of slack
+   * - input setup, lane register to ``addr_in``, ``we_in``, ``ce_in``
+       and ``wd_in``
+     - 50 ps of setup and 21 ps of uncertainty before the early macro clock
+     - at most the worst input path's setup slack at SS with the macro
+       clocked with its lane, 45.7 to 52.3 ps on the routed partitions
+       measured for it
+   * - input hold at FF
+     - 50 ps of hold and 8 ps of uncertainty after the macro clock
+     - none, since hold buffers cover what the lead does not
+
+Every picosecond of offset moves a picosecond from the input paths' setup
+to the read path, which does not need it, and to the inputs' hold.
+The offset is therefore set as large as the input setup allows once the
+10 ps to which each macro is placed is taken off the smaller bound, so it
+is 35 ps, and every macro must lie within 10 ps of it.
+On the tree builder's partition tree of this release, with each macro
+tapped one stage above the leaf net nearest it, the leads spread from
+-53.8 to +56.5 ps, which misses that target.
+A tree built level by level, with each macro on a copy of its lane gate
+at the branch level, gave 34.4 to 36.8 ps (runs/part_clock_tree_trial.rst).
 Skew targets are 60 ps among a partition's flops and 120 ps across the
 hierarchy, measured from flat timing, with the macro clock offsets
 reported beside them.
