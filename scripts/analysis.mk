@@ -132,16 +132,15 @@ part-skew:
 		> $(PART_SKEW_DIR)/part_skew.log 2>&1 || { tail -n 20 $(PART_SKEW_DIR)/part_skew.log; exit 1; }
 	@grep '^part-skew:' $(PART_SKEW_DIR)/part_skew.log
 
-# A copy of the partition's parasitics in which the clock net of the clock
-# gate with the largest fanout has a thousand times its resistance must fail,
-# with the partition's skew at least 50 ps above that of the layout as built.
-# Nets with escaped names are passed over, as their names differ between the
-# netlist and the parasitics.
+# A copy of the partition's parasitics in which the clock net of the leaf
+# buffer with the largest fanout has a thousand times its resistance must
+# fail, with the partition's skew at least 50 ps above that of the layout as
+# built.
 SKEW_FAULT_DIR := $(ANALYSIS_DIR)/skew-fault
 SKEW_FAULT_NET = { line = $$0; \
 		while (match(line, /\([^()]*\)/)) { pins[substr(line, RSTART + 1, RLENGTH - 2)]++; line = substr(line, RSTART + RLENGTH) } } \
-	/^ *ICGx[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { gate = $$2 } \
-	gate != "" && match($$0, /\.GCLK\([^()\\]*\)/) { output[gate] = substr($$0, RSTART + 6, RLENGTH - 7); gate = "" } \
+	/^ *BUF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ clkbuf_/ { buffer = $$2 } \
+	buffer != "" && match($$0, /\.Y\([^()]*\)/) { output[buffer] = substr($$0, RSTART + 3, RLENGTH - 4); buffer = "" } \
 	END { for (name in output) if (pins[output[name]] > most) { most = pins[output[name]]; chosen = output[name] } print chosen }
 SKEW_FAULT_RESISTANCE = NR == FNR { if ($$2 == net) id = $$1; next } \
 	$$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \
@@ -160,7 +159,7 @@ skew-fault:
 	awk -v net="$$net" '$(SKEW_FAULT_RESISTANCE)' $(SKEW_FAULT_DIR)/inputs/pre_part.spef $(SKEW_FAULT_DIR)/inputs/pre_part.spef \
 		> $(SKEW_FAULT_DIR)/inputs/resistive.spef 2> $(SKEW_FAULT_DIR)/raised.log; \
 	if [ -z "$$net" ] || [ "$$(cat $(SKEW_FAULT_DIR)/raised.log)" = 0 ]; then \
-		echo "skew-fault: no gated clock net found in the partition's views, FAIL"; exit 1; fi; \
+		echo "skew-fault: no leaf clock net found in the partition's views, FAIL"; exit 1; fi; \
 	echo $$net > $(SKEW_FAULT_DIR)/net.log
 	@mv $(SKEW_FAULT_DIR)/inputs/resistive.spef $(SKEW_FAULT_DIR)/inputs/pre_part.spef
 	@if $(SKEW_RUN) > $(SKEW_FAULT_DIR)/skew.log 2>&1; then echo "skew-fault: the check passes a resistive clock net, FAIL"; exit 1; fi
