@@ -1336,11 +1336,11 @@ Sizes and margins
      - figure
    * - cells, ``pre_part``
      - 36,000 planned, sign-off ceiling 72,000, and 51,398 cells with
-       12,873 flops in the build of ``60d5365`` (46,964 cells and 12,345
+       12,873 flops in the build of ``4299ceb`` (46,964 cells and 12,345
        flops before the deferred read phase)
    * - cells, ``pre_top``
-     - 35,000 planned, sign-off ceiling 70,000, and 38,762 cells with
-       13,742 flops of its own logic in the build of ``60d5365``
+     - 35,000 planned, sign-off ceiling 70,000, and 39,156 cells with
+       13,742 flops of its own logic in the build of ``4299ceb``
    * - lane count
      - 4, which gives eight macros a partition. The first synthesis gave
        33,238 cells at three lanes, 44,623 at four and 55,860 at five.
@@ -1435,9 +1435,9 @@ in which a freed place counted only from the next cycle.
 Sizes by unit and by kind
 -------------------------
 
-The figures below come from the build of commit ``60d5365`` (the deferred
+The figures below come from the build of commit ``4299ceb`` (the deferred
 read phase, the tree builder's partition tree, the top's port register
-delay buffers): the
+delay buffers, ``OFFSET_BOUND`` counted from the skid): the
 synthesized netlists of both levels, the placed DEFs written from their
 placement databases (``make place-part place-top``) and the routed DEFs,
 the top's after its timing ECO.
@@ -1450,7 +1450,7 @@ Each unit is synthesized alone with its level's synthesis settings and a
 constraint that gives its ports the whole period of its clock.
 A unit synthesized alone loses the optimisation across its boundary, so
 the sum of the units differs from the flat synthesis of the level.
-At ``pre_top`` the units add up to 39,491 cells against 38,762 flat.
+At ``pre_top`` the units add up to 39,929 cells against 39,156 flat.
 The root merge node keeps 525 flops alone against 460 in the top, where
 its bound register (33 flops) has no load and 32 bits of its item
 register are dropped too.
@@ -1640,7 +1640,7 @@ Synthesized cells of pre_top by unit
      - 0
    * - ``u_intake`` (intake)
      - 1
-     - 5,503
+     - 5,941
      - 2,313
      - 2,313
      - 0
@@ -1688,13 +1688,13 @@ Synthesized cells of pre_top by unit
      - 0
    * - sum of the syntheses above
      -
-     - 39,491
+     - 39,929
      - 13,774
      - 13,742
      - 0
    * - flat synthesis of pre_top
      -
-     - 38,762
+     - 39,156
      -
      - 13,742
      - 0
@@ -1810,7 +1810,7 @@ Synthesized cells of the engine by unit
      - 0
    * - pre_top: ``u_intake`` (intake)
      - 1
-     - 5,503
+     - 5,941
      - 2,313
      - 0
    * - pre_top: ``u_broadcast`` (broadcast)
@@ -1850,12 +1850,12 @@ Synthesized cells of the engine by unit
      - 0
    * - sum of the syntheses of units
      -
-     - 449,067
+     - 449,505
      - 116,726
      - 64
    * - flat syntheses of the levels
      -
-     - 449,946
+     - 450,340
      - 116,726
      - 64
 
@@ -1875,10 +1875,10 @@ Placed instances by kind
    * - logic from synthesis
      - 50,970
      - 49,634
-     - 38,457
-     - 37,960
-     - 446,217
-     - 435,032
+     - 38,849
+     - 38,419
+     - 446,609
+     - 435,491
    * - scan
      - 0
      - 0
@@ -1890,23 +1890,23 @@ Placed instances by kind
      - 0
      - 1,948
      - 0
-     - 2,680
+     - 2,566
      - 0
-     - 18,264
+     - 18,150
    * - hold buffers
      - 0
      - 4,628
      - 0
-     - 33,048
+     - 30,277
      - 0
-     - 70,072
+     - 67,301
    * - other repair
      - 3,083
      - 5,311
-     - 5,085
-     - 11,538
-     - 29,749
-     - 54,026
+     - 5,266
+     - 11,140
+     - 29,930
+     - 53,628
    * - taps
      - 2,531
      - 2,531
@@ -1918,9 +1918,9 @@ Placed instances by kind
      - 0
      - 44,827
      - 0
-     - 79,814
+     - 81,032
      - 0
-     - 438,430
+     - 439,648
    * - macros
      - 8
      - 8
@@ -1938,24 +1938,24 @@ Placed instances by kind
    * - placed instances
      - 56,592
      - 108,887
-     - 45,751
-     - 167,249
-     - 498,479
-     - 1,038,337
+     - 46,324
+     - 165,643
+     - 499,052
+     - 1,036,731
    * - without taps, fill and decap
      - 54,061
      - 61,529
-     - 43,550
-     - 85,234
-     - 476,030
-     - 577,458
+     - 44,123
+     - 82,410
+     - 476,603
+     - 574,634
    * - synthesized cells taken out by the flow
      - 428
      - 1,764
-     - 305
-     - 802
-     - 3,729
-     - 14,914
+     - 307
+     - 737
+     - 3,731
+     - 14,849
 
 Instances added by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1974,16 +1974,16 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 8
+     - 9
      - 0
-     - 8
+     - 9
    * - clock tree: port register delay buffers
      - 0
      - 0
      - 0
-     - 18
+     - 10
      - 0
-     - 18
+     - 10
    * - clock tree: top trunk drivers
      - 0
      - 0
@@ -1995,44 +1995,44 @@ Instances added by the flow
      - 0
      - 1,948
      - 0
-     - 2,646
+     - 2,537
      - 0
-     - 18,230
+     - 18,121
    * - clock tree: tree clones
      - 0
      - 0
      - 0
-     - 1
+     - 3
      - 0
-     - 1
+     - 3
    * - other repair: port buffers
      - 371
      - 371
-     - 549
-     - 571
-     - 3,517
-     - 3,539
+     - 592
+     - 597
+     - 3,560
+     - 3,565
    * - other repair: rebuffer
      - 2,688
      - 2,979
-     - 3,840
-     - 3,820
-     - 25,344
-     - 27,652
+     - 4,102
+     - 3,979
+     - 25,606
+     - 27,811
    * - other repair: remapped logic
      - 0
      - 1,937
-     - 364
-     - 1,195
-     - 364
-     - 16,691
+     - 344
+     - 1,031
+     - 344
+     - 16,527
    * - other repair: slew, load and length buffers
      - 5
      - 5
-     - 323
-     - 5,943
-     - 363
-     - 5,983
+     - 219
+     - 5,524
+     - 259
+     - 5,564
    * - other repair: tie copies
      - 19
      - 19
@@ -2044,16 +2044,16 @@ Instances added by the flow
      - 0
      - 19,817
      - 0
-     - 52,228
+     - 53,290
      - 0
-     - 210,764
+     - 211,826
    * - fill and decap: FILLER
      - 0
      - 25,010
      - 0
-     - 27,586
+     - 27,742
      - 0
-     - 227,666
+     - 227,822
 
 Hold buffers by the input at the end of their chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2072,23 +2072,23 @@ Hold buffers by the input at the end of their chain
      - 0
      - 2,455
      - 0
-     - 11,417
+     - 11,906
      - 0
-     - 31,057
+     - 31,546
    * - register data inputs
      - 0
      - 306
      - 0
-     - 14,574
+     - 11,380
      - 0
-     - 17,022
+     - 13,828
    * - clock gate enables
      - 0
      - 0
      - 0
-     - 8
+     - 5
      - 0
-     - 8
+     - 5
    * - macro inputs
      - 0
      - 265
@@ -2107,16 +2107,16 @@ Hold buffers by the input at the end of their chain
      - 0
      - 0
      - 0
-     - 90
+     - 77
      - 0
-     - 90
+     - 77
    * - logic inputs
      - 0
      - 1,602
      - 0
-     - 6,959
+     - 6,909
      - 0
-     - 19,775
+     - 19,725
 
 
 Planned size against the build
@@ -2132,7 +2132,7 @@ The build is larger at every step.
 
    * - item
      - planned
-     - build of ``60d5365``
+     - build of ``4299ceb``
      - cause
    * - synthesized cells, ``pre_part``
      - 36,000
@@ -2145,29 +2145,29 @@ The build is larger at every step.
        1,000 cells a lane.
    * - synthesized cells, ``pre_top``
      - 35,000
-     - 38,762 and 8 partitions, 13,742 flops
+     - 39,156 and 8 partitions, 13,742 flops
      - The merge tree takes 18,274 cells alone and the broadcast to the
        partitions about 9,800.
    * - synthesized cells, engine
      - 323,000
-     - 449,946 and 64 macros, 116,726 flops
+     - 450,340 and 64 macros, 116,726 flops
      - the two rows above
    * - placed instances, engine, without taps
      - about 320,000
-     - 476,030
-     - Placement takes out 3,729 synthesized cells and adds 29,749 of
-       other repair, of which 25,344 are rebuffers.
+     - 476,603
+     - Placement takes out 3,731 synthesized cells and adds 29,930 of
+       other repair, of which 25,606 are rebuffers.
    * - routed instances, engine, without taps, fill and decap
      -
-     - 577,458
-     - Hold buffers add 70,072, of which 31,057 end at scan inputs,
-       17,022 at register data inputs and 2,120 at macro inputs. The clock
-       tree adds 18,264 and the repair after it 24,277 more.
+     - 574,634
+     - Hold buffers add 67,301, of which 31,546 end at scan inputs,
+       13,828 at register data inputs and 2,120 at macro inputs. The clock
+       tree adds 18,150 and the repair after it 23,698 more.
 
 Scan adds no cell of its own, because every flop is swapped for its scan
 twin in place, but its chains take 2,455 hold buffers in each partition
-and 11,417 in the top.
-The top holds 33,048 of the engine's hold buffers, 14,574 of them at
+and 11,906 in the top.
+The top holds 30,277 of the engine's hold buffers, 11,380 of them at
 register data inputs.
 A hold chain whose last buffer drives inputs of several kinds is counted
 at the first of them in the order of its table, and a chain that ends at a
