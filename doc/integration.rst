@@ -12,13 +12,18 @@ The views of ``pre_part`` are handed off too, for flat timing and
 verification across the hierarchy, but the chip never places a partition
 on its own.
 
-Figures below name the build they come from.
-The sign-off figures are those of the clean build of ``abbfd6f`` by
-``make signoff`` (the runs' table and the sign-off excerpts in ``runs/``).
-The layout figures, the pin positions and the results of the hand-off
-checks come from the build of ``2610f4e``, on which ``make handoff`` and
-``make handoff-check`` were run with the scripts of commit ``6475892``.
-They are to be read again from the final clean build.
+Figures below name the run they come from.
+The current build is that of commit ``4299ceb``.
+Its top was rebuilt there after a fix in the intake, and its partition is
+the layout of the build of ``9710579``, whose RTL has not changed since.
+The partition's sign-off figures come from sign-off of the build of
+``4299ceb``.
+The top's sign-off on that build had not finished when this was written,
+so its figures name the build of ``abbfd6f`` or ``2610f4e``.
+The views, the pin positions and the results of the hand-off checks come
+from ``make handoff`` and its checks on the build of ``9710579``.
+Its partition views are those of the current build, and its top differs
+from the current one only by the intake fix.
 
 
 Views
@@ -34,42 +39,43 @@ None of them is committed.
 
    * - file (``LEVEL`` is ``pre_top`` or ``pre_part``)
      - content
-     - size in the build of ``2610f4e``, top and partition
+     - size from ``make handoff`` on the build of ``9710579``, top and
+       partition
    * - ``LEVEL.gds``
      - layout. The top's is the whole engine, with the partition's layout
        merged in and each record macro an empty cell of its name (see
        Record macro).
-     - 179 MB, 78 MB
+     - 186 MB, 83 MB
    * - ``LEVEL.v``
      - routed netlist without the physical-only cells (taps, fill and
        decap). Tie cells stay, because they drive logic. The top's netlist
        instantiates ``pre_part`` eight times, whose netlist is
        ``pre_part.v``.
-     - 9.1 MB, 7.7 MB
+     - 9.3 MB, 8.1 MB
    * - ``LEVEL_physical.v``
      - routed netlist with every cell (taps, fill, decap and ties) and
        the supply pins of each
      - 17 MB, 13 MB
    * - ``LEVEL.lef``
      - abstract (see Outline and pins)
-     - 0.28 MB, 0.09 MB
+     - 0.29 MB, 0.19 MB
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models of the mission mode at SS (0.63 V, 100 C), TT
        (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's model covers its
        ports, with the partitions timed by their own models.
-     - 1.9 MB, 1.0 MB each
+     - 1.9 MB, 1.0 to 1.1 MB each
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. ASAP7 has one set of
        extraction rules, so one SPEF serves every corner.
-     - 108 MB, 72 MB
+     - 108 MB, 76 MB
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the routed level reads them, written out
        with their port references resolved and nothing sourced
-     - 0.57 MB, 0.17 MB each
+     - 0.55 to 0.56 MB, 0.17 MB each
    * - ``LEVEL_chains.rpt``
      - clock, flop count, polarity and first and last flop of each scan
        chain, traced from the netlist
-     - 30 kB, 4 kB
+     - 25 kB, 4 kB
 
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow clock to output.
@@ -130,11 +136,11 @@ engine and the north edge toward the AXI4-Lite interconnect.
      - x 330.720 to 331.872 um
    * - south, under each column
      - ``scan_in`` and ``scan_out`` of the two partitions of the column
-     - 4 x 128
+     - 4 x 136
      - M5
      - 0.864 um
-     - x 30.912 to 140.640, 194.592 to 304.320, 358.224 to 467.952 and
-       521.904 to 631.632 um
+     - x 27.456 to 144.096, 191.136 to 307.776, 354.768 to 471.408 and
+       518.448 to 635.088 um
    * - south, spread
      - ``scan_in`` and ``scan_out`` of the top's own chains 0 to 38
      - 78
@@ -206,18 +212,23 @@ The requirements allow a static drop of 3% on each rail.
 The engine's limits take all of it, 0.5% in the partition and 2.5% in the
 top, counted from ideal sources at the bump landings, because the drops of
 the two levels add.
-The clean build of ``abbfd6f`` measured 0.33% in the partition and 1.66%
-in the top, 1.99% in all.
+Sign-off of the build of ``4299ceb`` measured 0.33% in the partition
+(2.33 mV on ``VSS``), as on the clean build of ``abbfd6f``.
+The top measured 1.66% on the build of ``abbfd6f``, 1.99% in all.
+Sign-off of the build of ``4299ceb`` passed the top's drop check as well,
+but its figure was not yet written out and is not given here.
 By the limits the engine leaves the chip no drop between its supply and
 the bumps, and by the measured figures it leaves 1.01% of the 3%.
 The chip's bump, package and board drop must either fit in that 1.01% or
 be agreed as a new share of the engine's limits.
 
-The engine draws 261.7 mW at TT under the sustained reprice workload
-(sign-off power of the clean build of ``abbfd6f``), about 0.37 A on each
+The engine drew 261.7 mW at TT under the sustained reprice workload in
+sign-off of the clean build of ``abbfd6f``, about 0.37 A on each
 rail at 0.70 V, and the four engines about 1.05 W.
-Of this, 192 mW is the 64 record macros at the 3 mW each that the
-requirements fix, so the figure is an estimate.
+A partition draws 31.5 mW on its own workload in sign-off of the build of
+``4299ceb``, of which 24.1 mW is its eight macros.
+Of the engine's figure, 192 mW is the 64 record macros at the 3 mW each
+that the requirements fix, so the figure is an estimate.
 
 
 Clocks
@@ -250,10 +261,15 @@ The engine was closed with 21 ps of setup and 8 ps of hold uncertainty and
 
 The port budgets of the interface document count from the mean clock
 arrival at the top's own registers, as its section Handshakes defines.
-That reference lies 604.1 ps after the ``core_clk`` port at SS and
-353.8 ps at FF, and 609.9 ps and 346.2 ps after the ``cfg_clk`` port
-(build of ``2610f4e``), and the registers at the ports are clocked within
-the spread about it that sign-off's clock check allows.
+That reference lay 604.1 ps after the ``core_clk`` port at SS and
+353.8 ps at FF, and 609.9 ps and 346.2 ps after the ``cfg_clk`` port, on
+the build of ``2610f4e``, and it was not measured again.
+The registers at the ports are clocked within the spread about it that
+sign-off's clock check allows, and that check passed in sign-off of the
+build of ``4299ceb``.
+The partition's own port registers lie
+within 10.3 ps of its mean arrival at SS against 35.7 ps (sign-off of the
+build of ``4299ceb``).
 For the budgets to hold as specified, the chip's clock must reach the
 block's clock ports that much ahead of the chip's own registers at each
 end of the port paths.
@@ -266,16 +282,17 @@ The models state the insertion for a tree builder that reads them.
      - ``core_clk`` tree path, min to max
      - ``cfg_clk`` tree path, min to max
    * - ``pre_top_slow.lib``
-     - 406.5 to 597.1 ps
-     - 557.2 to 583.4 ps
+     - 454.9 to 658.7 ps
+     - 615.7 to 644.6 ps
    * - ``pre_top_typical.lib``
-     - 313.5 to 446.7 ps
-     - 411.3 to 434.2 ps
+     - 342.5 to 495.6 ps
+     - 453.7 to 476.4 ps
    * - ``pre_top_fast.lib``
-     - 260.5 to 360.6 ps
-     - 325.5 to 345.3 ps
+     - 278.4 to 402.7 ps
+     - 358.1 to 377.5 ps
 
-The figures are for a rising edge at zero input slew.
+The figures are for a rising edge at zero input slew, from the models of
+``make handoff`` on the build of ``9710579``.
 
 The models' delay arcs (clock to output) carry nominal delays and take the
 chip's own late and early derates, as the engine's own sign-off applies
@@ -284,9 +301,10 @@ Their setup and hold arcs already contain the engine's 5% derates on its
 internal paths, so a derate of timing checks must not be applied to them.
 A model is exact only without a driver at its ports.
 With the constraints' BUFx4 on every input, each port's slack in the model
-and on the routed top differed by up to 8.0 ps at SS and 5.9 ps at FF,
-because the driver sees the lumped pin capacitance in the model and the
-port wire on the routed level.
+and on the routed top differed by up to 6.2 ps at SS and 5.1 ps at FF
+(``make handoff-timing`` on the build of ``9710579``), because the driver
+sees the lumped pin capacitance in the model and the port wire on the
+routed level.
 Most of it comes from ``core_clk``, through its 153 um wire to the first
 clock buffer.
 
@@ -348,17 +366,18 @@ Scan and modes
      - 1
      - ``pre_top_shift.sdc``
 
-The engine has 296 chains, ``scan_in[295:0]`` to ``scan_out[295:0]``,
-with 112,494 flops and no chain longer than 386 flops.
+The engine has 312 chains, ``scan_in[311:0]`` to ``scan_out[311:0]``,
+with 116,718 flops and no chain longer than 379 flops (``make
+scan-shift-top`` on the build of ``4299ceb``).
 Bits 0 to 38 are the top's own ``core_clk`` chains (348 or 349 flops),
 bit 39 its ``cfg_clk`` chain (152 flops, timed against ``cfg_clk``), and
-bits 40 + 32 p to 71 + 32 p the 32 chains of partition p (385 or 386
+bits 40 + 34 p to 73 + 34 p the 34 chains of partition p (378 or 379
 flops).
 The eight flops of the reset synchronizers are on no chain.
 Each chain shifts one bit a cycle at 100 MHz with ``scan_en`` high.
 The scan flop has only an inverted output, so a chain with an odd number
 of inversions on its path delivers its data inverted.
-66 chains do, and ``pre_top_chains.rpt`` gives each chain's polarity.
+178 chains do, and ``pre_top_chains.rpt`` gives each chain's polarity.
 In ``func`` the partitions' chains are gated off at the top, so their
 ``scan_out`` bits read 0.
 The scan ports take 357 ps in ``func`` and 3 ns in ``shift``.
@@ -407,22 +426,31 @@ above and the drop that follows from it.
 Known limits
 ============
 
-* Flat timing across the hierarchy and the clock skew within a partition
-  miss their targets. The pending list (``signoff/pending``) gives their
-  figures and causes.
+* The clock skew within a partition is 105.5 ps against 60 ps, and
+  138.2 ps across the hierarchy against 120 ps (``make skew`` on the build
+  of ``4299ceb``, both at SS). Sign-off timing of both levels passes with
+  this skew.
+* The record macros' clocks lead their lanes by -53.8 to +56.5 ps (same
+  run), against the 35 ps with a tolerance of 10 ps either way that the
+  specification's section Clocking sets.
+* The partition starts placement at 66.5% utilization against 62%. The
+  deferred read phase was added inside the outline after it was frozen.
+  The figure is that of the build of ``9710579``, whose partition layout
+  the current build keeps.
 * The timing models are for the mission mode only. Scan shift at the chip
   is timed from the netlists, parasitics and ``_shift.sdc``.
 * There is one extraction for every corner, because ASAP7 has one set of
   rules.
-* A model differs from its routed level by up to 8.0 ps once a driver is
+* A model differs from its routed level by up to 6.2 ps once a driver is
   put on its ports (see Clocks).
 * The reset pins' bound without clock latency is in the constraints only,
   not in the models.
 * The 3% drop is all taken by the engine's limits (see Power).
 * M9 is closed over the supply straps in the abstract, so they are reached
   from above only.
-* The record macros are empty cells in the GDS, and their figures are
-  estimates (see Record macro).
+* The record macros are empty cells in the GDS. The kit gives the macro a
+  typical view only, so every figure that rests on a macro is an estimate
+  (see Record macro).
 * A scan in which lanes hold separated sequence ranges can take up to about
   twice its length, as the specification's section Limitation states.
 
@@ -438,7 +466,8 @@ Checks and rebuilding
      - result
    * - ``make handoff``
      - every view above from the routed levels, building them first from a
-       clean checkout (53 s on the built levels of ``2610f4e``)
+       clean checkout (53 s on the built levels of ``2610f4e``, not timed
+       again)
    * - ``make handoff-timing``
      - each level's SS and FF models against the routed level, port by
        port
@@ -458,13 +487,14 @@ routed level with that on the model, in the port groups of the interface
 top, and downlink, uplink, scan and reset in the partition).
 The specification's section Hand-off views derives its bounds, 2 ps as the
 model is written and 20 ps with the constraints' drivers.
-On the build of ``2610f4e`` all 5,000 compared slacks of the top agreed
-within 1.1 ps as written and 8.0 ps with the drivers, and the partition's
-2,928 within 0.8 and 2.7 ps.
+On the build of ``9710579`` all 5,000 compared slacks of the top agreed
+within 1.3 ps as written and 6.2 ps with the drivers, and the partition's
+2,960 within 0.8 and 2.2 ps.
 The abstract check found both abstracts equal to their DEFs in size and
 pins, every partition pin on its south edge, 300 top pins west, 168 east,
-106 north and 597 south, and the closed layers without an opening.
+106 north and 629 south, and the closed layers without an opening.
 The macro check counted 8 macros in the partition's netlists and layout
 and 64 in the engine's, and no 256x128 name in any of the 22 views.
-Each check failed on its damaged copy as it must.
+The damaged copies were last checked on the build of ``2610f4e``, where
+each check failed as it must, and were not checked again.
 The typical models are not compared, and the shift mode has no model.
