@@ -2,69 +2,68 @@
 Sign-off, excerpts
 =====================
 
-Short excerpts of ``signoff run`` in full on the routed levels, the
-partition first.
-The runs below are those of ``make signoff`` on a clean checkout of
-``abbfd6f``, which built both levels from the sources to GDS (four lanes;
-the top after its timing ECO with a hold margin of 12 ps), ran both full
-sign-off runs and the project's own checks.
+Short excerpts of ``signoff run --record`` in full on the routed levels,
+the partition first, on the build of commit ``4299ceb`` made from
+committed files (the partition's layout inputs are unchanged since
+``9710579``).
+Both runs were made in a working copy with ``-j 5`` and ``-j 6``, one
+after the other, and not as one ``make signoff`` from a clean checkout.
 
 pre_part
 ========
 
 ::
 
-   PASS  slack        36 of 36 items passed (setup +13.4 ps at SS, hold +5.6 ps at FF)
-   PASS  routing      6 of 6 items passed
+   PASS  slack        36 of 36 items passed (setup +13.0 ps at SS, hold +6.8 ps at FF, +10.8 ps at TT)
+   PASS  clocks       10 of 10 items passed (port skew 10.3 ps, clock slew 27.7 ps)
+   PASS  routing      6 of 6 items passed (0 violations, 0 of 62639 signal nets open)
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  mutants      2 of 2 items passed (27 of 30, 17 of 20)
-   PASS  coverage     3 of 3 items passed (99.71% lines, 99.42% branches)
-   PASS  power        3 of 3 items passed (31.54 mW at TT on the workload)
-   PASS  ir           2 of 2 items passed (0.33% against 0.5%, 2.33 mV at
-                      lanes[3].u_lane.u_bank0.u_macro)
-   PASS  record       22 of 22 items passed
-   SIGNOFF PASS pre_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   PASS  gatesim      24 of 24 items passed (synthesized and routed netlists, seeds 1 to 3 and all ones)
+   PASS  mutants      2 of 2 items passed (29 of 30, 17 of 20)
+   PASS  coverage     3 of 3 items passed (99.75% lines, 99.24% branches)
+   PASS  power        3 of 3 items passed (31.5 mW at TT on the workload, 24.1 mW of it in eight macros)
+   PASS  ir           2 of 2 items passed (0.33% against 0.5%, 2.33 mV at lanes[3].u_lane.u_bank0.u_macro)
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pre_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The lock comparison had nothing to compare in a checkout without the locked
-files next to it; CI's first step compares it.
+A first run on the same build failed only in ``gatesim``: the bench's
+read check at the macros judged the reads of a core that had not yet been
+reset, which the reset tests' power-up allows from a random start
+(``reset_core`` and ``reset_cfg`` from seeds 1 to 3, at cycle 3).
+The check now judges from the core's first reset on, and the run above
+followed that change.
 
 pre_top
 =======
 
 ::
 
-   PASS  slack        36 of 36 items passed (setup +1.4 ps at SS, hold +11.2 ps at FF)
-   PASS  routing      6 of 6 items passed
-   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed (setup +8.8 ps at SS, hold +7.1 ps at FF, +9.0 ps at TT)
+   PASS  clocks       16 of 16 items passed (port skew 35.0 ps against 35.7 ps, clock slew 29.0 ps)
+   PASS  routing      6 of 6 items passed (0 violations)
    PASS  frozen       6 of 6 items passed (the ECO against the flow's routed DEF)
+   PASS  drc          3 of 3 items passed
    PASS  gatesim      24 of 24 items passed
-   PASS  mutants      2 of 2 items passed (27 of 30, 18 of 20, with the clock-gate bench)
-   PASS  coverage     3 of 3 items passed (99.85% lines, 99.18% branches)
-   PASS  power        4 of 4 items passed (261.7 mW at TT)
+   PASS  mutants      2 of 2 items passed (27 of 30, 18 of 20)
+          note: all: 86.7% by the design's own bench alone, which is what binds at a release
+          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  coverage     3 of 3 items passed (99.86% lines, 99.09% branches)
+   PASS  power        4 of 4 items passed (261.4 mW at TT on the workload)
    PASS  ir           2 of 2 items passed (1.66% against 2.5%, 11.6 mV at u_part3)
-   PASS  drc          3 of 3 items passed
-   PASS  levels       1 of 1 items passed (the partition's run says PASS)
-   FAIL  record       21 of 23 items passed
-          fail cell_area_um2: 11372, recorded as 10797 (within 216)
-          fail hold_slack_ns: 0.011172, recorded as -0.006054 (within 0.0143)
-   SIGNOFF FAIL pre_top (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+   PASS  levels       1 of 1 items passed (build/signoff/pre_part-record2/report.json says PASS)
+   PASS  goals        2 of 2 items passed (bench_scan_cycles 273 against 288, die 219,506 um2)
+   N/A   record       figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pre_top: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The two record items compared this build with the figures recorded before
-the ECO's hold margin was raised, which added hold buffers (cell area) and
-closed hold (hold slack).
-The mutant note of the run reads "all: 83.3% by the design's own bench
-alone, which is what binds at a release", since the clock-gate bench is an
-extra bench.
+An earlier full run of the top on the build before the intake change was
+stopped by the kernel for memory while three other heavy runs shared the
+machine, and was not repeated on that build.
 
-The top's figures were then recorded by ``signoff run
-signoff/pre_top.toml --record`` in full on a build of the same flow files
-(the partition's layout of ``2daa1db``, the top's of ``abbfd6f``), whose
-figures equal those of the clean build above::
+Not run
+=======
 
-   PASS  slack        36 of 36 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   N/A   record       21 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS pre_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+``signoff run --release`` at either level, because the pending list holds
+the skew and utilization rows, and ``make signoff`` as one command from a
+clean checkout, so the record check has not compared a clean build with
+these figures.

@@ -358,6 +358,27 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - not measured
      - Partition tree built level by level
+   * - part-e
+     - ``2acd803``, flow of ``9710579``, the tree builder's tree
+     - routed, GDS, views
+     - +13.0 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - n/a
+     - 0
+     - 15,326 (sign-off)
+     - Sign-off, excerpts
+   * - top-e
+     - ``4299ceb``, ``OFFSET_BOUND`` counted from the skid, 35 west port
+       registers delayed before the mean
+     - ECO, GDS, views
+     - +8.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - n/a
+     - 0
+     - 186,568 (sign-off)
+     - Sign-off, excerpts; Top: margin for the west ports' registers
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".

@@ -107,3 +107,9 @@ The skew across the hierarchy is 141.4 ps against its 120 ps target and
 stays in the pending list: the latest register of the top is
 ``u_intake.less_03`` at 697.1 ps and the earliest partition flop lies at
 555.7 ps (``make skew`` on the build of ``9710579``).
+
+The top was built again at ``4299ceb``, after the intake's change to
+``OFFSET_BOUND``, with the same flow: the step then delayed 35 of the 449
+registers on 10 leaf nets, and the full sign-off run passed with setup
++8.8 ps at SS, hold +7.1 ps at FF and port skew 35.0 ps against 35.7 ps
+(runs/signoff_excerpts.rst).
