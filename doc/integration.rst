@@ -15,15 +15,13 @@ on its own.
 Figures below name the run they come from.
 The current build is that of commit ``4299ceb``.
 Its top was rebuilt there after a fix in the intake, and its partition is
-the layout of the build of ``9710579``, whose RTL has not changed since.
-The partition's sign-off figures come from sign-off of the build of
-``4299ceb``.
-The top's sign-off on that build had not finished when this was written,
-so its figures name the build of ``abbfd6f`` or ``2610f4e``.
+the layout of the build of ``9710579``, whose inputs have not changed
+since.
+Sign-off figures come from ``signoff run --record`` on the build of
+``4299ceb`` at both levels.
 The views, the pin positions and the results of the hand-off checks come
-from ``make handoff`` and its checks on the build of ``9710579``.
-Its partition views are those of the current build, and its top differs
-from the current one only by the intake fix.
+from ``make handoff`` and its checks on the same build, unless a figure
+names another run.
 
 
 Views
@@ -39,26 +37,26 @@ None of them is committed.
 
    * - file (``LEVEL`` is ``pre_top`` or ``pre_part``)
      - content
-     - size from ``make handoff`` on the build of ``9710579``, top and
+     - size from ``make handoff`` on the build of ``4299ceb``, top and
        partition
    * - ``LEVEL.gds``
      - layout. The top's is the whole engine, with the partition's layout
        merged in and each record macro an empty cell of its name (see
        Record macro).
-     - 186 MB, 83 MB
+     - 183 MB, 83 MB
    * - ``LEVEL.v``
      - routed netlist without the physical-only cells (taps, fill and
        decap). Tie cells stay, because they drive logic. The top's netlist
        instantiates ``pre_part`` eight times, whose netlist is
        ``pre_part.v``.
-     - 9.3 MB, 8.1 MB
+     - 9.0 MB, 8.1 MB
    * - ``LEVEL_physical.v``
      - routed netlist with every cell (taps, fill, decap and ties) and
        the supply pins of each
      - 17 MB, 13 MB
    * - ``LEVEL.lef``
      - abstract (see Outline and pins)
-     - 0.29 MB, 0.19 MB
+     - 0.30 MB, 0.19 MB
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models of the mission mode at SS (0.63 V, 100 C), TT
        (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's model covers its
@@ -67,11 +65,11 @@ None of them is committed.
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. ASAP7 has one set of
        extraction rules, so one SPEF serves every corner.
-     - 108 MB, 76 MB
+     - 107 MB, 76 MB
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the routed level reads them, written out
        with their port references resolved and nothing sourced
-     - 0.55 to 0.56 MB, 0.17 MB each
+     - 0.57 to 0.58 MB, 0.17 MB each
    * - ``LEVEL_chains.rpt``
      - clock, flop count, polarity and first and last flop of each scan
        chain, traced from the netlist
@@ -213,18 +211,16 @@ The engine's limits take all of it, 0.5% in the partition and 2.5% in the
 top, counted from ideal sources at the bump landings, because the drops of
 the two levels add.
 Sign-off of the build of ``4299ceb`` measured 0.33% in the partition
-(2.33 mV on ``VSS``), as on the clean build of ``abbfd6f``.
-The top measured 1.66% on the build of ``abbfd6f``, 1.99% in all.
-Sign-off of the build of ``4299ceb`` passed the top's drop check as well,
-but its figure was not yet written out and is not given here.
+(2.33 mV on ``VSS``) and 1.66% in the top (11.6 mV on ``VSS``, 1.07% on
+``VDD``), 1.99% in all.
 By the limits the engine leaves the chip no drop between its supply and
 the bumps, and by the measured figures it leaves 1.01% of the 3%.
 The chip's bump, package and board drop must either fit in that 1.01% or
 be agreed as a new share of the engine's limits.
 
-The engine drew 261.7 mW at TT under the sustained reprice workload in
-sign-off of the clean build of ``abbfd6f``, about 0.37 A on each
-rail at 0.70 V, and the four engines about 1.05 W.
+The engine drew 261.4 mW at TT under the sustained reprice workload in
+sign-off of the build of ``4299ceb``, about 0.37 A on each rail at
+0.70 V, and the four engines about 1.05 W.
 A partition draws 31.5 mW on its own workload in sign-off of the build of
 ``4299ceb``, of which 24.1 mW is its eight macros.
 Of the engine's figure, 192 mW is the 64 record macros at the 3 mW each
@@ -261,12 +257,12 @@ The engine was closed with 21 ps of setup and 8 ps of hold uncertainty and
 
 The port budgets of the interface document count from the mean clock
 arrival at the top's own registers, as its section Handshakes defines.
-That reference lay 604.1 ps after the ``core_clk`` port at SS and
-353.8 ps at FF, and 609.9 ps and 346.2 ps after the ``cfg_clk`` port, on
-the build of ``2610f4e``, and it was not measured again.
+That reference lies 643.9 ps after the ``core_clk`` port at SS and
+384.8 ps at FF, and 674.9 ps and 382.4 ps after the ``cfg_clk`` port
+(sign-off of the build of ``4299ceb``).
 The registers at the ports are clocked within the spread about it that
-sign-off's clock check allows, and that check passed in sign-off of the
-build of ``4299ceb``.
+sign-off's clock check allows (35.0 ps against 35.7 ps at SS for
+``core_clk`` on that build).
 The partition's own port registers lie
 within 10.3 ps of its mean arrival at SS against 35.7 ps (sign-off of the
 build of ``4299ceb``).
@@ -282,17 +278,17 @@ The models state the insertion for a tree builder that reads them.
      - ``core_clk`` tree path, min to max
      - ``cfg_clk`` tree path, min to max
    * - ``pre_top_slow.lib``
-     - 454.9 to 658.7 ps
-     - 615.7 to 644.6 ps
+     - 438.1 to 640.3 ps
+     - 608.0 to 633.6 ps
    * - ``pre_top_typical.lib``
-     - 342.5 to 495.6 ps
-     - 453.7 to 476.4 ps
+     - 332.5 to 478.8 ps
+     - 447.8 to 468.6 ps
    * - ``pre_top_fast.lib``
-     - 278.4 to 402.7 ps
-     - 358.1 to 377.5 ps
+     - 271.6 to 390.0 ps
+     - 353.6 to 372.1 ps
 
 The figures are for a rising edge at zero input slew, from the models of
-``make handoff`` on the build of ``9710579``.
+``make handoff`` on the build of ``4299ceb``.
 
 The models' delay arcs (clock to output) carry nominal delays and take the
 chip's own late and early derates, as the engine's own sign-off applies
@@ -301,8 +297,8 @@ Their setup and hold arcs already contain the engine's 5% derates on its
 internal paths, so a derate of timing checks must not be applied to them.
 A model is exact only without a driver at its ports.
 With the constraints' BUFx4 on every input, each port's slack in the model
-and on the routed top differed by up to 6.2 ps at SS and 5.1 ps at FF
-(``make handoff-timing`` on the build of ``9710579``), because the driver
+and on the routed top differed by up to 10.5 ps at SS and 6.2 ps at FF
+(``make handoff-timing`` on the build of ``4299ceb``), because the driver
 sees the lumped pin capacitance in the model and the port wire on the
 routed level.
 Most of it comes from ``core_clk``, through its 153 um wire to the first
@@ -435,13 +431,12 @@ Known limits
   specification's section Clocking sets.
 * The partition starts placement at 66.5% utilization against 62%. The
   deferred read phase was added inside the outline after it was frozen.
-  The figure is that of the build of ``9710579``, whose partition layout
-  the current build keeps.
+  The figure is that of the build of ``4299ceb``.
 * The timing models are for the mission mode only. Scan shift at the chip
   is timed from the netlists, parasitics and ``_shift.sdc``.
 * There is one extraction for every corner, because ASAP7 has one set of
   rules.
-* A model differs from its routed level by up to 6.2 ps once a driver is
+* A model differs from its routed level by up to 10.5 ps once a driver is
   put on its ports (see Clocks).
 * The reset pins' bound without clock latency is in the constraints only,
   not in the models.
@@ -487,8 +482,8 @@ routed level with that on the model, in the port groups of the interface
 top, and downlink, uplink, scan and reset in the partition).
 The specification's section Hand-off views derives its bounds, 2 ps as the
 model is written and 20 ps with the constraints' drivers.
-On the build of ``9710579`` all 5,000 compared slacks of the top agreed
-within 1.3 ps as written and 6.2 ps with the drivers, and the partition's
+On the build of ``4299ceb`` all 5,000 compared slacks of the top agreed
+within 1.3 ps as written and 10.5 ps with the drivers, and the partition's
 2,960 within 0.8 and 2.2 ps.
 The abstract check found both abstracts equal to their DEFs in size and
 pins, every partition pin on its south edge, 300 top pins west, 168 east,
