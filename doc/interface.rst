@@ -51,9 +51,10 @@ partitions, at each corner.
 This is the reference of the top's sign-off, which reads each partition as
 a macro, and the flat timing run (``make flat-timing``) takes the same
 registers for it, so that the partitions' flops do not move it.
-In the build of ``2610f4e`` it lies 604.1 ps after the ``core_clk`` port
-at the slow corner and 353.8 ps at the fast corner, and the ``cfg_clk``
-reference 609.9 ps and 346.2 ps after the ``cfg_clk`` port.
+In the build of ``4299ceb`` it lies 643.9 ps after the ``core_clk`` port
+at the slow corner and 384.8 ps at the fast corner, and the ``cfg_clk``
+reference 674.9 ps and 382.4 ps after the ``cfg_clk`` port (sign-off of
+that build).
 The budgets of ``pre_part`` count from the mean arrival at the
 partition's own flops, seen from its clock pin.
 

@@ -1102,9 +1102,11 @@ The tree builder then builds each column's tree below its driver, holding
 skew to 30 ps, and balances the partitions' clock pins against the top's
 registers with the partitions' own insertion delay from their timing
 views.
-The top's registers are clocked about 613 ps after the port at the slow
-corner (the sign-off's mean latency), and the partitions' clock pins about
-245 ps after it.
+The top's ``core_clk`` registers are clocked 643.9 ps after the port at
+the slow corner on average (sign-off of the build of ``4299ceb``), and the
+partitions' flops 563.5 ps after it (``make skew`` on the same build), so
+the two means lie 80 to 87 ps apart against the 30 ps that the trunk is to
+hold, a listed miss.
 
 ``cfg_clk`` meets ``core_clk`` at ``cfg_regs`` and ``core_regs``.
 After the tree is built, buffers are added at the ``cfg_clk`` root until
