@@ -60,10 +60,22 @@ An earlier full run of the top on the build before the intake change was
 stopped by the kernel for memory while three other heavy runs shared the
 machine, and was not repeated on that build.
 
+Release bars, pre_part
+======================
+
+``signoff run signoff/pre_part.toml --release`` on the same build, after
+the record above, compared every recorded figure and counted the main
+bench alone::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS pre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 =======
 
-``signoff run --release`` at either level, because the pending list holds
-the skew and utilization rows, and ``make signoff`` as one command from a
-clean checkout, so the record check has not compared a clean build with
-these figures.
+``signoff run --release`` of ``pre_top`` to its end, and ``make signoff``
+as one command from a clean checkout, so the record check of the top has
+not compared a second build with its figures.
+The project's own skew and utilization targets stay missed whatever these
+runs give, so the design is not signed off.
