@@ -461,8 +461,8 @@ Checks and rebuilding
      - result
    * - ``make handoff``
      - every view above from the routed levels, building them first from a
-       clean checkout (53 s on the built levels of ``2610f4e``, not timed
-       again)
+       clean checkout (39 s on the built levels of a clean clone of
+       ``2007c37``, in its CI run)
    * - ``make handoff-timing``
      - each level's SS and FF models against the routed level, port by
        port
@@ -490,6 +490,6 @@ pins, every partition pin on its south edge, 300 top pins west, 168 east,
 106 north and 629 south, and the closed layers without an opening.
 The macro check counted 8 macros in the partition's netlists and layout
 and 64 in the engine's, and no 256x128 name in any of the 22 views.
-The damaged copies were last checked on the build of ``2610f4e``, where
-each check failed as it must, and were not checked again.
+In the CI run on a clean clone of ``2007c37`` each check also rejected
+its damaged copy, as it must.
 The typical models are not compared, and the shift mode has no model.
