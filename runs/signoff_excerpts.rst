@@ -71,11 +71,22 @@ bench alone::
    PASS  record       22 of 22 items passed
    SIGNOFF PASS pre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release bars, pre_top
+=====================
+
+``signoff run signoff/pre_top.toml --release`` on the same build, after
+the partition's release run, compared every recorded figure and counted
+the main bench alone (26 of 30 and 18 of 20 mutants, from the record
+run's notes)::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS pre_top: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not run
 =======
 
-``signoff run --release`` of ``pre_top`` to its end, and ``make signoff``
-as one command from a clean checkout, so the record check of the top has
-not compared a second build with its figures.
+``make signoff`` as one command from a clean checkout.
 The project's own skew and utilization targets stay missed whatever these
 runs give, so the design is not signed off.
