@@ -83,7 +83,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_W
 LAYOUT_SCRIPTS := $(filter-out %/part_views.tcl %/top_eco.tcl %/picture.tcl %/write_def.tcl %/write_netlist.tcl, \
 	$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(filter-out %/top_clock.tcl %/top_post_cts.tcl %/top_partitions.tcl %/top_pdn.tcl %/top_pins.tcl, $(LAYOUT_SCRIPTS))
-TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(filter-out %/part_clock.tcl %/part_post_cts.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
+TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(filter-out %/part_clock.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
 define start_layout
 	stamp=$$(cat $(1) $(3) $(5) | sha1sum | cut -c1-40); \
 	if [ "$$stamp" != "$$(cat $(2)/layout.stamp 2>/dev/null)" ]; then \
