@@ -32,3 +32,6 @@ SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
 # writes the partition's LEF abstract to $::abstract_file, sourced by the view script
 ABSTRACT_HOOK := $(TOOLS_DIR)/abstract.tcl
+
+# delay model of the flat timing session, sourced once the design is linked
+TIMING_MODEL_HOOK := $(TOOLS_DIR)/timing_model.tcl
