@@ -44,7 +44,8 @@ analysis_copy = if [ ! -s $(1) ]; then echo "$(3): FAIL, missing input $(1)"; ex
 	mkdir -p $(dir $(2)) && cp $(1) $(2)
 
 ANALYSIS_ENVIRONMENT = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-	PLATFORM_DIR='$(PLATFORM_DIR)' ANALYSIS_SDC='$(ANALYSIS_SDC)' ANALYSIS_CLOCKS='$(ANALYSIS_CLOCKS)'
+	PLATFORM_DIR='$(PLATFORM_DIR)' ANALYSIS_SDC='$(ANALYSIS_SDC)' ANALYSIS_CLOCKS='$(ANALYSIS_CLOCKS)' \
+	TIMING_MODEL_HOOK='$(TIMING_MODEL_HOOK)'
 ANALYSIS_TOOL = $(PLACE_ROUTE_EXE) -threads $(ANALYSIS_THREADS) -exit
 
 # netlist and parasitics of one level: $(call analysis_STAGE_level,folder,level,prefix,more LEFs,more libs,target)

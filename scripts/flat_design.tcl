@@ -20,6 +20,8 @@ if {![link_design -hier pre_top -no_black_boxes]} {
   puts "$flat_target: FAIL, the netlists do not link"
   exit 1
 }
+source $::env(TIMING_MODEL_HOOK)
+
 # parasitics of each level, the partition's once for every instance
 read_spef $inputs/pre_top.spef
 set partitions [get_cells -filter "is_hierarchical && ref_name =~ pre_part*"]
