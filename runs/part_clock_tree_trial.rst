@@ -264,3 +264,68 @@ their flow changes.
 What remains to be done: find why the flat run takes another arc of the
 full adder than the partition alone, and give the top's port-register
 delay a limit from the routed arrivals (in its ECO).
+
+Fourth attempt: the third tree under the current top flow
+=========================================================
+
+The third tree's flow changes were applied to ``0cf3fda`` on a branch
+(``tree4``), so that the top was built with the RTL of ``4299ceb`` and the
+post-tree delay that goes only to west port registers clocked before the
+mean.
+The partition came out as in the third attempt, and the skew check passes
+on the whole engine, means included::
+
+   skew: partition 39.0 ps (u_part3 core_clk) at ss and 22.3 at ff against 60,
+     hierarchy 66.5 ps (hierarchy core_clk) at ss and 48.8 at ff against 120,
+     64 macros ahead of their lanes by 34.4 to 36.8 ps at ss against 35 +- 10
+     (11.9 to 15.5 at ff), mean core_clk arrival 566.9 ps at the top's
+     registers and 551.7 ps at the partitions' flops: PASS
+
+The top did not close.
+Its global placement ended at -261.9 ps (-19.9 ps on the tree builder's
+views), the flow's ECO left -77.4 ps at ``u_intake.checked``, and flat
+timing read -79.5 ps at SS on the same top paths and -55.6 ps across the
+partition pins (``up_error_valid`` into a clock gate's enable of
+``u_core_regs``).
+On the placed top the path from ``u_intake.read_slot`` to the checked bank
+took 1,154.6 ps, 486 ps over, through nets of 49 fF with 58 loads.
+In the routed top the intake's cells stood between x = 57 and 410 um
+(5th to 95th percentile), where the top on the tree builder's views has
+them between 159 and 389 um.
+
+The one input that differs between the two tops is the partition's view,
+whose clock tree path is 320.8 ps on this tree against 370.4 ps on the tree
+builder's.
+Before the top's tree its registers are timed at the pin and the
+partitions' flops behind that path, so every port path between the levels
+moves by the 50 ps difference, and the timing-driven placer weighs the
+top's nets differently.
+Holding the intake to the west 100 um of the spine (as the requeue is held
+to its east end) was tried once and stopped at global route with 190,020
+tracks of overflow.
+A latency for the top's registers before the tree, equal to the
+partition's clock tree path, was written on the branch and not run to its
+end, because the session's time ran out.
+
+The flat run's setup miss inside the partitions on the third attempt
+(above) was traced to the timer's model of inputs that switch together.
+On ``u_part3/_087582_`` the A and B inputs of the full adder carry one
+signal, both reached from ``d_image[121]`` to ``[123]`` and ``scan_ref``
+inside the partition, and the timer adds 8.6 ps to the A-to-CON arc on the
+linked hierarchy (39.1 ps plus 8.6 ps) but nothing on the partition alone,
+with the same input slew (73.3 ps), load (1.97 fF) and table.
+With that model off the flat run reads the arc as the partition alone
+does (39.1 ps).
+Sign-off's timer has no such model, and the Liberty views give no data for
+it.
+The branch turns it off in the flat run; main keeps it, since main's flat
+timing passes with it.
+
+Decision on the fourth attempt
+==============================
+
+Not taken: the top fails setup at SS on its own paths.
+The partition tree stays the tree builder's, and ``skew_partition`` and
+``skew_hierarchy`` stay listed.
+Next: run the top with the latency before the tree, and see whether the
+intake then places as it does on the tree builder's views.

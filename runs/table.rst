@@ -379,6 +379,46 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - 186,568 (sign-off)
      - Sign-off, excerpts; Top: margin for the west ports' registers
+   * - part-f-tree4
+     - ``4299ceb``, the third partition tree under the flow of ``0cf3fda``
+     - routed, views
+     - not judged by sign-off
+     - not measured
+     - not judged
+     - not measured
+     - not measured
+     - not measured
+     - Partition clock tree: fourth attempt
+   * - top-f-tree4
+     - ``4299ceb``, on the views of part-f-tree4
+     - ECO, not judged by sign-off
+     - -77.4 (flow, after the ECO)
+     - -13,562.9 (flow)
+     - not judged
+     - 0
+     - not measured
+     - not measured
+     - Partition clock tree: fourth attempt
+   * - top-f-tree4-b
+     - as top-f-tree4, the intake held to the west 100 um of the spine
+     - global route, stopped
+     - -69.0 (placed)
+     - -2,556.2 (placed)
+     - not judged
+     - 190,020 tracks over
+     - not routed
+     - not measured
+     - Partition clock tree: fourth attempt
+   * - clean-a
+     - ``4299ceb``, ``make signoff`` on a clean clone of ``0cf3fda``
+     - both levels, GDS, sign-off
+     - +13.0 (pre_part), +8.8 (pre_top) (sign-off)
+     - 0
+     - +6.8 (pre_part), +7.1 (pre_top) (sign-off)
+     - n/a
+     - 0
+     - 15,326 (pre_part), 186,568 (pre_top) (sign-off)
+     - Clean sign-off
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".

@@ -1,0 +1,43 @@
+=================================
+Sign-off from a clean checkout
+=================================
+
+``make signoff`` was run as one command on a fresh clone of ``0cf3fda``,
+with ``build/`` linked to an empty folder, at the default of 8 threads.
+It synthesized and laid out both levels to GDS, the top after its timing
+ECO, ran ``signoff run`` in full at each level against the recorded
+figures in ``runs/signoff.csv``, and then the project's own scripts.
+The run took 90.2 minutes (5,410 s wall clock, 54,047 s of CPU).
+Nothing else ran beside it for most of that time.
+
+Verdicts::
+
+   SIGNOFF PASS pre_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pre_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The own scripts, in the order that ``make signoff`` runs them::
+
+   scan shift pre_part build/pre_part/final/pre_part.v: 34 chains, 12,873 flops, longest 379, 21 inverting, 0 wrong, PASS
+   scan shift pre_top build/pre_top/final/pre_top.v: 312 chains, 116,718 flops, longest 379, 178 inverting, 0 wrong, PASS
+   reset x: pre_part and pre_top, RTL and build/pre_part/final/pre_part.v build/pre_top/final/pre_top.v, 17 control outputs, none unknown after reset, PASS
+   reset start: 12 runs of reset_core reset_cfg reset_both from the four-state start and seeds 1 2 3, PASS
+   flat-timing: func mode, setup 6.9 ps at ss and 148.9 at ff, hold 4.8 ps at ff and 9.2 at ss, across partition pins setup 25.8 and hold 25.5 ps, propagated clocks: PASS
+   flat-timing: shift mode, setup 580.9 ps at ss and 643.1 at ff, hold 4.8 ps at ff and 9.2 at ss, across partition pins setup 6449.9 and hold 15.4 ps, propagated clocks: PASS
+   skew: partition 105.5 ps (u_part5 core_clk) at ss and 53.5 at ff against 60, hierarchy 138.2 ps (hierarchy core_clk) at ss and 88.1 at ff against 120, ... FAIL
+   slvt-share: pre_part 14.8% (9134 of 61521 cells), pre_top 9.3% (7657 of 82402 cells) against 28% at most: PASS
+   gating-share: pre_part 100.0% (12871 of 12873 flops), pre_top 97.9% (13447 of 13742 flops) behind a clock gate, against 90% at least: PASS
+   idle-power: standard cells 15.07 mW idle (1428 ns) against 126.91 mW under the workload (4373 ns), 11.9% against 15%: PASS
+   utilization: pre_part 66.5% start, 68.8% placed, 74.2% routed; pre_top 29.6% start, 31.8% placed, 44.4% routed, the partition's start against 62% within 2 points: FAIL
+   scan port paths: 312 ports, 312 ends, each a scan flop's SI or a partition's scan_in, PASS
+
+The command therefore ended with status 2.
+The two failures are the misses listed in ``signoff/pending`` (the
+partition's and the hierarchy's skew, the partition's start utilization),
+with the same figures as on the working build of ``4299ceb``.
+Every figure above equals that build's but one, the top's placed
+utilization (31.8% here, 31.6% there), whose cause was not looked into;
+the sign-off figures matched the record within its tolerances.
+The design is not signed off.
+
+Not covered by this run: the floorplan check (``make floorplan-check``, in
+CI, where it fails on the same utilization) and ``make handoff``.
