@@ -8,7 +8,8 @@ It synthesized and laid out both levels to GDS, the top after its timing
 ECO, ran ``signoff run`` in full at each level against the recorded
 figures in ``runs/signoff.csv``, and then the project's own scripts.
 The run took 90.2 minutes (5,410 s wall clock, 54,047 s of CPU).
-Nothing else ran beside it for most of that time.
+A trial build at 6 threads and its analysis ran beside it for its first
+35 minutes, and nothing after that.
 
 Verdicts::
 
@@ -40,4 +41,16 @@ the sign-off figures matched the record within its tolerances.
 The design is not signed off.
 
 Not covered by this run: the floorplan check (``make floorplan-check``, in
-CI, where it fails on the same utilization) and ``make handoff``.
+CI, where it fails on the same utilization).
+
+Hand-off views on the same clone
+================================
+
+``make handoff`` then built every view of both levels from that build in
+61.3 s, and ``make handoff-check`` passed in 51.2 s::
+
+   handoff-timing: pre_part: 2960 slacks compared at ss and ff, largest difference 0.8 ps as written (bound 2.0) and 2.2 ps with the drivers (bound 20.0): PASS
+   handoff-timing: pre_top: 5000 slacks compared at ss and ff, largest difference 1.3 ps as written (bound 2.0) and 10.5 ps with the drivers (bound 20.0): PASS
+   handoff-abstract: pre_part sides: 372 south: PASS
+   handoff-abstract: pre_top sides: 168 east, 106 north, 629 south, 300 west: PASS
+   handoff-macros: engine: 64 fakeram_256x64 by the netlists and 64 by the layout, 16 other views without a 256x128 name: PASS
