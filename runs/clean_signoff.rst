@@ -54,3 +54,19 @@ Hand-off views on the same clone
    handoff-abstract: pre_part sides: 372 south: PASS
    handoff-abstract: pre_top sides: 168 east, 106 north, 629 south, 300 west: PASS
    handoff-macros: engine: 64 fakeram_256x64 by the netlists and 64 by the layout, 16 other views without a 256x128 name: PASS
+
+Release runs on the same clone
+==============================
+
+``signoff run --release`` on the partition compared every recorded figure
+(``record``: 22 of 22 items) and passed::
+
+   SIGNOFF PASS pre_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone stands apart from the limits' master copy, so ``lock`` had nothing
+to compare there; on the working tree the same run counts it as a 29th
+check.
+The first release run of the top went beside the partition's and the
+hand-off build, and was killed by the kernel for memory after 473 s
+(exit 137), without a verdict.
+It was run again alone, at 12 cores.
