@@ -70,3 +70,9 @@ The first release run of the top went beside the partition's and the
 hand-off build, and was killed by the kernel for memory after 473 s
 (exit 137), without a verdict.
 It was run again alone, at 12 cores.
+The second release run of the top had passed every check that it reached
+(placement, grid, size, macros, structure, design, crossings, equiv, bench,
+coverage, routing, drc, lvs, rtl, electrical, parasitics, corners, slack,
+exceptions, constrained, clocks, sdc and mutants, after 1,505 s) when the
+work stopped, without its gate-level, power, IR, goals and record checks
+and without a verdict.
