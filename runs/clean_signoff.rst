@@ -70,9 +70,9 @@ The first release run of the top went beside the partition's and the
 hand-off build, and was killed by the kernel for memory after 473 s
 (exit 137), without a verdict.
 It was run again alone, at 12 cores.
-The second release run of the top had passed every check that it reached
-(placement, grid, size, macros, structure, design, crossings, equiv, bench,
-coverage, routing, drc, lvs, rtl, electrical, parasitics, corners, slack,
-exceptions, constrained, clocks, sdc and mutants, after 1,505 s) when the
-work stopped, without its gate-level, power, IR, goals and record checks
-and without a verdict.
+The second release run of the top had passed the 26 checks that it had
+finished (placement, size, structure, design, grid, equiv, macros,
+parasitics, electrical, crossings, slack, corners, frozen, coverage, bench,
+rtl, routing, power, gatesim, lvs, ir, exceptions, constrained, clocks, sdc
+and mutants) after 1,505 s, when the work stopped with DRC, the goals and
+the record comparison still to come, so it has no verdict.
