@@ -21,25 +21,3 @@ if {$::env(DESIGN_NAME) eq "pre_part"} {
   set_input_delay {*}[at_mean_arrival core_clk] -min -10 [get_ports dn_wake]
 }
 
-# Before the tree, the partitions' flops already stand behind the clock tree
-# path of their view, and the top's registers at the pin. The tree builder
-# later clocks the top's registers as late as the partitions' flops, so until
-# then the top's registers take that latency, and placement sees the port
-# paths between the levels as the built tree will time them.
-if {$::env(DESIGN_NAME) eq "pre_top" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set handle [open [lindex $::env(ADDITIONAL_LIBS) 0]]
-  set view [read $handle]
-  close $handle
-  if {![regexp {timing_type : max_clock_tree_path;.*?values\("([^"]*)"\)} $view -> row]} {
-    error "flow_sdc: no clock tree path in the partition's view"
-  }
-  set insertion [lindex [split $row ,] 3]
-  set own {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "pre_part"} {
-      lappend own $pin
-    }
-  }
-  set_clock_latency $insertion $own
-  puts "flow_sdc: [llength $own] top registers at $insertion ps before the tree"
-}
