@@ -35,3 +35,7 @@ ABSTRACT_HOOK := $(TOOLS_DIR)/abstract.tcl
 
 # delay model of the flat timing session, sourced once the design is linked
 TIMING_MODEL_HOOK := $(TOOLS_DIR)/timing_model.tcl
+
+# the router's settings at the top, with the file that holds them (a layout input)
+TOP_LAYOUT_SETTINGS := $(TOOLS_DIR)/top_layout.mk
+include $(TOP_LAYOUT_SETTINGS)
