@@ -73,7 +73,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_PART = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_part/config.mk WORK_HOME=$(PART_WORK) \
 	DESIGN_SDC=$(PART_SDC) MEMORY_MK=$(MEMORY_MK) \
 	CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)'
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_WORK) \
+ORFS_TOP = $(TOP_LAYOUT_ENV) $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_WORK) \
 	DESIGN_SDC=$(TOP_SDC) MEMORY_MK=$(MEMORY_MK) PART_ABSTRACT_LEF=$(PART_ABSTRACT_LEF) \
 	PART_ABSTRACT_LIB=$(PART_ABSTRACT_LIB) ADDITIONAL_GDS=$(BUILD_DIR)/pre_part/final/pre_part.gds CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(SLOW_LIBS) $(PART_ABSTRACT_LIB)' FAST_LIB_FILES='$(FAST_LIBS) $(PART_VIEW_DIR)/pre_part_fast.lib'
@@ -83,7 +83,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pre_top/config.mk WORK_HOME=$(TOP_W
 LAYOUT_SCRIPTS := $(filter-out %/part_views.tcl %/top_eco.tcl %/picture.tcl %/write_def.tcl %/write_netlist.tcl, \
 	$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 PART_SETTINGS := $(FLOW_DIR)/pre_part/config.mk $(filter-out %/top_clock.tcl %/top_post_cts.tcl %/top_partitions.tcl %/top_pdn.tcl %/top_pins.tcl, $(LAYOUT_SCRIPTS))
-TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(filter-out %/part_clock.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
+TOP_SETTINGS := $(FLOW_DIR)/pre_top/config.mk $(TOP_LAYOUT_SETTINGS) $(filter-out %/part_clock.tcl %/part_macros.tcl %/part_pdn.tcl %/part_pins.tcl, $(LAYOUT_SCRIPTS))
 define start_layout
 	stamp=$$(cat $(1) $(3) $(5) | sha1sum | cut -c1-40); \
 	if [ "$$stamp" != "$$(cat $(2)/layout.stamp 2>/dev/null)" ]; then \
