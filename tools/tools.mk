@@ -37,5 +37,5 @@ ABSTRACT_HOOK := $(TOOLS_DIR)/abstract.tcl
 TIMING_MODEL_HOOK := $(TOOLS_DIR)/timing_model.tcl
 
 # the router's settings at the top, with the file that holds them (a layout input)
-TOP_LAYOUT_SETTINGS := $(TOOLS_DIR)/top_layout.mk
-include $(TOP_LAYOUT_SETTINGS)
+include $(TOOLS_DIR)/top_layout.mk
+TOP_LAYOUT_SETTINGS := $(TOOLS_DIR)/top_layout.mk $(TOP_LAYOUT_HOOK)

@@ -1,5 +1,5 @@
-# Settings of the router's own at the top. The top's core is about two thirds
-# free, so cell area there is cheap: its timing repair goes on while a step
-# gains slack, at up to 20 % of area for 1 % of the period (the router's
-# default prices area higher and stopped its repair with slack missing).
-TOP_LAYOUT_ENV := PNR_AREA_PER_PERIOD=20
+# Settings of the router's own at the top, given to every step of the top's
+# layout once its design is loaded: top_layout.tcl stands as the step's
+# wire values file and sources the platform's own first.
+TOP_LAYOUT_HOOK := $(TOOLS_DIR)/top_layout.tcl
+TOP_LAYOUT_ARGS := LAYER_PARASITICS_FILE=$(TOP_LAYOUT_HOOK)
