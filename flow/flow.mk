@@ -144,10 +144,16 @@ final-part: $(PART_FINAL)
 
 $(TOP_PLACED_ODB): $(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(PART_VIEWS)
 	$(call start_layout,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC),$(TOP_WORK),$(TOP_SETTINGS) $(PART_VIEWS))
-	$(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	$(ORFS_TOP) $(if $(TOP_PLACE_VIEW_DIR),PART_ABSTRACT_LIB=$(TOP_PLACE_VIEW_DIR)/pre_part_slow.lib \
+		SLOW_LIB_FILES='$(SLOW_LIBS) $(TOP_PLACE_VIEW_DIR)/pre_part_slow.lib' \
+		FAST_LIB_FILES='$(FAST_LIBS) $(TOP_PLACE_VIEW_DIR)/pre_part_fast.lib') \
+		-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 
 $(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
 	DEF_SOURCE=$< DEF_OUT=$@ $(PLACE_ROUTE_EXE) -exit $(FLOW_DIR)/scripts/write_def.tcl > $(BUILD_DIR)/pre_top/write_def.log 2>&1
+
+# TOP_PLACE_VIEW_DIR (a trial): the partition's timing views that the top's
+# floorplan and placement read, the routed partition's from the tree on
 
 # the routed top
 TOP_ROUTED_ODB := $(TOP_RESULTS)/6_final.odb
