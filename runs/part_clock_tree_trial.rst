@@ -329,3 +329,84 @@ The partition tree stays the tree builder's, and ``skew_partition`` and
 ``skew_hierarchy`` stay listed.
 Next: run the top with the latency before the tree, and see whether the
 intake then places as it does on the tree builder's views.
+
+Fifth attempt: the top at eight threads, a latency before the tree, and the price of area
+=========================================================================================
+
+The branch ``tree4`` was brought up to main and run at eight threads, the
+count that ``make`` pins, so that its figures could be recorded.
+The partition (part-f-tree4-b) came out as at six threads: ``make skew``
+read 39.0 ps at SS and 22.3 ps at FF, the macros 34.4 to 36.8 ps ahead of
+their lanes, and ``signoff run --only slack,clocks`` on the partition
+passed (36 of 36 slack items), by little: setup +0.9 ps at SS, hold
++2.8 ps at TT and +6.7 ps at FF, under the 4 to 6 ps that a partition's
+hold reads worse in the flat run.
+
+Four tops were built on its views, one change at a time:
+
+* top-f-tree4-c: the latency for the top's registers before the tree, set
+  in the constraints that synthesis reads.
+  Only the eight reset-synchronizer flops kept it, since the scan swap
+  replaces every other flop and with it the constraints on its pins; these
+  eight then stayed on an ideal clock through the tree, the repair and the
+  ECO.
+  The flow read -26.5 ps after the ECO, but sign-off read -200.7 ps at SS
+  (337 endpoints) from ``u_cfg_reset.sync_rst_n`` into
+  ``u_core_regs.reject_count``: hold repair had put 19 buffers on a path
+  whose launch it took to be 277 ps earlier than the tree makes it.
+  With this top the skew passed at both scopes (hierarchy 76.3 ps at SS
+  and 68.7 ps at FF, means 531.9 ps at the top's registers and 507.5 ps
+  at the partitions' flops), and the flat run read +26.0 ps setup and
+  +21.0 ps hold across the partitions' pins with the timer's joint-switching
+  model off, but -220.6 ps setup at SS on the same reset path.
+* top-f-tree4-d: the same latency set after the scan swap (13,742 clock
+  pins) and taken off in the tree step's hook.
+  Setup after the ECO was -102.2 ps in the flow, worse than without it.
+* top-f-tree4-e: no latency (the control).
+  -80.0 ps in the flow after the ECO; sign-off -90.9 ps at SS, 303
+  endpoints, 15.04 ns in all, worst ``u_intake.read_slot`` to
+  ``u_intake.checked[91]``; hold +0.2 ps.
+* top-f-tree4-f: as the control, with the router's price of area at the
+  top raised to 20 % of area for 1 % of the period (the default had
+  stopped every repair with "further steps gained less than they cost").
+  Detailed placement +13.8 ps (-118.0 in the control), global route
+  -46.6 (-128.6), after the ECO -38.8 ps in the flow.
+  Sign-off -37.8 ps at SS, 82 endpoints, 0.56 ns in all; hold +6.0 ps.
+  The misses: 35 in the hazard unit (``place_id``, ``place_mask``,
+  ``answer_id``, -5 to -14 ps), 32 in the intake, 10 in the core
+  registers (``parity_info``, to -17.4 ps), and five clock-gate enables,
+  the worst ``u_requeue.out_valid`` into the hazard unit's
+  ``clockgate$_312`` (-37.8 ps).
+
+The same endpoints on the build of ``4299ceb`` (the tree builder's
+partition) were read with sign-off's timer and its parasitics: only 15
+endpoints lie under 25 ps there, the worst +8.8 ps, and the path into
+``clockgate$_312`` meets by +21.3 ps.
+Its clock skew is alike on both tops (-143 ps there, -132 ps here); its
+data path is 482 ps there and 554 ps here, with a chain of large
+buffers, so the top's own units are placed farther apart on this tree.
+
+Paths between the levels, read the same way: from the partitions into
+the top the worst is +4.8 ps here against +22.1 ps on ``4299ceb``, and
+into the partitions +129.4 ps against +92.1 ps.
+On ``4299ceb`` the top's registers are clocked 87.1 ps after the
+partitions' flops (mean against mean), which the paths out of the
+partitions spend; the specification allows 30 ps, and on this tree they
+lie 24.4 ps apart.
+This is the reading taken from these runs: within the 30 ps, the paths
+from the partitions into the top's units lose about 60 ps of the skew
+that the top of ``4299ceb`` gives them, and the repair and placement
+pull the receiving units towards the partitions' pins at the cost of
+their own paths.
+It was not tested further.
+
+Decision on the fifth attempt
+=============================
+
+Not taken: the best top on this tree misses setup at SS by 37.8 ps at
+sign-off.
+The partition tree stays the tree builder's on main, and
+``skew_partition`` and ``skew_hierarchy`` stay listed.
+The price of area at the top stays on the branch; main's top meets
+timing without it.
+

@@ -409,6 +409,58 @@ RTL is the commit whose ``rtl/`` was built.
      - not routed
      - not measured
      - Partition clock tree: fourth attempt
+   * - part-f-tree4-b
+     - ``4299ceb``, the third partition tree, at eight threads
+     - routed, views
+     - +0.9 (sign-off, slack only)
+     - 0
+     - +2.8 at TT (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Partition clock tree: fifth attempt
+   * - top-f-tree4-c
+     - ``4299ceb``, on the views of part-f-tree4-b, latency before the tree
+       in the synthesis constraints (kept on eight reset flops only)
+     - ECO, GDS
+     - -200.7 (sign-off, slack only)
+     - 337 endpoints miss
+     - not judged
+     - not kept
+     - not kept
+     - not measured
+     - Partition clock tree: fifth attempt
+   * - top-f-tree4-d
+     - as top-f-tree4-c, the latency set after the scan swap
+     - ECO, GDS
+     - -102.2 (flow, after the ECO)
+     - not kept
+     - not judged
+     - not kept
+     - not kept
+     - not measured
+     - Partition clock tree: fifth attempt
+   * - top-f-tree4-e
+     - as top-f-tree4-c, no latency before the tree
+     - ECO, GDS
+     - -90.9 (sign-off, slack only)
+     - -14,178.2 (flow)
+     - +0.2 (sign-off, slack only)
+     - 2
+     - 0
+     - not measured
+     - Partition clock tree: fifth attempt
+   * - top-f-tree4-f
+     - as top-f-tree4-e, the router's price of area at the top 20 % for
+       1 % of the period
+     - ECO, GDS
+     - -37.8 (sign-off, slack only)
+     - -822.1 (flow)
+     - +6.0 (sign-off, slack only)
+     - 2
+     - 0
+     - not measured
+     - Partition clock tree: fifth attempt
    * - clean-a
      - ``4299ceb``, ``make signoff`` on a clean clone of ``0cf3fda``
      - both levels, GDS, sign-off
