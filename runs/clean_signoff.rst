@@ -76,3 +76,15 @@ parasitics, electrical, crossings, slack, corners, frozen, coverage, bench,
 rtl, routing, power, gatesim, lvs, ir, exceptions, constrained, clocks, sdc
 and mutants) after 1,505 s, when the work stopped with DRC, the goals and
 the record comparison still to come, so it has no verdict.
+A third release run of the top, alone at 12 cores on the same clone and
+build, reached its verdict after 2,770.5 s (15.2 GB at its peak), the
+record comparison passing 23 of 23 items::
+
+   SIGNOFF PASS pre_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures: setup slack +8.8 ps, hold +7.1 ps, 61,494 timed endpoints,
+``bench_scan_cycles`` 273, die area 2.1951e5 um2 as printed, power
+261.44 mW.
+Both levels therefore pass ``signoff run --release`` on the clean build of
+``0cf3fda``; the design is still not signed off, since the project's own
+skew and utilization targets are missed (``signoff/pending``).
