@@ -400,6 +400,25 @@ pull the receiving units towards the partitions' pins at the cost of
 their own paths.
 It was not tested further.
 
+One more top (top-f-tree4-g) tested that reading: as top-f-tree4-f, but
+its floorplan and placement read the tree builder's partition views (those
+of ``4299ceb``, whose top closes), and its tree, routing and ECO the views
+of this tree.
+Its placement was no better: -393.2 ps after global placement and -131.0
+ps after detailed placement, where the top of ``4299ceb`` read -161.5 and
++24.5 ps on the same views, and -55.4 ps after the ECO in the flow.
+The two tops then differ in the partition's abstract (its obstructions
+come from another routed partition) and in the price of area, not in the
+views that placement read, and still end 60 ps apart.
+So the top's setup result moves by tens of ps with small changes to its
+inputs (-26.5 to -102.2 ps after the ECO over the runs above), and the
++8.8 ps of ``4299ceb`` is one such outcome, not a margin that other
+partition trees can count on.
+The reading above on the skew between the levels is therefore not
+confirmed; what these runs show is that the top's own paths (hazard,
+intake, core registers, clock-gate enables from the requeue) need more
+margin by design before a partition tree change can be closed.
+
 Decision on the fifth attempt
 =============================
 

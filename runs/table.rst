@@ -461,6 +461,16 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - not measured
      - Partition clock tree: fifth attempt
+   * - top-f-tree4-g
+     - as top-f-tree4-f, placed on the tree builder's partition views
+     - ECO, GDS
+     - -55.4 (flow, after the ECO)
+     - -6,089.3 (flow)
+     - not judged
+     - 2
+     - 0
+     - not measured
+     - Partition clock tree: fifth attempt
    * - clean-a
      - ``4299ceb``, ``make signoff`` on a clean clone of ``0cf3fda``
      - both levels, GDS, sign-off
