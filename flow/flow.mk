@@ -4,6 +4,11 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_THREADS ?= 8
+# the stock flow's folder, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
+$(error FLOW_HOME ($(FLOW_HOME)) holds no flow Makefile)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
