@@ -6,6 +6,7 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_THREADS ?= 8
 # the stock flow's folder, where the environment does not name it
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
 $(error FLOW_HOME ($(FLOW_HOME)) holds no flow Makefile)
 endif
