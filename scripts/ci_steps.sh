@@ -14,6 +14,13 @@ pending() {
   [ -f signoff/pending ] && grep -Eq "^$1([_[:space:]])" signoff/pending
 }
 
+# a listed miss counts only where the check ran to its own verdict (a line
+# ending ": FAIL", or the floorplan check's count of failed items); a check
+# that stopped before it (a crash, a missing input) fails the run
+judged() {
+  grep -Eq ': FAIL$|^floorplan check: [0-9]+ passed, [1-9][0-9]* failed$' "build/ci/$1.log"
+}
+
 step() {
   local name=$1
   shift
@@ -23,7 +30,7 @@ step() {
     passed=$((passed + 1))
     echo "   passed in $((SECONDS - start)) s"
     grep -h "^SIGNOFF\|floorplan check:\|route check:\|scan shift\|reset x\|: PASS\|Verdict" "build/ci/$name.log" | tail -n 2 | sed 's/^/   /'
-  elif pending "$name"; then
+  elif pending "$name" && judged "$name"; then
     listed+=("$name")
     echo "   failed, listed in signoff/pending:"
     grep -E "^$name([_[:space:]])" signoff/pending | cut -c1-160 | sed 's/^/     /'
@@ -31,6 +38,9 @@ step() {
   else
     failed=$((failed + 1))
     missed+=("$name")
+    if pending "$name"; then
+      echo "   listed in signoff/pending, but the check reached no verdict of its own"
+    fi
     echo "   FAILED after $((SECONDS - start)) s, last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
   fi
