@@ -76,8 +76,6 @@ module intake
   logic order_accept;
   logic order_head_valid;
   order_t order_head;
-  logic order_spare_valid;
-  order_t order_spare;
   logic order_spare_valid_next;
   logic order_head_pop;
   logic [1:0] slot_valid;
@@ -92,19 +90,18 @@ module intake
   logic [1:0] head_op;
   logic [2:0] head_part;
   logic [2:0] head_lane;
-  logic [127:0] head_payload;
-  logic head_insert;
-  logic parity_bad;
-  logic [15:0] head_offset;
-  logic [16:0] head_magnitude;
   logic [3:0] head_reason;
   logic head_rejected;
 
-  logic [127:0] spare_payload;
-  logic [15:0] spare_offset;
-  logic [16:0] spare_magnitude;
-  logic spare_passes;
-  logic [16:0] bound_head;
+  logic [127:0] slot_payload [2];
+  logic [15:0] slot_offset [2];
+  logic [16:0] slot_magnitude [2];
+  logic [3:0] slot_reason [2];
+  logic [1:0] slot_passes;
+  logic [1:0] slot_above_bound;
+  logic [1:0] slot_above_other;
+  logic head_raises;
+  logic spare_raises;
   logic [16:0] bound_next;
 
   logic ref_accept;
@@ -185,8 +182,6 @@ module intake
   assign order_accept = ord_valid && ord_ready;
   assign order_head_valid = slot_valid[read_slot];
   assign order_head = slot[read_slot];
-  assign order_spare_valid = slot_valid[!read_slot];
-  assign order_spare = slot[!read_slot];
   assign slots_used_next = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, order_accept} - {1'b0, order_head_pop};
   assign order_spare_valid_next = slots_used_next == 2'd2;
 
@@ -225,49 +220,51 @@ module intake
 
   assign ord_ready = ord_open && port_rst_n;
 
-  // record checks
+  // Record checks, made on both skid slots side by side. read_slot only
+  // selects their results, so it does not lead the parity trees and the
+  // compares of the offset (the head's check and the spare's INSERT check
+  // are the same test on the two slots).
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_payload[i] = slot[i].data[127:0];
+      slot_offset[i] = slot_payload[i][F_OFFSET+16:F_OFFSET+1];
+      slot_magnitude[i] = slot_offset[i][15] ? 17'd0 - {1'b1, slot_offset[i]} : {1'b0, slot_offset[i]};
+      if (slot[i].data[135:134] == OP_SCAN) begin
+        slot_reason[i] = REJ_OPCODE;
+      end else if (slot[i].data[130:128] >= 3'(LANES)) begin
+        slot_reason[i] = REJ_LANE;
+      end else if (slot[i].data[135:134] == OP_INSERT && ((^slot_payload[i][63:0]) || (^slot_payload[i][127:64]))) begin
+        slot_reason[i] = REJ_PARITY;
+      end else if (slot[i].data[135:134] == OP_INSERT && slot_payload[i][F_RESERVED+3:F_RESERVED+1] != 3'd0) begin
+        slot_reason[i] = REJ_RESERVED;
+      end else if (slot[i].data[135:134] == OP_INSERT && slot_payload[i][F_PEG+2:F_PEG+1] == 2'd3) begin
+        slot_reason[i] = REJ_PEG;
+      end else if (slot[i].data[135:134] == OP_INSERT && slot_magnitude[i] > max_offset) begin
+        slot_reason[i] = REJ_OFFSET;
+      end else begin
+        slot_reason[i] = 4'd0;
+      end
+      slot_passes[i] = slot_valid[i] && slot[i].data[135:134] == OP_INSERT && slot_reason[i] == 4'd0;
+      slot_above_bound[i] = slot_magnitude[i] > offset_bound;
+    end
+    slot_above_other[0] = slot_magnitude[0] > slot_magnitude[1];
+    slot_above_other[1] = slot_magnitude[1] > slot_magnitude[0];
+  end
+
   assign head_op = order_head.data[135:134];
   assign head_part = order_head.data[133:131];
   assign head_lane = order_head.data[130:128];
-  assign head_payload = order_head.data[127:0];
-  assign head_insert = head_op == OP_INSERT;
-  assign parity_bad = (^head_payload[63:0]) || (^head_payload[127:64]);
-  assign head_offset = head_payload[F_OFFSET+16:F_OFFSET+1];
-  assign head_magnitude = head_offset[15] ? 17'd0 - {1'b1, head_offset} : {1'b0, head_offset};
-
-  always_comb begin
-    if (head_op == OP_SCAN) begin
-      head_reason = REJ_OPCODE;
-    end else if (head_lane >= 3'(LANES)) begin
-      head_reason = REJ_LANE;
-    end else if (head_insert && parity_bad) begin
-      head_reason = REJ_PARITY;
-    end else if (head_insert && head_payload[F_RESERVED+3:F_RESERVED+1] != 3'd0) begin
-      head_reason = REJ_RESERVED;
-    end else if (head_insert && head_payload[F_PEG+2:F_PEG+1] == 2'd3) begin
-      head_reason = REJ_PEG;
-    end else if (head_insert && head_magnitude > max_offset) begin
-      head_reason = REJ_OFFSET;
-    end else begin
-      head_reason = 4'd0;
-    end
-  end
-
+  assign head_reason = slot_reason[read_slot];
   assign head_rejected = head_reason != 4'd0;
 
   // W counts an INSERT from the cycle after it is accepted, in either skid
   // slot, because a reference queued ahead of it can hold the skid full for
-  // longer than the 12 cycles that a query may see the old W.
-  assign spare_payload = order_spare.data[127:0];
-  assign spare_offset = spare_payload[F_OFFSET+16:F_OFFSET+1];
-  assign spare_magnitude = spare_offset[15] ? 17'd0 - {1'b1, spare_offset} : {1'b0, spare_offset};
-  assign spare_passes = order_spare_valid && order_spare.data[135:134] == OP_INSERT && order_spare.data[130:128] < 3'(LANES)
-                        && !((^spare_payload[63:0]) || (^spare_payload[127:64]))
-                        && spare_payload[F_RESERVED+3:F_RESERVED+1] == 3'd0 && spare_payload[F_PEG+2:F_PEG+1] != 2'd3
-                        && spare_magnitude <= max_offset;
-  assign bound_head = order_head_valid && head_insert && !head_rejected && head_magnitude > offset_bound ? head_magnitude
-                                                                                                         : offset_bound;
-  assign bound_next = spare_passes && spare_magnitude > bound_head ? spare_magnitude : bound_head;
+  // longer than the 12 cycles that a query may see the old W. The bound
+  // takes the larger of itself, the head's and the spare's magnitude, each
+  // of the two only if it passes its checks.
+  assign head_raises = slot_passes[read_slot] && slot_above_bound[read_slot];
+  assign spare_raises = slot_passes[!read_slot] && (head_raises ? slot_above_other[!read_slot] : slot_above_bound[!read_slot]);
+  assign bound_next = spare_raises ? slot_magnitude[!read_slot] : head_raises ? slot_magnitude[read_slot] : offset_bound;
   assign order_head_pop = order_head_valid && (head_rejected || !checked_valid || order_send);
 
   // rejections reach the status registers a cycle later, so that the error
@@ -468,13 +465,13 @@ module intake
     end
   end
 
+  // the head and the spare are the two skid slots, taken in slot order
   always_comb begin
     order_ahead = 1'b0;
-    if (order_head_valid && !epoch_after(order_head.epoch, head_epoch)) begin
-      order_ahead = 1'b1;
-    end
-    if (order_spare_valid && !epoch_after(order_spare.epoch, head_epoch)) begin
-      order_ahead = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      if (slot_valid[i] && !epoch_after(slot[i].epoch, head_epoch)) begin
+        order_ahead = 1'b1;
+      end
     end
     if (checked_valid && !epoch_after(checked.epoch, head_epoch)) begin
       order_ahead = 1'b1;
@@ -528,8 +525,8 @@ module intake
   // wake requests
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      order_wake[p] = (order_head_valid && order_head.data[133:131] == 3'(p))
-                   || (order_spare_valid && order_spare.data[133:131] == 3'(p))
+      order_wake[p] = (slot_valid[0] && slot[0].data[133:131] == 3'(p))
+                   || (slot_valid[1] && slot[1].data[133:131] == 3'(p))
                    || (checked_valid && checked.data[133:131] == 3'(p));
     end
   end
