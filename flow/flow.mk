@@ -112,7 +112,12 @@ $(PART_NETLIST): $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK)
 # The requeue output's registers load on rq_ready, which comes late from the
 # east port; on multiplexers it meets the registers' data pins and not the
 # earlier enable of a clock gate (sign-off setup, rq_ready to clock gates).
-TOP_UNGATED := u_requeue.out_data* u_requeue.spare_data* u_requeue.next_stamp* u_requeue.requeue_count*
+# The hazard table's places and answer identifiers load on a release, which
+# follows a scan's retirement from the requeue unit at the east end of the
+# spine; on multiplexers that meets the data pins too (setup into their
+# gates' enables, -55.4 ps in the run top-f-tree4-g).
+TOP_UNGATED := u_requeue.out_data* u_requeue.spare_data* u_requeue.next_stamp* u_requeue.requeue_count* \
+	u_hazard.place_id* u_hazard.answer_id*
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(MEMORY_MK) $(PART_ABSTRACT_LIB)
 	$(call SYNTHESIZE,pre_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC),pre_part,$(PART_ABSTRACT_LIB),$(TOP_UNGATED))
 
