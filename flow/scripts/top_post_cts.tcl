@@ -1,7 +1,14 @@
 # cfg_clk is balanced against core_clk where the two clocks meet: its root
 # gets a buffer chain at the port until the mean arrival at the cfg_clk
-# registers is that at the top's own core_clk registers
+# registers is that at the top's own core_clk registers.
+# The platform's estimate of clock wires (51 ohm/um) read the long core_clk
+# trunk about 48 ps late against the routed top, and the chain of buffers at
+# the cfg_clk port hardly at all, so cfg_clk came out 20 to 51 ps after
+# core_clk once routed (runs top-e and top-f-tree4-g). The balance
+# is therefore read with the clock wires of M5, where the trunk mostly runs,
+# and the platform's estimate is restored after it.
 set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 proc mean_arrival {clock} {
@@ -37,6 +44,8 @@ while {$added < 40} {
 }
 puts [format "top_post_cts: %d delay buffers on cfg_clk, mean arrival core_clk %.1f ps, cfg_clk %.1f ps" \
   $added [mean_arrival core_clk] [mean_arrival cfg_clk]]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 detailed_placement
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
