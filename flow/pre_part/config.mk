@@ -25,8 +25,8 @@ export MAX_ROUTING_LAYER = M6
 
 # macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_macros.tcl
-export MACRO_ROWS_HALO_X = 4
-export MACRO_ROWS_HALO_Y = 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
 
