@@ -56,7 +56,14 @@ source $::env(FLOW_SCRIPTS)/post_cts.tcl
 # sign-off. Each leaf net gets one delay buffer for those of its registers
 # that capture from the ref_ and ord_ inputs with under 25 ps of setup slack
 # here, where the constraints are read behind the tree, and that the tree
-# clocks before the mean, so that none is pushed past the port skew limit.
+# clocks at least 10 ps before the mean, so that none is pushed past the port
+# skew limit. A delay buffer adds about 30 ps at SS once routed, and
+# registers that the estimate put just before the mean had come out up to
+# 40.6 ps after it, over the limit of 35.7 ps (run top-f-closeA). Slacks and
+# arrivals are read here with the clock wires of M5, as above, and the
+# platform's estimate is restored after the step.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set queue {}
 foreach port [$block getBTerms] {
   if {[regexp {^(ref|ord)_(valid|data)} [$port getName]] && [$port getIoType] eq "INPUT"} {
@@ -95,7 +102,7 @@ foreach name [dict keys $captures] {
   set slack [get_property $data slack_max]
   if {$slack eq "" || $slack >= 25.0} continue
   set arrival [get_property $clock arrival_max_rise]
-  if {$arrival eq "" || $arrival >= $core_mean} continue
+  if {$arrival eq "" || $arrival >= $core_mean - 10.0} continue
   dict lappend leaves [get_full_name [get_nets -of_objects $clock]] $clock
 }
 set delayed 0
@@ -105,8 +112,9 @@ dict for {net pins} $leaves {
 }
 puts [format "top_post_cts: %d of %d port registers on %d leaf nets delayed, mean arrival core_clk %.1f ps" \
   $delayed [dict size $captures] [dict size $leaves] $core_mean]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 if {$delayed > 0} {
-  estimate_parasitics -placement
   detailed_placement
 }
 
