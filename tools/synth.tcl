@@ -45,6 +45,13 @@ if {[llength $ungated] > 0} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The share of the period that paths are built for (set_layout_estimate aim,
+# 1 by default, which leaves the layout no margin). SYNTH_AIM sets it for a
+# level whose layout reads its paths tens of ps apart from run to run.
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 # Port budgets count from the registers' mean clock arrival, so the estimate
 # of the tree must not move ports against registers.
 set_clock_latency 0 [all_clocks]

@@ -5,8 +5,13 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # $(call SYNTHESIZE,top,output folder,sources,constraints,black boxes,their views,ungated registers)
 # reads SLOW_LIBS (macros last), CELL_LEFS, TECH_LEF, PLATFORM_DIR and FLOW_THREADS
+# The top's paths are built for 95% of the period: its own paths had read from
+# -102 to +9 ps at SS over runs that differed little, with gatesyn's default
+# aim of the whole period.
+SYNTH_AIM_pre_top := 0.95
 SYNTHESIZE = mkdir -p $(2) && \
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_UNGATED='$(7)' \
+	SYNTH_AIM='$(SYNTH_AIM_$(1))' \
 	SYNTH_LIBS='$(SLOW_LIBS) $(6)' SYNTH_LEFS='$(CELL_LEFS)' TECH_LEF='$(TECH_LEF)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	$(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1
