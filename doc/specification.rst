@@ -737,6 +737,16 @@ Core registers are read directly, because the clocks are synchronous.
 A write to a core register is passed to the core as a toggled request with
 address and data and acknowledged, and the write response follows the
 acknowledge.
+The intake reads ``MAX_OFFSET`` through a ``core_clk`` register of its
+own that loads it every cycle, so that the path from the register in
+``cfg_regs``, at the spine's center, ends at a register beside the
+intake and not in its record checks, where it had missed setup at SS by
+up to 52.0 ps (run top-f-closeA-c).
+``MAX_OFFSET`` changes at the ``cfg_clk`` edge that raises
+``axi_bvalid``, and the copy follows at the next ``core_clk`` edge, one
+``core_clk`` cycle before the response can complete at the next
+``cfg_clk`` edge, so the rule for a write of ``MAX_OFFSET`` and ops in
+flight in the interface document still holds.
 
 
 Resets
@@ -1032,6 +1042,19 @@ Utilization is the standard-cell area over the core area less the macro
 stacks and their halos.
 The outline is fixed at RTL freeze, and it was set again at four lanes.
 
+The deferred read phase, an RTL change after the freeze, added 548 flops
+and 4,167 cells a partition inside this outline, and the start
+utilization rose to 66.5% (build of ``4299ceb``).
+The outline stays, and the rows' halo around the macro stacks was
+narrowed from 4 to 2 um instead.
+The halo keeps rows, and so cells, off a band along each macro edge;
+at 2 um that band along the pin edge still spans about 55 M3 tracks
+for the wires that leave the macros' M4 pins.
+The free area grows from 13,183 to about 14,050 um2, and the start
+utilization falls to 62.5% (run part-f-margin, ``make utilization``).
+The derivation above keeps the 4 um of the freeze, so it reads the
+outline that was frozen, not the area that the placer now has.
+
 Top
 ---
 
@@ -1114,6 +1137,13 @@ the mean arrival at its registers is within 15 ps of that at the top's
 own ``core_clk`` registers, because the shorter ``cfg_clk`` tree would
 otherwise arrive about 400 ps early and take that from every path between
 the clocks.
+The two means are read there with the clock wires on M5, where the trunk
+mostly runs.
+The platform's estimate of clock wires is about 2.7 times as resistive,
+and it read the long ``core_clk`` trunk late but the short chain at the
+``cfg_clk`` port hardly at all, so that ``cfg_clk`` came out 20 to 51 ps
+after ``core_clk`` once routed (runs top-e and top-f-tree4-g) and took
+that from the paths from ``cfg_regs`` into ``core_regs``.
 
 Inside a partition a root clock gate at the clock pin closes the whole
 partition when it is idle.
@@ -1147,6 +1177,11 @@ gate's early clock: the downlink's input skid in the partition, the
 order, reference and query registers of the top, which run on the free
 clock and load the port while they are empty, and the requeue unit's
 output, stamp and count registers, which load on ``rq_ready``.
+The hazard table's places and answer identifiers keep their multiplexers
+for the same reason: they load on a release, which follows a scan's
+retirement in the requeue unit at the east end of the spine, and
+through their gates' early enables those paths missed setup by up to
+55.4 ps (run top-f-tree4-g).
 
 The record macros leave the tree while it is built and are then tapped
 from the lane's register tree one stage above the leaf net nearest each

@@ -92,6 +92,7 @@ module intake
   logic [2:0] head_lane;
   logic [3:0] head_reason;
   logic head_rejected;
+  logic [16:0] max_offset_held;
 
   logic [127:0] slot_payload [2];
   logic [15:0] slot_offset [2];
@@ -220,6 +221,15 @@ module intake
 
   assign ord_ready = ord_open && port_rst_n;
 
+  // MAX_OFFSET is read from a core_clk register of the intake's own, loaded
+  // every cycle, so that the path from the cfg_clk register at the spine's
+  // center ends at a register and not in the checks below. A write then
+  // applies one core cycle later, well before the write response, so an op
+  // accepted after the response is still checked against the new value.
+  always_ff @(posedge clk) begin
+    max_offset_held <= max_offset;
+  end
+
   // Record checks, made on both skid slots side by side. read_slot only
   // selects their results, so it does not lead the parity trees and the
   // compares of the offset (the head's check and the spare's INSERT check
@@ -239,7 +249,7 @@ module intake
         slot_reason[i] = REJ_RESERVED;
       end else if (slot[i].data[135:134] == OP_INSERT && slot_payload[i][F_PEG+2:F_PEG+1] == 2'd3) begin
         slot_reason[i] = REJ_PEG;
-      end else if (slot[i].data[135:134] == OP_INSERT && slot_magnitude[i] > max_offset) begin
+      end else if (slot[i].data[135:134] == OP_INSERT && slot_magnitude[i] > max_offset_held) begin
         slot_reason[i] = REJ_OFFSET;
       end else begin
         slot_reason[i] = 4'd0;
