@@ -64,5 +64,13 @@ PY
   echo "threads: ${EQUIV_THREADS:-8}"
 } > "$out/job.yaml"
 
+# the check's own verdict line; a run with no answer gives none and fails
 cd "$out"
-eqcheck --config job.yaml > eqcheck.log 2>&1
+status=0
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+case $status in
+  0) echo "equivalence of $top: proved: PASS" ;;
+  1) echo "equivalence of $top: a difference was reported, see $out/eqcheck.log: FAIL" ;;
+  *) echo "equivalence of $top: no answer (exit $status), see $out/eqcheck.log" ;;
+esac
+exit $status
