@@ -134,14 +134,17 @@ part-skew:
 	@grep '^part-skew:' $(PART_SKEW_DIR)/part_skew.log
 
 # A copy of the partition's parasitics in which the clock net of the leaf
-# buffer with the largest fanout has a thousand times its resistance must
-# fail, with the partition's skew at least 50 ps above that of the layout as
-# built.
+# buffer or leaf clock gate with the largest fanout has a thousand times its
+# resistance must fail, with the partition's skew at least 50 ps above that
+# of the layout as built. The tree built level by level has no buffers at
+# its leaves, only clock gates; nets with escaped names are left out.
 SKEW_FAULT_DIR := $(ANALYSIS_DIR)/skew-fault
 SKEW_FAULT_NET = { line = $$0; \
 		while (match(line, /\([^()]*\)/)) { pins[substr(line, RSTART + 1, RLENGTH - 2)]++; line = substr(line, RSTART + RLENGTH) } } \
 	/^ *BUF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ clkbuf_/ { buffer = $$2 } \
 	buffer != "" && match($$0, /\.Y\([^()]*\)/) { output[buffer] = substr($$0, RSTART + 3, RLENGTH - 4); buffer = "" } \
+	/^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { gate = $$2 } \
+	gate != "" && match($$0, /\.GCLK\([^()]*\)/) { net = substr($$0, RSTART + 6, RLENGTH - 7); if (net !~ /^\\/) output[gate] = net; gate = "" } \
 	END { for (name in output) if (pins[output[name]] > most) { most = pins[output[name]]; chosen = output[name] } print chosen }
 SKEW_FAULT_RESISTANCE = NR == FNR { if ($$2 == net) id = $$1; next } \
 	$$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \

@@ -354,6 +354,8 @@ ADDED = [
     (r'clk_trunk_\w+|clk_column_\d+', 'clock tree', 'top trunk drivers', r'BUF'),
     (r'cfg_clk_delay\d*', 'clock tree', 'cfg_clk delay buffers', r'BUF'),
     (r'port_clock_delay\d*', 'clock tree', 'port register delay buffers', r'BUF'),
+    (r'clock_feeder|clock_trunk(_\d+)*', 'clock tree', 'partition trunk buffers', r'BUF'),
+    (r'clock_free_\d+', 'clock tree', 'free register delay buffers', r'BUF'),
     (r'hold\d+', 'hold buffers', 'hold buffers', r'BUF|INV'),
     (r'rebuffer\d+', 'other repair', 'rebuffer', r'BUF|INV|CKINV'),
     (r'load_slew\d+|max_length\d+', 'other repair', 'slew, load and length buffers', r'BUF|INV'),
@@ -493,6 +495,10 @@ def classify(components, synthesized, partitions):
             kind = detail = 'logic from synthesis'
         elif master.startswith('TIE'):
             kind, detail = 'other repair', 'tie copies'
+        elif master.startswith('ICG') and re.match(r'(.+)_\d+$', name) \
+                and re.match(r'(.+)_\d+$', name).group(1) in synthesized:
+            # the partition tree's copies of a synthesized clock gate
+            kind, detail = 'clock tree', 'clock gate copies'
         else:
             for pattern, added_kind, added_detail, masters in ADDED:
                 if pattern.match(name) and masters.match(master):
