@@ -878,6 +878,10 @@
     record = make_record(2, 1'b1);
     record.offset = 16'(-100);
     expect_rejection(insert_op(2, 1, record), 0, "offset -100 accepted");
+    // Only an INSERT that passes the top's checks raises OFFSET_BOUND: the
+    // rejected offsets of 32768 and 101 above, which went through both skid
+    // slots, must have left it at what the accepted INSERTs raised it to.
+    expect_register(R_OFFSET_BOUND, {15'd0, offset_bound}, "W after rejected large offsets");
     axi_write(R_MAX_OFFSET, 32'd32767);
     max_offset = 17'd32767;
     wait_cycles(4);
