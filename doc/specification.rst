@@ -1125,11 +1125,12 @@ The tree builder then builds each column's tree below its driver, holding
 skew to 30 ps, and balances the partitions' clock pins against the top's
 registers with the partitions' own insertion delay from their timing
 views.
-The top's ``core_clk`` registers are clocked 643.9 ps after the port at
-the slow corner on average (sign-off of the build of ``4299ceb``), and the
-partitions' flops 563.5 ps after it (``make skew`` on the same build), so
-the two means lie 80 to 87 ps apart against the 30 ps that the trunk is to
-hold, a listed miss.
+The top's ``core_clk`` registers are clocked 547.5 ps after the port at
+the slow corner on average, and the partitions' flops 538.9 ps after it
+(``make skew``, runs part-f-closeA and top-f-closeA-d), so the two means
+lie 8.6 ps apart, within the 30 ps that the trunk is to hold.
+On the tree builder's partition tree they had lain 87.1 ps apart (build
+of ``4299ceb``).
 
 ``cfg_clk`` meets ``core_clk`` at ``cfg_regs`` and ``core_regs``.
 After the tree is built, buffers are added at the ``cfg_clk`` root until
@@ -1147,6 +1148,14 @@ that from the paths from ``cfg_regs`` into ``core_regs``.
 
 Inside a partition a root clock gate at the clock pin closes the whole
 partition when it is idle.
+The partition's tree is built level by level before the tree step
+(``flow/scripts/part_clock.tcl``), which then adds nothing: below the
+root gate a trunk of ``BUFx16f`` buffers, branch gates (copies of the
+lane, merge and group gates, of the ``ICG...DC`` sizes) over four to
+eight leaf gates each within 80 um, and leaf gates over four to eight
+registers each within 20 um, each gate at the center of its loads and
+sized so that the levels' arrivals meet at SS and FF.
+Every register therefore sits behind the same number of stages.
 The root gate, its enable register and the reset register are placed at
 the clock pin before the tree is built.
 Its enable is registered beside it from ``dn_wake`` and the partition's own
@@ -1183,9 +1192,7 @@ retirement in the requeue unit at the east end of the spine, and
 through their gates' early enables those paths missed setup by up to
 55.4 ps (run top-f-tree4-g).
 
-The record macros leave the tree while it is built and are then tapped
-from the lane's register tree one stage above the leaf net nearest each
-macro, so that they are clocked ahead of the lane's registers.
+The record macros are clocked ahead of their lane's registers.
 The offset is the lead of the macro's clock on the mean arrival at its
 lane's flops at SS.
 It is derived from the three kinds of path at the macro, whose view
@@ -1218,11 +1225,12 @@ to the read path, which does not need it, and to the inputs' hold.
 The offset is therefore set as large as the input setup allows once the
 10 ps to which each macro is placed is taken off the smaller bound, so it
 is 35 ps, and every macro must lie within 10 ps of it.
-On the tree builder's partition tree of this release, with each macro
-tapped one stage above the leaf net nearest it, the leads spread from
--53.8 to +56.5 ps, which misses that target.
-A tree built level by level, with each macro on a copy of its lane gate
-at the branch level, gave 34.4 to 36.8 ps (runs/part_clock_tree_trial.rst).
+Each macro hangs on a copy of its lane gate at the branch level, sized
+for the 35 ps lead, and the leads lie from 33.6 to 36.1 ps at SS (13.3 to
+14.5 ps at FF; ``make skew``, run part-f-closeA).
+On the tree builder's tree, with each macro tapped one stage above the
+leaf net nearest it, they had spread from -53.8 to +56.5 ps
+(runs/part_clock_tree_trial.rst).
 Skew targets are 60 ps among a partition's flops and 120 ps across the
 hierarchy, measured from flat timing, with the macro clock offsets
 reported beside them.
@@ -1472,9 +1480,9 @@ in which a freed place counted only from the next cycle.
 Sizes by unit and by kind
 -------------------------
 
-The figures below come from the build of commit ``4299ceb`` (the deferred
-read phase, the tree builder's partition tree, the top's port register
-delay buffers, ``OFFSET_BOUND`` counted from the skid): the
+The figures below come from the build of commit ``da03f28`` (runs
+part-f-closeA and top-f-closeA-d: the level-by-level partition tree, the
+partition's 2 um halo and the top's margin by design): the
 synthesized netlists of both levels, the placed DEFs written from their
 placement databases (``make place-part place-top``) and the routed DEFs,
 the top's after its timing ECO.
@@ -1487,7 +1495,7 @@ Each unit is synthesized alone with its level's synthesis settings and a
 constraint that gives its ports the whole period of its clock.
 A unit synthesized alone loses the optimisation across its boundary, so
 the sum of the units differs from the flat synthesis of the level.
-At ``pre_top`` the units add up to 39,929 cells against 39,156 flat.
+At ``pre_top`` the units add up to 39,807 cells against 38,851 flat.
 The root merge node keeps 525 flops alone against 460 in the top, where
 its bound register (33 flops) has no load and 32 bits of its item
 register are dropped too.
@@ -1508,7 +1516,9 @@ on any instance that it cannot place in one:
   and the output buffers that the chain stitch places are in neither
   placed DEF.
 * clock tree, the tree's buffers and clones, the top's trunk drivers and
-  the ``cfg_clk`` delay buffers.
+  the ``cfg_clk`` delay buffers, and in the partition the trunk buffers,
+  the copies of its clock gates and the free registers' delay buffers of
+  the tree built level by level.
 * hold buffers, at whatever input their chain ends.
 * other repair, the repair's buffers (rebuffer, slew, load and length),
   the port buffers, remapped logic and copies of tie cells.
@@ -1677,9 +1687,9 @@ Synthesized cells of pre_top by unit
      - 0
    * - ``u_intake`` (intake)
      - 1
-     - 5,941
-     - 2,313
-     - 2,313
+     - 5,801
+     - 2,330
+     - 2,330
      - 0
    * - ``u_broadcast`` (broadcast)
      - 1
@@ -1701,7 +1711,7 @@ Synthesized cells of pre_top by unit
      - 0
    * - ``u_hazard`` (hazard)
      - 1
-     - 2,312
+     - 2,330
      - 811
      - 811
      - 0
@@ -1725,15 +1735,15 @@ Synthesized cells of pre_top by unit
      - 0
    * - sum of the syntheses above
      -
-     - 39,929
-     - 13,774
-     - 13,742
+     - 39,807
+     - 13,791
+     - 13,759
      - 0
    * - flat synthesis of pre_top
      -
-     - 39,156
+     - 38,851
      -
-     - 13,742
+     - 13,759
      - 0
 
 Synthesized cells of top_merge by unit
@@ -1847,8 +1857,8 @@ Synthesized cells of the engine by unit
      - 0
    * - pre_top: ``u_intake`` (intake)
      - 1
-     - 5,941
-     - 2,313
+     - 5,801
+     - 2,330
      - 0
    * - pre_top: ``u_broadcast`` (broadcast)
      - 1
@@ -1867,7 +1877,7 @@ Synthesized cells of the engine by unit
      - 0
    * - pre_top: ``u_hazard`` (hazard)
      - 1
-     - 2,312
+     - 2,330
      - 811
      - 0
    * - pre_top: ``u_core_regs`` (core_regs)
@@ -1887,13 +1897,13 @@ Synthesized cells of the engine by unit
      - 0
    * - sum of the syntheses of units
      -
-     - 449,505
-     - 116,726
+     - 449,383
+     - 116,743
      - 64
    * - flat syntheses of the levels
      -
-     - 450,340
-     - 116,726
+     - 450,035
+     - 116,743
      - 64
 
 Placed instances by kind
@@ -1910,12 +1920,12 @@ Placed instances by kind
      - engine placed
      - engine routed
    * - logic from synthesis
-     - 50,970
-     - 49,634
-     - 38,849
-     - 38,419
-     - 446,609
-     - 435,491
+     - 50,966
+     - 50,030
+     - 38,440
+     - 37,911
+     - 446,168
+     - 438,151
    * - scan
      - 0
      - 0
@@ -1925,39 +1935,39 @@ Placed instances by kind
      - 0
    * - clock tree
      - 0
-     - 1,948
+     - 723
      - 0
-     - 2,566
+     - 2,894
      - 0
-     - 18,150
+     - 8,678
    * - hold buffers
+     - 10
+     - 5,145
      - 0
-     - 4,628
-     - 0
-     - 30,277
-     - 0
-     - 67,301
+     - 28,015
+     - 80
+     - 69,175
    * - other repair
-     - 3,083
-     - 5,311
-     - 5,266
-     - 11,140
-     - 29,930
-     - 53,628
+     - 3,216
+     - 5,651
+     - 5,240
+     - 11,361
+     - 30,968
+     - 56,569
    * - taps
-     - 2,531
-     - 2,531
+     - 2,532
+     - 2,532
      - 2,201
      - 2,201
-     - 22,449
-     - 22,449
+     - 22,457
+     - 22,457
    * - fill and decap
      - 0
-     - 44,827
+     - 48,601
      - 0
-     - 81,032
+     - 82,755
      - 0
-     - 439,648
+     - 471,563
    * - macros
      - 8
      - 8
@@ -1973,26 +1983,26 @@ Placed instances by kind
      - 0
      - 0
    * - placed instances
-     - 56,592
-     - 108,887
-     - 46,324
-     - 165,643
-     - 499,052
-     - 1,036,731
+     - 56,732
+     - 112,690
+     - 45,889
+     - 165,145
+     - 499,737
+     - 1,066,657
    * - without taps, fill and decap
-     - 54,061
-     - 61,529
-     - 44,123
-     - 82,410
-     - 476,603
-     - 574,634
+     - 54,200
+     - 61,557
+     - 43,688
+     - 80,189
+     - 477,280
+     - 572,637
    * - synthesized cells taken out by the flow
-     - 428
-     - 1,764
-     - 307
-     - 737
-     - 3,731
-     - 14,849
+     - 432
+     - 1,368
+     - 411
+     - 940
+     - 3,867
+     - 11,884
 
 Instances added by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2011,16 +2021,30 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 9
-     - 0
-     - 9
-   * - clock tree: port register delay buffers
-     - 0
-     - 0
-     - 0
      - 10
      - 0
      - 10
+   * - clock tree: clock gate copies
+     - 0
+     - 621
+     - 0
+     - 0
+     - 0
+     - 4,968
+   * - clock tree: free register delay buffers
+     - 0
+     - 16
+     - 0
+     - 0
+     - 0
+     - 128
+   * - clock tree: partition trunk buffers
+     - 0
+     - 86
+     - 0
+     - 0
+     - 0
+     - 688
    * - clock tree: top trunk drivers
      - 0
      - 0
@@ -2030,67 +2054,67 @@ Instances added by the flow
      - 7
    * - clock tree: tree buffers
      - 0
-     - 1,948
      - 0
-     - 2,537
      - 0
-     - 18,121
+     - 2,875
+     - 0
+     - 2,875
    * - clock tree: tree clones
      - 0
      - 0
      - 0
-     - 3
+     - 2
      - 0
-     - 3
+     - 2
    * - other repair: port buffers
      - 371
      - 371
-     - 592
-     - 597
-     - 3,560
-     - 3,565
+     - 965
+     - 885
+     - 3,933
+     - 3,853
    * - other repair: rebuffer
-     - 2,688
-     - 2,979
-     - 4,102
-     - 3,979
-     - 25,606
-     - 27,811
+     - 2,820
+     - 3,904
+     - 3,283
+     - 3,288
+     - 25,843
+     - 34,520
    * - other repair: remapped logic
      - 0
-     - 1,937
-     - 344
-     - 1,031
-     - 344
-     - 16,527
+     - 1,314
+     - 587
+     - 1,471
+     - 587
+     - 11,983
    * - other repair: slew, load and length buffers
-     - 5
-     - 5
-     - 219
-     - 5,524
-     - 259
-     - 5,564
+     - 6
+     - 43
+     - 395
+     - 5,707
+     - 443
+     - 6,051
    * - other repair: tie copies
      - 19
      - 19
-     - 9
-     - 9
-     - 161
-     - 161
+     - 10
+     - 10
+     - 162
+     - 162
    * - fill and decap: DECAP
      - 0
-     - 19,817
+     - 22,648
      - 0
-     - 53,290
+     - 54,230
      - 0
-     - 211,826
+     - 235,414
    * - fill and decap: FILLER
      - 0
-     - 25,010
+     - 25,953
      - 0
-     - 27,742
+     - 28,525
      - 0
-     - 227,822
+     - 236,149
 
 Hold buffers by the input at the end of their chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2107,32 +2131,32 @@ Hold buffers by the input at the end of their chain
      - engine routed
    * - scan inputs
      - 0
-     - 2,455
+     - 3,205
      - 0
-     - 11,906
+     - 11,709
      - 0
-     - 31,546
+     - 37,349
    * - register data inputs
      - 0
-     - 306
+     - 669
      - 0
-     - 11,380
+     - 13,304
      - 0
-     - 13,828
+     - 18,656
    * - clock gate enables
      - 0
      - 0
      - 0
-     - 5
      - 0
-     - 5
+     - 0
+     - 0
    * - macro inputs
+     - 4
+     - 18
      - 0
-     - 265
      - 0
-     - 0
-     - 0
-     - 2,120
+     - 32
+     - 144
    * - partition inputs
      - 0
      - 0
@@ -2142,18 +2166,18 @@ Hold buffers by the input at the end of their chain
      - 0
    * - output ports
      - 0
+     - 76
      - 0
+     - 28
      - 0
-     - 77
-     - 0
-     - 77
+     - 636
    * - logic inputs
+     - 6
+     - 1,177
      - 0
-     - 1,602
-     - 0
-     - 6,909
-     - 0
-     - 19,725
+     - 2,974
+     - 48
+     - 12,390
 
 
 Planned size against the build
@@ -2169,7 +2193,7 @@ The build is larger at every step.
 
    * - item
      - planned
-     - build of ``4299ceb``
+     - build of ``da03f28``
      - cause
    * - synthesized cells, ``pre_part``
      - 36,000
@@ -2182,29 +2206,29 @@ The build is larger at every step.
        1,000 cells a lane.
    * - synthesized cells, ``pre_top``
      - 35,000
-     - 39,156 and 8 partitions, 13,742 flops
+     - 38,851 and 8 partitions, 13,759 flops
      - The merge tree takes 18,274 cells alone and the broadcast to the
        partitions about 9,800.
    * - synthesized cells, engine
      - 323,000
-     - 450,340 and 64 macros, 116,726 flops
+     - 450,035 and 64 macros, 116,743 flops
      - the two rows above
    * - placed instances, engine, without taps
      - about 320,000
-     - 476,603
-     - Placement takes out 3,731 synthesized cells and adds 29,930 of
-       other repair, of which 25,606 are rebuffers.
+     - 477,280
+     - Placement takes out 3,867 synthesized cells and adds 30,968 of
+       other repair, of which 25,843 are rebuffers.
    * - routed instances, engine, without taps, fill and decap
      -
-     - 574,634
-     - Hold buffers add 67,301, of which 31,546 end at scan inputs,
-       13,828 at register data inputs and 2,120 at macro inputs. The clock
-       tree adds 18,150 and the repair after it 23,698 more.
+     - 572,637
+     - Hold buffers add 69,175, of which 37,349 end at scan inputs,
+       18,656 at register data inputs and 144 at macro inputs. The clock
+       tree adds 8,678 and the repair after it 25,601 more.
 
 Scan adds no cell of its own, because every flop is swapped for its scan
-twin in place, but its chains take 2,455 hold buffers in each partition
-and 11,906 in the top.
-The top holds 30,277 of the engine's hold buffers, 11,380 of them at
+twin in place, but its chains take 3,205 hold buffers in each partition
+and 11,709 in the top.
+The top holds 28,015 of the engine's hold buffers, 13,304 of them at
 register data inputs.
 A hold chain whose last buffer drives inputs of several kinds is counted
 at the first of them in the order of its table, and a chain that ends at a

@@ -429,3 +429,25 @@ The partition tree stays the tree builder's on main, and
 The price of area at the top stays on the branch; main's top meets
 timing without it.
 
+
+Sixth attempt: the tree taken
+=============================
+
+The fifth attempt's partition tree was built again with the rows' halo
+around the macro stacks narrowed to 2 um (part-f-closeA), under a top
+whose own paths were given margin by design: the intake's record checks
+made on both skid slots, the hazard table's release registers on
+multiplexers, ``cfg_clk`` balanced on an estimate of M5 clock wires,
+``MAX_OFFSET`` read through a register of the intake's own, and synthesis
+building the top's paths for 95% of the period.
+runs/top_margin.rst records those changes and the eight tops built on the
+way.
+On the last of them (top-f-closeA-d) ``make skew`` reads 38.0 ps at SS
+and 25.2 ps at FF in the partition, 49.4 ps and 33.3 ps across the
+hierarchy, the macros 33.6 to 36.1 ps ahead of their lanes, and the means
+547.5 ps at the top's registers and 538.9 ps at the partitions' flops,
+8.6 ps apart.
+Sign-off slack, clocks and electrical pass at both levels: the partition
++12.2 ps setup and +6.1 ps hold, the top +17.7 ps setup and +9.4 ps hold.
+The tree is taken, and ``skew_partition`` and ``skew_hierarchy`` leave
+``signoff/pending``.

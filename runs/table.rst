@@ -481,6 +481,89 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - 15,326 (pre_part), 186,568 (pre_top) (sign-off)
      - Clean sign-off
+   * - part-f-margin
+     - ``4299ceb``, the tree builder's tree, rows' halo 2 um
+     - routed, views
+     - +13.7 (flow)
+     - 0 (flow)
+     - not judged
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - top-f-margin
+     - ``4960ee9``, on the views of part-f-margin: intake checks on both
+       slots, hazard release registers ungated, cfg_clk balanced on M5
+     - ECO, GDS
+     - -12.3 (sign-off, slack only)
+     - not measured
+     - +5.2 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - part-f-closeA
+     - ``4299ceb``, the level-by-level tree, rows' halo 2 um
+     - routed, views
+     - +12.2 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - not measured
+     - PART_DRC
+     - PART_AREA
+     - Top margin by design: Runs; Partition tree built level by level: Sixth attempt
+   * - top-f-closeA
+     - ``4960ee9``, on the views of part-f-closeA, changes as top-f-margin
+     - ECO, GDS
+     - -6.3 (sign-off, slack only)
+     - not measured
+     - +5.0 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - top-f-margin-b, top-f-closeA-b
+     - as above, the partitions' scan_out left to shift in the flow, west
+       port delay only 10 ps before the mean
+     - ECO, GDS
+     - -6.1, -8.4 (sign-off, slack only)
+     - not measured
+     - +3.2, +9.8 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - top-f-margin-c, top-f-closeA-c
+     - as above, the top synthesized for 95% of the period
+     - ECO, GDS
+     - +13.4, -52.0 (sign-off, slack only)
+     - not measured
+     - +10.5, +7.6 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - top-f-margin-d
+     - ``3874f9d``, as above, ``MAX_OFFSET`` read through a register of
+       the intake's own
+     - ECO, GDS
+     - +6.2 (sign-off, slack only)
+     - not measured
+     - +4.5 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Top margin by design: Runs
+   * - top-f-closeA-d
+     - ``3874f9d`` on the views of part-f-closeA, built from ``da03f28``
+     - ECO, GDS, sign-off
+     - +17.7 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - not measured
+     - TOP_DRC
+     - TOP_AREA
+     - Top margin by design: Runs
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
