@@ -13,12 +13,11 @@ verification across the hierarchy, but the chip never places a partition
 on its own.
 
 Figures below name the run they come from.
-The current build is that of commit ``4299ceb``.
-Its top was rebuilt there after a fix in the intake, and its partition is
-the layout of the build of ``9710579``, whose inputs have not changed
-since.
+The current build is that of commit ``da03f28`` (runs part-f-closeA and
+top-f-closeA-d): the partition's clock tree built level by level and the
+top with its own paths given margin by design (runs/top_margin.rst).
 Sign-off figures come from ``signoff run --record`` on the build of
-``4299ceb`` at both levels.
+``da03f28`` at both levels.
 The views, the pin positions and the results of the hand-off checks come
 from ``make handoff`` and its checks on the same build, unless a figure
 names another run.
@@ -37,26 +36,26 @@ None of them is committed.
 
    * - file (``LEVEL`` is ``pre_top`` or ``pre_part``)
      - content
-     - size from ``make handoff`` on the build of ``4299ceb``, top and
+     - size from ``make handoff`` on the build of ``da03f28``, top and
        partition
    * - ``LEVEL.gds``
      - layout. The top's is the whole engine, with the partition's layout
        merged in and each record macro an empty cell of its name (see
        Record macro).
-     - 183 MB, 83 MB
+     - 178 MB, 83 MB
    * - ``LEVEL.v``
      - routed netlist without the physical-only cells (taps, fill and
        decap). Tie cells stay, because they drive logic. The top's netlist
        instantiates ``pre_part`` eight times, whose netlist is
        ``pre_part.v``.
-     - 9.0 MB, 8.1 MB
+     - 8.9 MB, 8.1 MB
    * - ``LEVEL_physical.v``
      - routed netlist with every cell (taps, fill, decap and ties) and
        the supply pins of each
      - 17 MB, 13 MB
    * - ``LEVEL.lef``
      - abstract (see Outline and pins)
-     - 0.30 MB, 0.19 MB
+     - 0.29 MB, 0.09 MB
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models of the mission mode at SS (0.63 V, 100 C), TT
        (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's model covers its
@@ -65,11 +64,11 @@ None of them is committed.
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. ASAP7 has one set of
        extraction rules, so one SPEF serves every corner.
-     - 107 MB, 76 MB
+     - 99 MB, 75 MB
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the routed level reads them, written out
        with their port references resolved and nothing sourced
-     - 0.57 to 0.58 MB, 0.17 MB each
+     - 0.53 to 0.54 MB, 0.16 MB each
    * - ``LEVEL_chains.rpt``
      - clock, flop count, polarity and first and last flop of each scan
        chain, traced from the netlist
@@ -210,19 +209,19 @@ The requirements allow a static drop of 3% on each rail.
 The engine's limits take all of it, 0.5% in the partition and 2.5% in the
 top, counted from ideal sources at the bump landings, because the drops of
 the two levels add.
-Sign-off of the build of ``4299ceb`` measured 0.33% in the partition
-(2.33 mV on ``VSS``) and 1.66% in the top (11.6 mV on ``VSS``, 1.07% on
-``VDD``), 1.99% in all.
+Sign-off of the build of ``da03f28`` measured 0.33% in the partition
+(2.33 mV on ``VSS``) and 1.70% in the top (11.9 mV on ``VSS``, 1.10% on
+``VDD``), 2.03% in all.
 By the limits the engine leaves the chip no drop between its supply and
-the bumps, and by the measured figures it leaves 1.01% of the 3%.
-The chip's bump, package and board drop must either fit in that 1.01% or
+the bumps, and by the measured figures it leaves 0.97% of the 3%.
+The chip's bump, package and board drop must either fit in that 0.97% or
 be agreed as a new share of the engine's limits.
 
-The engine drew 261.4 mW at TT under the sustained reprice workload in
-sign-off of the build of ``4299ceb``, about 0.37 A on each rail at
-0.70 V, and the four engines about 1.05 W.
-A partition draws 31.5 mW on its own workload in sign-off of the build of
-``4299ceb``, of which 24.1 mW is its eight macros.
+The engine drew 268.2 mW at TT under the sustained reprice workload in
+sign-off of the build of ``da03f28``, about 0.38 A on each rail at
+0.70 V, and the four engines about 1.07 W.
+A partition draws 32.3 mW on its own workload in sign-off of the build of
+``da03f28``, of which 24.0 mW is its eight macros.
 Of the engine's figure, 192 mW is the 64 record macros at the 3 mW each
 that the requirements fix, so the figure is an estimate.
 
@@ -257,15 +256,15 @@ The engine was closed with 21 ps of setup and 8 ps of hold uncertainty and
 
 The port budgets of the interface document count from the mean clock
 arrival at the top's own registers, as its section Handshakes defines.
-That reference lies 643.9 ps after the ``core_clk`` port at SS and
-384.8 ps at FF, and 674.9 ps and 382.4 ps after the ``cfg_clk`` port
-(sign-off of the build of ``4299ceb``).
+That reference lies 544.0 ps after the ``core_clk`` port at SS and
+322.7 ps at FF, and 574.3 ps and 328.2 ps after the ``cfg_clk`` port
+(sign-off of the build of ``da03f28``).
 The registers at the ports are clocked within the spread about it that
-sign-off's clock check allows (35.0 ps against 35.7 ps at SS for
+sign-off's clock check allows (20.3 ps against 35.7 ps at SS for
 ``core_clk`` on that build).
 The partition's own port registers lie
-within 10.3 ps of its mean arrival at SS against 35.7 ps (sign-off of the
-build of ``4299ceb``).
+within 10.0 ps of its mean arrival at SS against 35.7 ps (sign-off of the
+build of ``da03f28``).
 For the budgets to hold as specified, the chip's clock must reach the
 block's clock ports that much ahead of the chip's own registers at each
 end of the port paths.
@@ -278,17 +277,17 @@ The models state the insertion for a tree builder that reads them.
      - ``core_clk`` tree path, min to max
      - ``cfg_clk`` tree path, min to max
    * - ``pre_top_slow.lib``
-     - 438.1 to 640.3 ps
-     - 608.0 to 633.6 ps
+     - 435.7 to 536.1 ps
+     - 518.9 to 545.2 ps
    * - ``pre_top_typical.lib``
-     - 332.5 to 478.8 ps
-     - 447.8 to 468.6 ps
+     - 327.6 to 399.2 ps
+     - 383.8 to 404.8 ps
    * - ``pre_top_fast.lib``
-     - 271.6 to 390.0 ps
-     - 353.6 to 372.1 ps
+     - 266.9 to 324.7 ps
+     - 304.2 to 323.5 ps
 
 The figures are for a rising edge at zero input slew, from the models of
-``make handoff`` on the build of ``4299ceb``.
+``make handoff`` on the build of ``da03f28``.
 
 The models' delay arcs (clock to output) carry nominal delays and take the
 chip's own late and early derates, as the engine's own sign-off applies
@@ -297,8 +296,8 @@ Their setup and hold arcs already contain the engine's 5% derates on its
 internal paths, so a derate of timing checks must not be applied to them.
 A model is exact only without a driver at its ports.
 With the constraints' BUFx4 on every input, each port's slack in the model
-and on the routed top differed by up to 10.5 ps at SS and 6.2 ps at FF
-(``make handoff-timing`` on the build of ``4299ceb``), because the driver
+and on the routed top differed by up to 7.0 ps at SS and 4.9 ps at FF
+(``make handoff-timing`` on the build of ``da03f28``), because the driver
 sees the lumped pin capacitance in the model and the port wire on the
 routed level.
 Most of it comes from ``core_clk``, through its 153 um wire to the first
@@ -363,8 +362,8 @@ Scan and modes
      - ``pre_top_shift.sdc``
 
 The engine has 312 chains, ``scan_in[311:0]`` to ``scan_out[311:0]``,
-with 116,718 flops and no chain longer than 379 flops (``make
-scan-shift-top`` on the build of ``4299ceb``).
+with 116,735 flops and no chain longer than 379 flops (``make
+scan-shift-top`` on the build of ``da03f28``).
 Bits 0 to 38 are the top's own ``core_clk`` chains (348 or 349 flops),
 bit 39 its ``cfg_clk`` chain (152 flops, timed against ``cfg_clk``), and
 bits 40 + 34 p to 73 + 34 p the 34 chains of partition p (378 or 379
@@ -373,7 +372,7 @@ The eight flops of the reset synchronizers are on no chain.
 Each chain shifts one bit a cycle at 100 MHz with ``scan_en`` high.
 The scan flop has only an inverted output, so a chain with an odd number
 of inversions on its path delivers its data inverted.
-178 chains do, and ``pre_top_chains.rpt`` gives each chain's polarity.
+195 chains do, and ``pre_top_chains.rpt`` gives each chain's polarity.
 In ``func`` the partitions' chains are gated off at the top, so their
 ``scan_out`` bits read 0.
 The scan ports take 357 ps in ``func`` and 3 ns in ``shift``.
@@ -422,21 +421,16 @@ above and the drop that follows from it.
 Known limits
 ============
 
-* The clock skew within a partition is 105.5 ps against 60 ps, and
-  138.2 ps across the hierarchy against 120 ps (``make skew`` on the build
-  of ``4299ceb``, both at SS). Sign-off timing of both levels passes with
-  this skew.
-* The record macros' clocks lead their lanes by -53.8 to +56.5 ps (same
-  run), against the 35 ps with a tolerance of 10 ps either way that the
-  specification's section Clocking sets.
-* The partition starts placement at 66.5% utilization against 62%. The
-  deferred read phase was added inside the outline after it was frozen.
-  The figure is that of the build of ``4299ceb``.
+* The project's own equivalence check of the routed partition against
+  its RTL (``make equiv-part``) gives no proof since the partition's clock
+  tree is built level by level, because it cannot pair the tree's copies
+  of clock gates; sign-off's equivalence check and gate-level simulation
+  pass on the same netlist (build of ``da03f28``).
 * The timing models are for the mission mode only. Scan shift at the chip
   is timed from the netlists, parasitics and ``_shift.sdc``.
 * There is one extraction for every corner, because ASAP7 has one set of
   rules.
-* A model differs from its routed level by up to 10.5 ps once a driver is
+* A model differs from its routed level by up to 7.0 ps once a driver is
   put on its ports (see Clocks).
 * The reset pins' bound without clock latency is in the constraints only,
   not in the models.
@@ -482,9 +476,9 @@ routed level with that on the model, in the port groups of the interface
 top, and downlink, uplink, scan and reset in the partition).
 The specification's section Hand-off views derives its bounds, 2 ps as the
 model is written and 20 ps with the constraints' drivers.
-On the build of ``4299ceb`` all 5,000 compared slacks of the top agreed
-within 1.3 ps as written and 10.5 ps with the drivers, and the partition's
-2,960 within 0.8 and 2.2 ps.
+On the build of ``da03f28`` all 5,000 compared slacks of the top agreed
+within 1.2 ps as written and 7.0 ps with the drivers, and the partition's
+2,960 within 0.5 and 2.0 ps.
 The abstract check found both abstracts equal to their DEFs in size and
 pins, every partition pin on its south edge, 300 top pins west, 168 east,
 106 north and 629 south, and the closed layers without an opening.
