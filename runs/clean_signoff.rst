@@ -2,6 +2,63 @@
 Sign-off from a clean checkout
 =================================
 
+At the release bars, on a clean clone of ``bbff5af``
+=====================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run as one command on a fresh
+clone of ``bbff5af`` beside the locked limits, with ``build/`` linked to an
+empty folder, at the default of 8 threads, with no other build or
+sign-off run beside it.
+It synthesized and laid out both levels to GDS, the top after its timing
+ECO, ran ``signoff run --release`` in full at each level, the partition
+first, against the recorded figures in ``runs/signoff.csv`` and the locked
+limits, and then the project's own scripts.
+It took 79.7 minutes (4,783 s wall clock, 51,265 s of CPU), and its log
+shows no failed step (its exit status was not captured).
+
+Verdicts::
+
+   SIGNOFF PASS pre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pre_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both runs compared the lock (``lock`` 2 of 2) and the record (22 of 22 and
+23 of 23 figures), and counted mutants with the main bench alone: 29 of
+30 and 17 of 20 in the partition, 26 of 30 and 18 of 20 in the top.
+
+The own scripts, in the order that ``make signoff`` runs them::
+
+   scan shift pre_part build/pre_part/final/pre_part.v: 34 chains, 12,873 flops, longest 379, 21 inverting, 0 wrong, PASS
+   scan shift pre_top build/pre_top/final/pre_top.v: 312 chains, 116,735 flops, longest 379, 195 inverting, 0 wrong, PASS
+   reset x: pre_part and pre_top, RTL and build/pre_part/final/pre_part.v build/pre_top/final/pre_top.v, 17 control outputs, none unknown after reset, PASS
+   reset start: 12 runs of reset_core reset_cfg reset_both from the four-state start and seeds 1 2 3, PASS
+   flat-timing: func mode, setup 10.7 ps at ss and 156.7 at ff, hold 7.9 ps at ff and 19.9 at ss, across partition pins setup 25.6 and hold 31.2 ps, propagated clocks: PASS
+   flat-timing: shift mode, setup 567.9 ps at ss and 635.2 at ff, hold 7.9 ps at ff and 19.9 at ss, across partition pins setup 6525.1 and hold 31.2 ps, propagated clocks: PASS
+   skew: partition 38.0 ps (u_part0 core_clk) at ss and 25.2 at ff against 60, hierarchy 49.4 ps (hierarchy core_clk) at ss and 33.3 at ff against 120, 64 macros ahead of their lanes by 33.6 to 36.1 ps at ss against 35 +- 10 (13.3 to 14.5 at ff), mean core_clk arrival 547.5 ps at the top's registers and 538.9 ps at the partitions' flops: PASS
+   slvt-share: pre_part 17.8% (10950 of 61549 cells), pre_top 12.4% (9952 of 80181 cells) against 28% at most: PASS
+   gating-share: pre_part 100.0% (12871 of 12873 flops), pre_top 97.7% (13447 of 13759 flops) behind a clock gate, against 90% at least: PASS
+   idle-power: standard cells 15.70 mW idle (1428 ns) against 131.90 mW under the workload (4373 ns), 11.9% against 15%: PASS
+   utilization: pre_part 62.5% start, 64.6% placed, 71.4% routed; pre_top 29.5% start, 31.6% placed, 43.7% routed, the partition's start against 62% within 2 points: PASS
+   scan port paths: 312 ports, 312 ends, each a scan flop's SI or a partition's scan_in, PASS
+
+Every figure equals that of the working build of ``da03f28`` (runs
+part-f-closeA and top-f-closeA-d).
+On the same clone ``make handoff`` built every view in 39 s and ``make
+handoff-check`` passed in 38 s: the top's model agreed with the routed top
+within 1.2 ps as written and 7.0 ps with the drivers over 5,000 slacks
+(bounds 2 and 20 ps), the partition's within 0.5 and 2.0 ps over 2,960;
+both abstracts matched their DEFs; and the views held 64
+``fakeram_256x64`` and no 256x128 name.
+
+``make signoff`` does not run the equivalence checks of the project's own,
+which CI runs.
+``make equiv-part`` on this clone, after the run, reported a difference
+and no proof, as on the working build (``signoff/pending``,
+``equiv_pre_part``); ``make equiv-top`` proved the top on the working
+build of ``da03f28`` and was not run on this clone.
+
+At the default bars, on a clean clone of ``0cf3fda``
+=====================================================
+
 ``make signoff`` was run as one command on a fresh clone of ``0cf3fda``,
 with ``build/`` linked to an empty folder, at the default of 8 threads.
 It synthesized and laid out both levels to GDS, the top after its timing

@@ -509,8 +509,8 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - +6.1 (sign-off)
      - not measured
-     - PART_DRC
-     - PART_AREA
+     - 0
+     - 15,572 (sign-off)
      - Top margin by design: Runs; Partition tree built level by level: Sixth attempt
    * - top-f-closeA
      - ``4960ee9``, on the views of part-f-closeA, changes as top-f-margin
@@ -561,9 +561,20 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - +9.4 (sign-off)
      - not measured
-     - TOP_DRC
-     - TOP_AREA
+     - 0
+     - 186,391 (sign-off)
      - Top margin by design: Runs
+   * - clean-b
+     - ``bbff5af``, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+       clone
+     - both levels, GDS, sign-off at the release bars
+     - +12.2 (pre_part), +17.7 (pre_top) (sign-off)
+     - 0
+     - +6.1 (pre_part), +9.4 (pre_top) (sign-off)
+     - n/a
+     - 0
+     - 15,572 (pre_part), 186,391 (pre_top) (sign-off)
+     - Sign-off from a clean checkout: At the release bars
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
