@@ -13,15 +13,12 @@ module reset_sync (
     sync_rst_n <= stage;
   end
 
-  // A second chain gives the port handshakes their own copy, so that the
-  // widely loaded reset net stays off the port paths. Both chains sample the
-  // same pin, and a port's ready also waits for its registered open state,
-  // which the main reset holds low.
-  logic port_stage;
-
+  // The port handshakes take their own copy from the same first flop, so
+  // that the widely loaded reset net stays off the port paths. A second
+  // flop on the pin could resolve apart from the first one at a release
+  // near the edge and open a port while the logic behind it is in reset.
   always_ff @(posedge clk) begin
-    port_stage <= async_rst_n;
-    port_rst_n <= port_stage;
+    port_rst_n <= stage;
   end
 
 endmodule

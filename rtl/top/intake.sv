@@ -93,6 +93,7 @@ module intake
   logic [3:0] head_reason;
   logic head_rejected;
   logic [16:0] max_offset_held;
+  logic [16:0] slot_max_offset [2];
 
   logic [127:0] slot_payload [2];
   logic [15:0] slot_offset [2];
@@ -223,11 +224,22 @@ module intake
 
   // MAX_OFFSET is read from a core_clk register of the intake's own, loaded
   // every cycle, so that the path from the cfg_clk register at the spine's
-  // center ends at a register and not in the checks below. A write then
-  // applies one core cycle later, well before the write response, so an op
-  // accepted after the response is still checked against the new value.
+  // center ends at a register and not in the checks below. A write reaches
+  // ops accepted from the second core cycle after it, before the write
+  // response can complete.
   always_ff @(posedge clk) begin
     max_offset_held <= max_offset;
+  end
+
+  // Each skid slot keeps the MAX_OFFSET of its op's acceptance, loaded with
+  // the op, so an INSERT's offset check and its count in OFFSET_BOUND are
+  // decided once, in the cycle after acceptance, however long it then waits.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!slot_valid[i]) begin
+        slot_max_offset[i] <= max_offset_held;
+      end
+    end
   end
 
   // Record checks, made on both skid slots side by side. read_slot only
@@ -249,7 +261,7 @@ module intake
         slot_reason[i] = REJ_RESERVED;
       end else if (slot[i].data[135:134] == OP_INSERT && slot_payload[i][F_PEG+2:F_PEG+1] == 2'd3) begin
         slot_reason[i] = REJ_PEG;
-      end else if (slot[i].data[135:134] == OP_INSERT && slot_magnitude[i] > max_offset_held) begin
+      end else if (slot[i].data[135:134] == OP_INSERT && slot_magnitude[i] > slot_max_offset[i]) begin
         slot_reason[i] = REJ_OFFSET;
       end else begin
         slot_reason[i] = 4'd0;
