@@ -260,8 +260,8 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
      - The end marker also carries the lane's phase length, merged as the
        largest, reported in ``SCAN_CYCLES`` bits [30:16]. Bit 31 means a
        lane deferred. The workload run also prints each scan's completion
-       against a stated bound, and the specification's section Limitation
-       keeps the sequence wait and the hazard hold.
+       against a stated bound, and the specification's section Limits of
+       the deferred phase keeps the sequence wait and the hazard hold.
      - ``+test=priority`` (pass length and deferral flag of S5),
        ``+test=workload`` (``FIGURE scan_cycles`` over every scan, a
        scan over 288 cycles fails)
@@ -378,7 +378,7 @@ pipeline in cycle c + 5, and come from no simulation or flow run.
        the end marker, as during the present stall.
      - low
      - None, the phase waits only for the requeue port. The
-       specification's section Limitation states it.
+       specification's section Limits of the deferred phase states it.
      - ``+test=priority`` (S5 with the requeue MOVEs of the lane sent
        at once, its queue full and order ops waiting on ``ord_ready``,
        and a second reference queued during the phase)

@@ -309,9 +309,9 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, on M5 at
 the centre of the south edge.
-Each enters two-flop synchronizers of its own domain, which assert within
-two cycles of the pin and release two cycles after it.
-From the pin to the synchronizers each is bounded to 714 ps without clock
+Each enters a two-stage synchronizer of its own domain, which asserts
+within two cycles of the pin and releases two cycles after it.
+From the pin to the synchronizer each is bounded to 714 ps without clock
 latency and has no hold check.
 The models cannot carry that bound, so they show a setup arc against the
 clock port for the reset pins instead.
@@ -368,7 +368,7 @@ Bits 0 to 38 are the top's own ``core_clk`` chains (348 or 349 flops),
 bit 39 its ``cfg_clk`` chain (152 flops, timed against ``cfg_clk``), and
 bits 40 + 34 p to 73 + 34 p the 34 chains of partition p (378 or 379
 flops).
-The eight flops of the reset synchronizers are on no chain.
+The flops of the reset synchronizers are on no chain.
 Each chain shifts one bit a cycle at 100 MHz with ``scan_en`` high.
 The scan flop has only an inverted output, so a chain with an odd number
 of inversions on its path delivers its data inverted.
@@ -441,7 +441,8 @@ Known limits
   typical view only, so every figure that rests on a macro is an estimate
   (see Record macro).
 * A scan in which lanes hold separated sequence ranges can take up to about
-  twice its length, as the specification's section Limitation states.
+  twice its length, as the specification's section Limits of the deferred
+  phase states.
 
 
 Checks and rebuilding

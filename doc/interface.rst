@@ -51,10 +51,8 @@ partitions, at each corner.
 This is the reference of the top's sign-off, which reads each partition as
 a macro, and the flat timing run (``make flat-timing``) takes the same
 registers for it, so that the partitions' flops do not move it.
-In the build of ``4299ceb`` it lies 643.9 ps after the ``core_clk`` port
-at the slow corner and 384.8 ps at the fast corner, and the ``cfg_clk``
-reference 674.9 ps and 382.4 ps after the ``cfg_clk`` port (sign-off of
-that build).
+The integration notes give its delay from each clock port, in their
+section Clocks.
 The budgets of ``pre_part`` count from the mean arrival at the
 partition's own flops, seen from its clock pin.
 
@@ -504,11 +502,13 @@ A MOVE whose source and destination are equal is rejected with code 8 or
 9.
 A CANCEL is never rejected for a slot state, and a CANCEL of a dead slot
 does nothing and is not counted.
+Code 6 is decided once, against ``MAX_OFFSET`` as it stands at the
+INSERT's acceptance (see Requests that meet), so a later write of
+``MAX_OFFSET`` or a cfg reset does not change the outcome.
 An INSERT that passes the top's checks raises ``OFFSET_BOUND`` to its
-offset magnitude if larger, even when its lane then rejects it.
-It does so in the cycle after it is accepted, while it still waits in the
-order skid, so an INSERT that a lowered ``MAX_OFFSET`` then rejects with
-code 6 may already have raised it.
+offset magnitude if larger, at the end of the cycle after its acceptance,
+however long it then waits in the order skid, and even when its lane then
+rejects it.
 
 
 Lane slot rule
@@ -587,17 +587,31 @@ throughput as stated.
    The engine sends MOVE k to k + 1 for k from f - 1 down to the tail,
    newest first, which shifts the run forward by one slot and keeps its
    order.
-   A lane with no dead slot is full.
-#. ``rq_ready`` never depends on ``ord_ready``, and the engine can hold the
-   MOVEs of a whole scan, one for every order that the engine holds, while
-   it waits to send them.
-   A scan waits only for the requeue port and the order path waits for the
-   scan, so a requeue port that waits for the order path deadlocks.
+   A lane with no dead slot is full, and the engine sends no MOVE for a
+   requeue of one of its orders.
+   Such an order keeps its old slot and sequence and ranks by them ahead
+   of later orders in every later scan, until a slot of its lane is dead.
+   Time priority across requeues therefore holds only while each lane has
+   a dead slot, which is at most 255 orders a lane.
+#. ``rq_ready`` never depends on ``ord_ready`` and never waits for a
+   hazard answer, and the engine can hold the MOVEs of a whole scan, one
+   for every order that the engine holds, while it waits to send them.
+   A scan waits only for the requeue port, while the order path and the
+   queries that the scan's entry holds wait for the scan, so a requeue
+   port that waits for either deadlocks.
 #. At most four INSERT or MOVE ops go to one lane while its pass runs,
    its deferred phase included.
    A fifth waits in the partition's held-op register, and then any op for
    that lane, any second such op for the partition and any scan start wait
-   behind it, so ``ord_ready`` falls until the pass ends.
+   behind it.
+   Ops for other partitions are still taken.
+   An op for the blocked partition waits in the intake's check register
+   only when it finds that partition's five places full, the two of its
+   input skid and the top's three for it.
+   ``ord_ready`` then falls once the intake's two skid places behind it
+   are taken, and stays low until the pass ends and the held op moves on.
+   With every op for that partition, ``ord_ready`` falls once eight of them
+   wait behind the held op.
 #. A requeue of an order that the engine has cancelled is discarded.
    A requeue of an order whose requeue MOVE has not yet landed carries the
    price under the newer reference and ranks by the order's old sequence.
@@ -822,11 +836,12 @@ specification's sections Read pass and Scan sequencing and figures.
        Read pass)
    * - AXI read address accepted in cycle t
      - ``axi_rvalid`` in cycle t + 2
-   * - AXI write to ``MAX_OFFSET`` or a cfg-domain address, the later of
-       address and data accepted in cycle t
-     - ``axi_bvalid`` in cycle t + 2, when no response is pending
-   * - AXI write to a core register to ``axi_bvalid``
+   * - AXI write to ``NEXT_STAMP``, ``REJECT_COUNT``, ``REJECT_INFO``,
+       ``PARITY_COUNT`` or ``PARITY_INFO`` to ``axi_bvalid``
      - not fixed, after the core's acknowledge
+   * - AXI write to any other address, read-only and unmapped ones
+       included, the later of address and data accepted in cycle t
+     - ``axi_bvalid`` in cycle t + 2, when no response is pending
 
 
 Registers
@@ -877,8 +892,9 @@ reset value by the core reset only.
      - ``STATUS``
      - RO, core
      - 0x100 in reset, 0 after
-     - [3:0] hazard entries in use, [4] scan in flight, [7:5] held queries,
-       [8] core in reset
+     - [3:0] hazard entries in use, [4] a scan start has left the scan
+       queue and its scan has not completed, [7:5] held queries, [8] core
+       in reset
    * - 0x014
      - ``LAST_TAG``
      - RO, core
@@ -894,12 +910,13 @@ reset value by the core reset only.
      - ``REQUEUE_COUNT``
      - RO, core
      - 0
-     - [31:0] orders requeued, modulo 2^32
+     - [31:0] orders taken on ``rq_``, modulo 2^32
    * - 0x020
      - ``REJECT_COUNT``
-     - RW0C, core
+     - RO, WC, core
      - 0
-     - [31:0] rejected ops, saturating, any write clears
+     - [31:0] rejected ops, saturating, any write clears it, whatever its
+       data and strobes
    * - 0x024
      - ``REJECT_INFO``
      - RO, W1C, core
@@ -908,9 +925,10 @@ reset value by the core reset only.
        writing 1 to bit 31 clears
    * - 0x028
      - ``PARITY_COUNT``
-     - RW0C, core
+     - RO, WC, core
      - 0
-     - [31:0] parity failures, saturating, any write clears
+     - [31:0] parity failures, saturating, any write clears it, whatever
+       its data and strobes
    * - 0x02C
      - ``PARITY_INFO``
      - RO, W1C, core

@@ -101,6 +101,8 @@ A write of ``NEXT_STAMP`` never changes an offered order.
 An order offered in the cycle in which the core applies the write takes
 the old value, and the written value is the stamp of the next order
 offered after it.
+Bytes whose strobe is clear keep the value that ``NEXT_STAMP`` holds when
+the core applies the write.
 The match engine moves each requeued order to its lane's tail with a MOVE
 that carries a new sequence from its counter, allocated when the MOVE is
 sent, with MOVEs sent in requeue order.
@@ -625,10 +627,16 @@ instruments are equal and ``p + W >= lo`` and ``p - W <= hi``, computed in
 34-bit signed arithmetic.
 ``W`` is the live value of ``OFFSET_BOUND``, the largest offset magnitude
 of an INSERT that passed the top's checks since the last core reset.
-``W`` only grows, so using its live value is safe, and neither a lower
-``MAX_OFFSET`` nor a cfg reset narrows a band.
-For 12 cycles after an INSERT that raises ``W`` is accepted on ``ord_``, a
-query may be judged with either the old or the new ``W``.
+Each skid slot of the intake keeps the value that the intake's copy of
+``MAX_OFFSET`` held when its op was accepted (see Registers), so an
+INSERT's offset check (code 6) is decided once, in the cycle after its
+acceptance.
+An INSERT that passes the top's checks raises ``W``, if larger, at the end
+of that cycle, however long it then waits in the intake, and a query reads
+``W`` in the cycle after its acceptance.
+A query accepted in any cycle after an INSERT's acceptance is therefore
+judged with a ``W`` that counts that INSERT.
+``W`` never narrows, neither by a lower ``MAX_OFFSET`` nor by a cfg reset.
 
 Cycle rules, for a query accepted in cycle t:
 
@@ -644,8 +652,9 @@ Cycle rules, for a query accepted in cycle t:
   holding scans all send their last requeue between its acceptance and
   cycle t + 3 may be answered either way.
 * The store has four places, and the query port is not ready when the
-  held and in-flight queries would exceed four. A released query counts
-  as held up to and including the cycle of its slot 1 answer.
+  held and in-flight queries would exceed four. A query is in flight in
+  the two cycles after its acceptance. A released query counts as held up
+  to and including the cycle of its slot 1 answer.
 * When an entry retires in cycle r, its bit is cleared in every mask. A
   query whose mask becomes empty is released and answered on slot 1 with
   held 1, the oldest in cycle r + 1 and the others one a cycle after it,
@@ -743,10 +752,12 @@ own that loads it every cycle, so that the path from the register in
 intake and not in its record checks, where it had missed setup at SS by
 up to 52.0 ps (run top-f-closeA-c).
 ``MAX_OFFSET`` changes at the ``cfg_clk`` edge that raises
-``axi_bvalid``, and the copy follows at the next ``core_clk`` edge, one
-``core_clk`` cycle before the response can complete at the next
-``cfg_clk`` edge, so the rule for a write of ``MAX_OFFSET`` and ops in
-flight in the interface document still holds.
+``axi_bvalid``, the copy follows at the next ``core_clk`` edge, and an op
+accepted in the second ``core_clk`` cycle after the change or later
+takes the new value into its skid slot.
+The response completes at the earliest at the next ``cfg_clk`` edge,
+which ends that second cycle, so the rule for a write of ``MAX_OFFSET``
+and ops in flight in the interface document holds.
 
 
 Resets
@@ -756,14 +767,15 @@ Behaviour
 ---------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs.
-Each goes into a ``reset_sync`` of its own domain, two plain D flops
-without asynchronous pins, whose output asserts within two cycles of the
-input and releases two cycles after it.
-A second chain of two flops in each ``reset_sync`` samples the same pin and
-gives the port handshakes their own copy, so that the widely loaded reset
-net stays off the port paths.
-Both chains see the pin at the same edges, and a port's ready also waits
-for its registered open state, which the main reset holds low.
+Each goes into a ``reset_sync`` of its own domain, built of plain D flops
+without asynchronous pins, whose two outputs assert within two cycles of
+the input and release two cycles after it.
+One first flop samples the pin and feeds two second flops, one for the
+logic and one for the port handshakes, so that the widely loaded reset net
+stays off the port paths and both copies assert and release at the same
+edge.
+A port's ready also waits for its registered open state, which the main
+reset holds low.
 Everything else resets synchronously.
 The core reset reaches each partition as the partition's synchronous
 ``core_rst_n`` from a top register at each column, whose release waits for
@@ -848,7 +860,7 @@ an edge, are these:
    * - edge
      - stage cleared
    * - 1
-     - first flop of both ``reset_sync`` chains
+     - first flop of ``reset_sync``
    * - 2
      - ``core_sync_n`` and ``core_port_n``, so the port readies and valids
        are low from cycle 3
@@ -872,7 +884,7 @@ an edge, are these:
 
 The edges of ``cfg_rst_n`` are counted the same way in ``cfg_clk``
 cycles.
-Edge 1 takes the first flops, edge 2 lowers ``cfg_sync_n`` and
+Edge 1 takes the first flop, edge 2 lowers ``cfg_sync_n`` and
 ``cfg_port_n`` (AXI4-Lite readies and valids low from cycle 3), and edge 3
 clears ``cfg_regs``, the write request toggle included, and returns
 ``MAX_OFFSET`` to its default.
@@ -2259,7 +2271,12 @@ What remains is the following.
 * The phase is counted neither in ``SCAN_CYCLES`` nor in ``SCAN_DRAIN``,
   so a deferring scan shows only by its deferral flag.
 * During the phase the lane's queue fills with the MOVEs that follow its
-  requeues, and a fifth op holds ``ord_ready`` low until its end marker.
+  requeues, and a fifth op waits in the partition's held-op register
+  until the pass ends. Ops for other partitions are still taken, and
+  ``ord_ready`` falls only once the ops behind the held op fill the
+  partition's input skid, the top's three places for that partition and
+  the intake, eight ops when every op is for that partition (see the
+  interface document's section Match engine rules).
 
 
 Ordering models
@@ -2720,8 +2737,7 @@ Known gaps of the testbench:
 
 * The sign-off runs of ``+test=reset_core`` do not reach the case in which
   an INSERT waits in the order skid behind a queued reference for longer
-  than the 12 cycles of the hazard table's rule; only ``make reset-start``
-  does.
+  than 12 cycles; only ``make reset-start`` does.
 * The bench's match engine keeps offering an op that it held before a core
   reset, so the first access after the reset can be that stale op, and the
   first-access check compares only the cycle of acceptance.
