@@ -98,6 +98,27 @@ repair_setup
 repair_hold
 repair_design -verbose
 
+# The last slew repair can buffer a long port wire again after the setup
+# repair has passed it, and the setup repair then sets such a far-behind
+# end apart and leaves it (a west input path at -81 ps, whose five small
+# buffers each drive about 120 um). The buffers of each end that still
+# misses setup take the strongest size of their threshold voltage.
+set strengthened 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [lrange [get_property $path points] 1 end] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || [string match {hold[0-9]*} [get_full_name $cell]]} continue
+    set master [get_property $cell liberty_cell]
+    if {![get_property $master is_buffer]} continue
+    if {[regexp {^BUF[^_]*_ASAP7_75t_(L|SL)$} [get_name $master] -> vt] && [get_name $master] ne "BUFx12f_ASAP7_75t_$vt"} {
+      replace_cell $cell BUFx12f_ASAP7_75t_$vt
+      incr strengthened
+    }
+  }
+}
+puts "top_eco: $strengthened buffers on paths that still miss setup made stronger"
+report_worst_slack -max -digits 1
+
 # Unchanged cells stay where they are: the detailed placer moves only new
 # and resized cells.
 set fixed {}
