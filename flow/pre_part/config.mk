@@ -62,7 +62,7 @@ export CTS_ARGS = -clk_nets core_clk
 
 # Port budgets read again behind the tree, then timing repair. A hold margin
 # of 8 ps leaves sign-off hold at 7.6 ps at FF, above the 6 ps that flat
-# timing takes from a block; 6 ps left 5.5 ps (runs/part_clock_tree.rst).
+# timing takes from a block; 6 ps left 5.5 ps (runs/part_clock_tree_trial.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 8
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
