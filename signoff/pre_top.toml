@@ -80,3 +80,12 @@ top = "pre_gate_tb"
 files = ["tb/pre_fault_pkg.sv", "tb/pre_model_pkg.sv", "tb/pre_engine_pkg.sv", "tb/pre_tb.sv", "tb/pre_gate_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reset_core", "+test=hazard"]
+
+# white-box bench of the reset synchronizers: each reset released with
+# transfers waiting, and the logic chain's first flop held at 0 for the
+# release edge, as when two flops on the pin resolve apart
+[[extra_bench]]
+top = "pre_reset_sync_tb"
+files = ["tb/pre_fault_pkg.sv", "tb/pre_reset_sync_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=cfg", "+test=core"]

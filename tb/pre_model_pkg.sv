@@ -43,9 +43,11 @@ package pre_model_pkg;
   typedef struct packed {
     int unsigned handle;
     logic [31:0] seq;
+    logic [31:0] old_price;
     logic [31:0] price;
     logic [31:0] key;
     int unsigned scan;
+    int inserted;
     logic [2:0] part;
     logic [2:0] lane;
     logic [7:0] slot;
@@ -130,6 +132,22 @@ package pre_model_pkg;
   expect_t expected[$];
   query_t queries[$];
   int dropped_optional = '0;
+
+  // answered queries, kept while a scan accepted before them is open
+  query_t answered[$];
+  int oldest_open = '0;
+
+  // acceptance cycle of every INSERT that passed the top's checks, by handle
+  int inserted_at [int unsigned];
+
+  // An INSERT whose offset check may see either of two MAX_OFFSET values. The bench arms
+  // offset_either before it, and decides the outcome later from the rejection registers.
+  bit offset_either = '0;
+  logic [16:0] max_offset_other = '0;
+  bit open_insert = '0;
+  ord_t open_op;
+  int open_cycle = '0;
+  int open_slot = '0;
 
   string errors[$];
 
@@ -299,6 +317,60 @@ package pre_model_pkg;
       reject_count = reject_count + 1;
   endfunction
 
+  // an INSERT past the top's checks: raises W, then the lane takes it or rejects it
+  function automatic int place_insert(ord_t op, int cycle);
+    record_t record;
+    logic [16:0] size;
+    int part;
+    int lane;
+    int slot;
+    part = op.part;
+    lane = op.lane;
+    record = image_record(op.payload);
+    size = magnitude(record.offset);
+    if (size > offset_bound) begin
+      offset_bound_before = offset_bound;
+      offset_bound = size;
+      offset_bound_changed = cycle;
+    end
+    inserted_at[record.handle] = cycle;
+    slot = tail[part][lane];
+    if (live[part][lane][slot]) begin
+      count_reject(4'd7, op);
+      return 7;
+    end
+    bank0[part][lane][slot] = op.payload[63:0];
+    bank1[part][lane][slot] = op.payload[127:64];
+    written[part][lane][slot] = 1'b1;
+    live[part][lane][slot] = 1'b1;
+    owner[part][lane][slot] = record.handle;
+    ring_seq[part][lane][slot] = record.seq;
+    where[record.handle] = location(part, lane, slot);
+    occupancy[part][lane]++;
+    note_sequence(record.seq);
+    advance_tail(part, lane);
+    return 0;
+  endfunction
+
+  // the open INSERT's outcome, as the registers show it; the lane must not have taken
+  // another op since
+  function automatic void decide_open_insert(bit rejected);
+    record_t record;
+    if (!open_insert)
+      return;
+    open_insert = 1'b0;
+    if (rejected) begin
+      count_reject(4'd6, open_op);
+      return;
+    end
+    record = image_record(open_op.payload);
+    if (tail[open_op.part][open_op.lane] != 8'(open_slot))
+      fail($sformatf("lane %0d of partition %0d took an op while the offset check of handle %08x was open",
+                     open_op.lane, open_op.part, record.handle));
+    if (place_insert(open_op, open_cycle) == 0)
+      require(record.handle);
+  endfunction
+
   // order op accepted on ord_ in cycle; returns the reject code, 0 when taken
   function automatic int apply_op(ord_t op, int cycle);
     record_t record;
@@ -336,30 +408,20 @@ package pre_model_pkg;
           return 5;
         end
         size = magnitude(record.offset);
+        if (offset_either && (size > max_offset) != (size > max_offset_other)) begin
+          offset_either = 1'b0;
+          open_insert = 1'b1;
+          open_op = op;
+          open_cycle = cycle;
+          open_slot = tail[part][lane];
+          return 0;
+        end
+        offset_either = 1'b0;
         if (size > max_offset) begin
           count_reject(4'd6, op);
           return 6;
         end
-        if (size > offset_bound) begin
-          offset_bound_before = offset_bound;
-          offset_bound = size;
-          offset_bound_changed = cycle;
-        end
-        slot = tail[part][lane];
-        if (live[part][lane][slot]) begin
-          count_reject(4'd7, op);
-          return 7;
-        end
-        bank0[part][lane][slot] = op.payload[63:0];
-        bank1[part][lane][slot] = op.payload[127:64];
-        written[part][lane][slot] = 1'b1;
-        live[part][lane][slot] = 1'b1;
-        owner[part][lane][slot] = record.handle;
-        ring_seq[part][lane][slot] = record.seq;
-        where[record.handle] = location(part, lane, slot);
-        occupancy[part][lane]++;
-        note_sequence(record.seq);
-        advance_tail(part, lane);
+        return place_insert(op, cycle);
       end
       OP_CANCEL: begin
         slot = op.payload[7:0];
@@ -451,9 +513,11 @@ package pre_model_pkg;
             continue;
           item.handle = owner[part][lane][slot];
           item.seq = record.seq;
+          item.old_price = old_price;
           item.price = new_price;
           item.key = record.seq - anchor;
           item.scan = index;
+          item.inserted = inserted_at.exists(item.handle) ? inserted_at[item.handle] : cycle;
           item.part = 3'(part);
           item.lane = 3'(lane);
           item.slot = 8'(slot);
@@ -461,6 +525,27 @@ package pre_model_pkg;
           item.forbidden = 1'b0;
           batch.push_back(item);
         end
+    // the open INSERT may have been taken, and then this pass must requeue it
+    if (open_insert) begin
+      record = image_record(open_op.payload);
+      old_price = price(record, reference.old_bid, reference.old_ask);
+      new_price = price(record, reference.new_bid, reference.new_ask);
+      if (record.instrument == reference.instrument && old_price != new_price) begin
+        item.handle = record.handle;
+        item.seq = record.seq;
+        item.old_price = old_price;
+        item.price = new_price;
+        item.key = record.seq - anchor;
+        item.scan = index;
+        item.inserted = open_cycle;
+        item.part = open_op.part;
+        item.lane = open_op.lane;
+        item.slot = 8'(open_slot);
+        item.optional = 1'b1;
+        item.forbidden = 1'b0;
+        batch.push_back(item);
+      end
+    end
     batch.sort(entry) with (entry.key);
     scan.moved = batch.size();
     scans.push_back(scan);
@@ -473,6 +558,35 @@ package pre_model_pkg;
       if (!expected[i].optional)
         return expected[i].scan;
     return 32'h7FFFFFFF;
+  endfunction
+
+  // Every old and new price of a moved order lies inside its scan's band, so a query on the
+  // move, accepted after the scan's reference, is held until the requeue. Queries within 12
+  // cycles of the order's INSERT may have seen the old W.
+  function automatic void check_move_held(expect_t item, int cycle);
+    logic [31:0] low;
+    logic [31:0] high;
+    low = item.old_price < item.price ? item.old_price : item.price;
+    high = item.old_price < item.price ? item.price : item.old_price;
+    foreach (answered[i])
+      if (answered[i].instrument == scans[item.scan].instrument && answered[i].accepted > scans[item.scan].accepted
+          && answered[i].accepted - item.inserted >= 12 && answered[i].answered_at < cycle
+          && answered[i].price >= low && answered[i].price <= high)
+        fail($sformatf("query %02x at %0d was answered on slot %0d in cycle %0d, but scan %0d (reference in cycle %0d) requeued handle %08x from %0d to %0d in cycle %0d",
+                       answered[i].id, answered[i].price, answered[i].slot, answered[i].answered_at, item.scan,
+                       scans[item.scan].accepted, item.handle, item.old_price, item.price, cycle));
+  endfunction
+
+  function automatic void keep_answer(query_t query);
+    int oldest;
+    answered.push_back(query);
+    if (oldest_open < scan_base)
+      oldest_open = scan_base;
+    while (oldest_open < scans.size() && scans[oldest_open].retired)
+      oldest_open++;
+    oldest = oldest_open < scans.size() ? scans[oldest_open].accepted : 32'h7FFFFFFF;
+    while (answered.size() > 0 && answered[0].accepted <= oldest)
+      void'(answered.pop_front());
   endfunction
 
   function automatic int match_requeue(int unsigned handle, logic [31:0] new_price, int cycle);
@@ -500,6 +614,7 @@ package pre_model_pkg;
       fail($sformatf("requeue of handle %08x, cancelled ahead of its read, was not dropped", handle));
     scan = expected[found].scan;
     scans[scan].last_item = cycle;
+    check_move_held(expected[found], cycle);
     foreach (queries[i])
       if (queries[i].answered && queries[i].slot == 1 && queries[i].holder >= scan && queries[i].answered_at <= cycle)
         fail($sformatf("query %02x was released in cycle %0d before scan %0d finished its requeue (cycle %0d)",
@@ -550,6 +665,8 @@ package pre_model_pkg;
     bit now_holds;
     bit before_holds;
     int held_count;
+    record_t record;
+    logic [16:0] open_width;
     query.id = data[47:40];
     query.instrument = data[39:32];
     query.price = data[31:0];
@@ -560,6 +677,12 @@ package pre_model_pkg;
     query.answered_at = 0;
     query.slot = -1;
     pending = first_pending_scan();
+    open_width = offset_bound;
+    if (open_insert) begin
+      record = image_record(open_op.payload);
+      if (magnitude(record.offset) > open_width)
+        open_width = magnitude(record.offset);
+    end
     for (int k = scan_base; k < scans.size(); k++) begin
       if (scans[k].retired || scans[k].accepted >= cycle || scans[k].instrument != query.instrument)
         continue;
@@ -567,8 +690,11 @@ package pre_model_pkg;
       before_holds = now_holds;
       if (cycle - offset_bound_changed < 12)
         before_holds = band_holds(scans[k].low, scans[k].high, query.price, offset_bound_before);
-      if (!now_holds && !before_holds)
+      if (!now_holds && !before_holds) begin
+        if (open_insert && query.kind != 1 && band_holds(scans[k].low, scans[k].high, query.price, open_width))
+          query.kind = 2;
         continue;
+      end
       if (now_holds && before_holds && k >= pending) begin
         query.kind = 1;
         query.holder = k;
@@ -617,6 +743,7 @@ package pre_model_pkg;
         queries[due].answered = 1'b1;
         queries[due].answered_at = cycle;
         queries[due].slot = 0;
+        keep_answer(queries[due]);
       end
     end
     else if (due >= 0 && queries[due].kind == 0 && !queries[due].answered && !resetting)
@@ -641,6 +768,7 @@ package pre_model_pkg;
         queries[match].answered = 1'b1;
         queries[match].answered_at = cycle;
         queries[match].slot = 1;
+        keep_answer(queries[match]);
       end
     end
     while (queries.size() > 0 && queries[0].answered && queries[0].accepted < cycle - 400)
@@ -770,6 +898,10 @@ package pre_model_pkg;
           live[part][lane][slot] = 1'b0;
       end
     where.delete();
+    answered.delete();
+    inserted_at.delete();
+    open_insert = 1'b0;
+    offset_either = 1'b0;
     for (int k = scan_base; k < scans.size(); k++)
       if (!scans[k].retired) begin
         scans[k].retired = 1'b1;

@@ -286,6 +286,7 @@ module pre_tb;
   function automatic void take_views(int index);
     ring_view_t entry;
     int slot;
+    int position;
     for (int part = 0; part < NP; part++)
       for (int lane = 0; lane < NL; lane++) begin
         entry.start = wrapped[part][lane] ? int'(tail[part][lane]) : 0;
@@ -304,8 +305,25 @@ module pre_tb;
     foreach (expected[i])
       if (int'(expected[i].scan) == index) begin
         slot = int'(expected[i].slot);
-        views[expected[i].part][expected[i].lane][$].moved[(slot - views[expected[i].part][expected[i].lane][$].start + SLOTS) % SLOTS] = 1'b1;
+        position = (slot - views[expected[i].part][expected[i].lane][$].start + SLOTS) % SLOTS;
+        views[expected[i].part][expected[i].lane][$].moved[position] = 1'b1;
+        // an INSERT whose offset check is still open may be written before this pass
+        if (!live[expected[i].part][expected[i].lane][slot] && position >= views[expected[i].part][expected[i].lane][$].length) begin
+          views[expected[i].part][expected[i].lane][$].length = position + 1;
+          views[expected[i].part][expected[i].lane][$].owner[position] = expected[i].handle;
+        end
       end
+  endfunction
+
+  // the open INSERT was rejected, so the passes that wait for it end at their last live slot
+  function automatic void drop_open_slot(int part, int lane, int unsigned handle);
+    foreach (views[part][lane][k]) begin
+      for (int position = 0; position < views[part][lane][k].length; position++)
+        if (views[part][lane][k].owner[position] == handle)
+          views[part][lane][k].owner[position] = 0;
+      while (views[part][lane][k].length > 0 && views[part][lane][k].owner[views[part][lane][k].length - 1] == 0)
+        views[part][lane][k].length--;
+    end
   endfunction
 
   // last position of the view whose order is still live in its slot; the pass must reach it

@@ -358,6 +358,139 @@
     fail($sformatf("%s: query %02x was never accepted", what, id));
   endtask
 
+  // slot of a query's answer, -1 while it is held
+  function automatic int answer_slot(logic [7:0] id, int accepted);
+    for (int i = queries.size() - 1; i >= 0; i--)
+      if (queries[i].id == id && queries[i].accepted == accepted)
+        return queries[i].answered ? queries[i].slot : -1;
+    return -1;
+  endfunction
+
+  // last cycle in which ord_ready was seen high
+  int ord_ready_seen = '0;
+
+  initial
+    forever begin
+      @(core_sample);
+      if (ord_ready === 1'b1)
+        ord_ready_seen = cycle;
+    end
+
+  // An INSERT above MAX_OFFSET waits in the skid's second place, behind a reference queued
+  // during a full-ring scan, while MAX_OFFSET rises by a write or a cfg reset. It was accepted
+  // before reference C, so it is either rejected with code 6, or taken and counted in W from
+  // its acceptance, and then a query at its new price is held by C until C's requeue.
+  task automatic offset_raise_in_skid(bit by_reset, int offset);
+    record_t record;
+    logic [31:0] count;
+    logic [31:0] info;
+    logic [31:0] target;
+    logic [7:0] id;
+    int first_at;
+    int second_at;
+    int insert_at;
+    int moving_at;
+    int query_at;
+    int answer;
+    int start;
+    bit rejected;
+    string what;
+    what = by_reset ? "offset check across a cfg reset" : "offset check across a MAX_OFFSET write";
+    fresh_core();
+    axi_write(R_MAX_OFFSET, 32'd1000);
+    max_offset = 17'd1000;
+    clear_infos();
+    for (int n = 0; n < SLOTS; n++)
+      send(insert_op(0, 0, order(121, 2'd0, 1'b0, 0, 32'hFFFFFFFF)), 0);
+    wait_ops_sent(1000);
+    wait_cycles(16);
+
+    // reference A scans the full ring, B waits behind it
+    book_bid[122] = 32'd1;
+    book_ask[122] = 32'd1;
+    book_bid[123] = 32'd1;
+    book_ask[123] = 32'd1;
+    book_bid[120] = 32'd100000;
+    book_ask[120] = 32'd100000;
+    send_reference(make_reference(122, 0, 0));
+    wait_references_sent(100);
+    first_at = ref_accept_cycle;
+    wait_cycles(20);
+    send_reference(make_reference(123, 0, 0));
+    wait_references_sent(100);
+    second_at = ref_accept_cycle;
+    wait_cycles(4);
+
+    // two cancels take the check register and the skid's head
+    send(cancel_op(6, 0, 100), 0);
+    send(cancel_op(6, 0, 101), 0);
+    record = order(120, 2'd0, 1'b0, offset, 32'hFFFFFFFF);
+    offset_either = 1'b1;
+    max_offset_other = by_reset ? 17'h08000 : 17'd3000;
+    send(insert_op(6, 0, record), 0);
+    wait_ops_sent(100);
+    insert_at = ord_accept_cycle;
+    if (!open_insert)
+      fail($sformatf("%s: the model did not leave the offset check of the INSERT open", what));
+
+    // reference C, then a query at the INSERT's new price
+    send_reference(make_reference(120, 10, 10));
+    wait_references_sent(100);
+    moving_at = ref_accept_cycle;
+    target = 32'(100010 + offset);
+    while (cycle < insert_at + 16)
+      @(core_drive);
+    send_query(120, target, id);
+    wait_queries_sent();
+    query_at = hz_accept_cycle;
+    wait_cycles(4);
+    answer = answer_slot(id, query_at);
+
+    // MAX_OFFSET rises above the offset
+    if (by_reset)
+      pulse_cfg_reset(CFG_RESET_CYCLES);
+    else begin
+      axi_write(R_MAX_OFFSET, 32'd3000);
+      max_offset = 17'd3000;
+    end
+    wait_cycles(4);
+    note($sformatf("%s: A and B in cycles %0d and %0d, INSERT of offset %0d in %0d, C in %0d, query at %0d in %0d, MAX_OFFSET raised by cycle %0d",
+                   what, first_at, second_at, offset, insert_at, moving_at, target, query_at, cycle));
+    if (ord_ready_seen > insert_at + 1)
+      fail($sformatf("%s: ord_ready was high in cycle %0d, so the INSERT did not wait in the skid while MAX_OFFSET rose", what,
+                     ord_ready_seen));
+
+    // the skid drains once B's scan starts; the INSERT's outcome is read from the registers
+    start = cycle;
+    while (ord_ready !== 1'b1 && cycle - start < 2000)
+      @(core_drive);
+    if (ord_ready !== 1'b1)
+      fail($sformatf("%s: the order skid did not drain after %0d cycles", what, cycle - start));
+    wait_cycles(16);
+    axi_read(R_REJECT_COUNT, count);
+    axi_read(R_REJECT_INFO, info);
+    rejected = count == 32'd1;
+    if (count > 32'd1)
+      fail($sformatf("%s: REJECT_COUNT reads %0d, expected 0 or 1", what, count));
+    if (rejected && info !== {1'b1, 19'd0, 4'd6, OP_INSERT, 3'd6, 3'd0})
+      fail($sformatf("%s: REJECT_INFO reads %08x after the INSERT's rejection", what, info));
+    decide_open_insert(rejected);
+    if (rejected)
+      drop_open_slot(6, 0, record.handle);
+    settle(4000, what);
+    foreach (slot1_ids[i])
+      if (answer < 0 && slot1_ids[i] == id && slot1_answers[i] > query_at)
+        answer = 1;
+    if (rejected && answer != 0)
+      fail($sformatf("%s: the INSERT was rejected with code 6, but the query at %0d was held", what, target));
+    else if (!rejected && answer == 0)
+      fail($sformatf("%s: the INSERT of offset %0d, accepted in cycle %0d before reference C, passed its check and was requeued at %0d, but the query at that price in cycle %0d was answered on slot 0",
+                     what, offset, insert_at, target, query_at));
+    else
+      note($sformatf("%s: INSERT %s, query answered on slot %0d", what, rejected ? "rejected with code 6" : "taken", answer));
+    check_registers(what);
+  endtask
+
   // hazard queries on and off the band
   task automatic test_hazard();
     record_t record;
@@ -544,6 +677,10 @@
     end
     settle(6000, "hazard stream");
     check_registers("hazard");
+
+    // an INSERT above MAX_OFFSET waiting in the skid while MAX_OFFSET rises
+    offset_raise_in_skid(1'b0, 1657);
+    offset_raise_in_skid(1'b1, -2710);
   endtask
 
   // register accesses
