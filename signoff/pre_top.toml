@@ -89,3 +89,9 @@ top = "pre_reset_sync_tb"
 files = ["tb/pre_fault_pkg.sv", "tb/pre_reset_sync_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=cfg", "+test=core"]
+
+# The reset synchronizers' bench forces the first flop of u_cfg_reset and
+# u_core_reset by name, which a netlist without the module's hierarchy lacks.
+[[mutants.keep]]
+module = "reset_sync"
+reason = "the reset synchronizers' bench forces the module's first flop by its hierarchical name"
