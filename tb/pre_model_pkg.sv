@@ -561,8 +561,8 @@ package pre_model_pkg;
   endfunction
 
   // Every old and new price of a moved order lies inside its scan's band, so a query on the
-  // move, accepted after the scan's reference, is held until the requeue. Queries within 12
-  // cycles of the order's INSERT may have seen the old W.
+  // move, accepted after the scan's reference, is held until the requeue. Only a query of the
+  // INSERT's own cycle may have seen a W without the order's offset.
   function automatic void check_move_held(expect_t item, int cycle);
     logic [31:0] low;
     logic [31:0] high;
@@ -570,7 +570,7 @@ package pre_model_pkg;
     high = item.old_price < item.price ? item.price : item.old_price;
     foreach (answered[i])
       if (answered[i].instrument == scans[item.scan].instrument && answered[i].accepted > scans[item.scan].accepted
-          && answered[i].accepted - item.inserted >= 12 && answered[i].answered_at < cycle
+          && answered[i].accepted > item.inserted && answered[i].answered_at < cycle
           && answered[i].price >= low && answered[i].price <= high)
         fail($sformatf("query %02x at %0d was answered on slot %0d in cycle %0d, but scan %0d (reference in cycle %0d) requeued handle %08x from %0d to %0d in cycle %0d",
                        answered[i].id, answered[i].price, answered[i].slot, answered[i].answered_at, item.scan,
@@ -688,7 +688,8 @@ package pre_model_pkg;
         continue;
       now_holds = band_holds(scans[k].low, scans[k].high, query.price, offset_bound);
       before_holds = now_holds;
-      if (cycle - offset_bound_changed < 12)
+      // the op is applied first, so a query of the raising INSERT's own cycle may see either W
+      if (cycle == offset_bound_changed)
         before_holds = band_holds(scans[k].low, scans[k].high, query.price, offset_bound_before);
       if (!now_holds && !before_holds) begin
         if (open_insert && query.kind != 1 && band_holds(scans[k].low, scans[k].high, query.price, open_width))
