@@ -281,9 +281,9 @@ module intake
 
   // W counts an INSERT from the cycle after it is accepted, in either skid
   // slot, because a reference queued ahead of it can hold the skid full for
-  // longer than the 12 cycles that a query may see the old W. The bound
-  // takes the larger of itself, the head's and the spare's magnitude, each
-  // of the two only if it passes its checks.
+  // many cycles, and a query accepted after the INSERT must see it. The
+  // bound takes the larger of itself, the head's and the spare's magnitude,
+  // each of the two only if it passes its checks.
   assign head_raises = slot_passes[read_slot] && slot_above_bound[read_slot];
   assign spare_raises = slot_passes[!read_slot] && (head_raises ? slot_above_other[!read_slot] : slot_above_bound[!read_slot]);
   assign bound_next = spare_raises ? slot_magnitude[!read_slot] : head_raises ? slot_magnitude[read_slot] : offset_bound;
