@@ -2735,9 +2735,12 @@ simulation are separate checks.
 
 Known gaps of the testbench:
 
-* The sign-off runs of ``+test=reset_core`` do not reach the case in which
-  an INSERT waits in the order skid behind a queued reference for longer
-  than 12 cycles; only ``make reset-start`` does.
+* ``+test=reset_core`` fails at some seeds other than the sign-off's (the
+  simulator's seed 11, Verilator's seed 69) with "no order op taken while
+  a scan was in flight": its references come every 232 cycles against
+  scans of about 270, so every reference waits behind a running scan, the
+  order path stalls as Scan sequencing and figures states, and no op
+  lands in the window that the step waits for.
 * The bench's match engine keeps offering an op that it held before a core
   reset, so the first access after the reset can be that stale op, and the
   first-access check compares only the cycle of acceptance.
