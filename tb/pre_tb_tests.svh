@@ -681,6 +681,85 @@
     // an INSERT above MAX_OFFSET waiting in the skid while MAX_OFFSET rises
     offset_raise_in_skid(1'b0, 1657);
     offset_raise_in_skid(1'b1, -2710);
+
+    // queries right after an INSERT that raises W
+    for (int n = 0; n < 3; n++)
+      insert_now(1, 1, order(130, 2'd0, 1'b0, 50, 32'hFFFFFFFF), slot);
+    free_tail(2, 1);
+    settle(3000, "raising INSERT setup");
+    raising_insert_queries();
+  endtask
+
+  // Queries in each of the four cycles after an INSERT that raises W lie outside the band of
+  // the old W and inside that of the new one, and must all be held. The INSERT is planned at
+  // one sample and the queries at the next, which makes the drivers offer them a cycle apart.
+  task automatic raising_insert_queries();
+    ref_t reference;
+    logic [16:0] old_width;
+    logic [16:0] new_width;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] prices [4];
+    logic [7:0] ids [4];
+    int accepted [4];
+    int insert_at;
+    int scan;
+    bit released;
+    rq_mode = 2;
+    reference = make_reference(130, 10, 10);
+    send_reference(reference);
+    wait_references_sent(100);
+    scan = scans.size() - 1;
+    wait_cycles(8);
+    if (scans[scan].moved == 0 || scans[scan].retired)
+      fail("raising INSERT: the scan of instrument 130 has no requeue pending");
+    old_width = offset_bound;
+    new_width = old_width + 17'd600;
+    low = scans[scan].low;
+    high = scans[scan].high;
+    prices[0] = high + 32'(old_width) + 32'd1;
+    prices[1] = low - 32'(old_width) - 32'd1;
+    prices[2] = high + 32'(new_width);
+    prices[3] = low - 32'(new_width);
+
+    @(core_sample);
+    send(insert_op(2, 1, order(131, 2'd0, 1'b0, int'(new_width), 32'hFFFFFFFF)), 0);
+    @(core_sample);
+    for (int n = 0; n < 4; n++) begin
+      ids[n] = take_id();
+      query_plan.push_back({ids[n], 8'd130, prices[n]});
+    end
+    wait_queries_sent();
+    insert_at = ord_accept_cycle;
+    wait_cycles(6);
+
+    if (offset_bound != new_width)
+      fail($sformatf("raising INSERT: the model's W is %0d after the INSERT of offset %0d", offset_bound, new_width));
+    for (int n = 0; n < 4; n++) begin
+      accepted[n] = -1;
+      for (int i = queries.size() - 1; i >= 0 && accepted[n] < 0; i--)
+        if (queries[i].id == ids[n])
+          accepted[n] = queries[i].accepted;
+      if (accepted[n] != insert_at + 1 + n)
+        fail($sformatf("raising INSERT: query %02x taken in cycle %0d, meant for cycle %0d after the INSERT in %0d", ids[n],
+                       accepted[n], insert_at + 1 + n, insert_at));
+      check_query_kind(ids[n], 1, "query after a raising INSERT");
+    end
+    note($sformatf("raising INSERT of offset %0d (W was %0d) in cycle %0d, queries at %0d, %0d, %0d and %0d in cycles %0d to %0d",
+                   new_width, old_width, insert_at, prices[0], prices[1], prices[2], prices[3], accepted[0], accepted[3]));
+
+    rq_mode = 0;
+    settle(3000, "queries after a raising INSERT");
+    for (int n = 0; n < 4; n++) begin
+      released = 1'b0;
+      foreach (slot1_ids[i])
+        if (slot1_ids[i] == ids[n] && slot1_answers[i] > accepted[n] + 3)
+          released = 1'b1;
+      if (!released)
+        fail($sformatf("raising INSERT: query %02x at %0d, taken %0d cycles after the INSERT, was not released on slot 1", ids[n],
+                       prices[n], n + 1));
+    end
+    check_registers("raising INSERT");
   endtask
 
   // register accesses
