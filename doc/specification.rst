@@ -1492,9 +1492,8 @@ in which a freed place counted only from the next cycle.
 Sizes by unit and by kind
 -------------------------
 
-The figures below come from the build of commit ``da03f28`` (runs
-part-f-closeA and top-f-closeA-d: the level-by-level partition tree, the
-partition's 2 um halo and the top's margin by design): the
+The figures below come from the build of commit ``e084d78`` (runs
+part-f-closeA, whose partition it repeats, and top-f-mend-b): the
 synthesized netlists of both levels, the placed DEFs written from their
 placement databases (``make place-part place-top``) and the routed DEFs,
 the top's after its timing ECO.
@@ -1507,7 +1506,7 @@ Each unit is synthesized alone with its level's synthesis settings and a
 constraint that gives its ports the whole period of its clock.
 A unit synthesized alone loses the optimisation across its boundary, so
 the sum of the units differs from the flat synthesis of the level.
-At ``pre_top`` the units add up to 39,807 cells against 38,851 flat.
+At ``pre_top`` the units add up to 39,869 cells against 38,951 flat.
 The root merge node keeps 525 flops alone against 460 in the top, where
 its bound register (33 flops) has no load and 32 bits of its item
 register are dropped too.
@@ -1687,21 +1686,21 @@ Synthesized cells of pre_top by unit
      - macros
    * - ``u_core_reset`` (reset_sync)
      - 1
-     - 8
-     - 4
-     - 4
+     - 6
+     - 3
+     - 3
      - 0
    * - ``u_cfg_reset`` (reset_sync)
      - 1
-     - 8
-     - 4
-     - 4
+     - 6
+     - 3
+     - 3
      - 0
    * - ``u_intake`` (intake)
      - 1
-     - 5,801
-     - 2,330
-     - 2,330
+     - 5,867
+     - 2,364
+     - 2,364
      - 0
    * - ``u_broadcast`` (broadcast)
      - 1
@@ -1747,15 +1746,15 @@ Synthesized cells of pre_top by unit
      - 0
    * - sum of the syntheses above
      -
-     - 39,807
+     - 39,869
+     - 13,823
      - 13,791
-     - 13,759
      - 0
    * - flat synthesis of pre_top
      -
-     - 38,851
+     - 38,951
      -
-     - 13,759
+     - 13,791
      - 0
 
 Synthesized cells of top_merge by unit
@@ -1859,18 +1858,18 @@ Synthesized cells of the engine by unit
      - 0
    * - pre_top: ``u_core_reset`` (reset_sync)
      - 1
-     - 8
-     - 4
+     - 6
+     - 3
      - 0
    * - pre_top: ``u_cfg_reset`` (reset_sync)
      - 1
-     - 8
-     - 4
+     - 6
+     - 3
      - 0
    * - pre_top: ``u_intake`` (intake)
      - 1
-     - 5,801
-     - 2,330
+     - 5,867
+     - 2,364
      - 0
    * - pre_top: ``u_broadcast`` (broadcast)
      - 1
@@ -1909,13 +1908,13 @@ Synthesized cells of the engine by unit
      - 0
    * - sum of the syntheses of units
      -
-     - 449,383
-     - 116,743
+     - 449,445
+     - 116,775
      - 64
    * - flat syntheses of the levels
      -
-     - 450,035
-     - 116,743
+     - 450,135
+     - 116,775
      - 64
 
 Placed instances by kind
@@ -1934,10 +1933,10 @@ Placed instances by kind
    * - logic from synthesis
      - 50,966
      - 50,030
-     - 38,440
-     - 37,911
-     - 446,168
-     - 438,151
+     - 38,564
+     - 37,967
+     - 446,292
+     - 438,207
    * - scan
      - 0
      - 0
@@ -1949,23 +1948,23 @@ Placed instances by kind
      - 0
      - 723
      - 0
-     - 2,894
+     - 2,535
      - 0
-     - 8,678
+     - 8,319
    * - hold buffers
      - 10
      - 5,145
      - 0
-     - 28,015
+     - 25,351
      - 80
-     - 69,175
+     - 66,511
    * - other repair
      - 3,216
      - 5,651
-     - 5,240
-     - 11,361
-     - 30,968
-     - 56,569
+     - 5,586
+     - 11,014
+     - 31,314
+     - 56,222
    * - taps
      - 2,532
      - 2,532
@@ -1977,9 +1976,9 @@ Placed instances by kind
      - 0
      - 48,601
      - 0
-     - 82,755
+     - 85,047
      - 0
-     - 471,563
+     - 473,855
    * - macros
      - 8
      - 8
@@ -1997,24 +1996,24 @@ Placed instances by kind
    * - placed instances
      - 56,732
      - 112,690
-     - 45,889
-     - 165,145
-     - 499,737
-     - 1,066,657
+     - 46,359
+     - 164,123
+     - 500,207
+     - 1,065,635
    * - without taps, fill and decap
      - 54,200
      - 61,557
-     - 43,688
-     - 80,189
-     - 477,280
-     - 572,637
+     - 44,158
+     - 76,875
+     - 477,750
+     - 569,323
    * - synthesized cells taken out by the flow
      - 432
      - 1,368
-     - 411
-     - 940
-     - 3,867
-     - 11,884
+     - 387
+     - 984
+     - 3,843
+     - 11,928
 
 Instances added by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2033,9 +2032,9 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 10
+     - 11
      - 0
-     - 10
+     - 11
    * - clock tree: clock gate copies
      - 0
      - 621
@@ -2068,44 +2067,44 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 2,875
+     - 2,514
      - 0
-     - 2,875
+     - 2,514
    * - clock tree: tree clones
      - 0
      - 0
      - 0
-     - 2
+     - 3
      - 0
-     - 2
+     - 3
    * - other repair: port buffers
      - 371
      - 371
-     - 965
-     - 885
-     - 3,933
-     - 3,853
+     - 1,010
+     - 892
+     - 3,978
+     - 3,860
    * - other repair: rebuffer
      - 2,820
      - 3,904
-     - 3,283
-     - 3,288
-     - 25,843
-     - 34,520
+     - 3,857
+     - 3,676
+     - 26,417
+     - 34,908
    * - other repair: remapped logic
      - 0
      - 1,314
-     - 587
-     - 1,471
-     - 587
-     - 11,983
+     - 460
+     - 1,233
+     - 460
+     - 11,745
    * - other repair: slew, load and length buffers
      - 6
      - 43
-     - 395
-     - 5,707
-     - 443
-     - 6,051
+     - 249
+     - 5,203
+     - 297
+     - 5,547
    * - other repair: tie copies
      - 19
      - 19
@@ -2117,16 +2116,16 @@ Instances added by the flow
      - 0
      - 22,648
      - 0
-     - 54,230
+     - 55,921
      - 0
-     - 235,414
+     - 237,105
    * - fill and decap: FILLER
      - 0
      - 25,953
      - 0
-     - 28,525
+     - 29,126
      - 0
-     - 236,149
+     - 236,750
 
 Hold buffers by the input at the end of their chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2145,16 +2144,16 @@ Hold buffers by the input at the end of their chain
      - 0
      - 3,205
      - 0
-     - 11,709
+     - 13,022
      - 0
-     - 37,349
+     - 38,662
    * - register data inputs
      - 0
      - 669
      - 0
-     - 13,304
+     - 8,911
      - 0
-     - 18,656
+     - 14,263
    * - clock gate enables
      - 0
      - 0
@@ -2180,16 +2179,16 @@ Hold buffers by the input at the end of their chain
      - 0
      - 76
      - 0
-     - 28
+     - 32
      - 0
-     - 636
+     - 640
    * - logic inputs
      - 6
      - 1,177
      - 0
-     - 2,974
+     - 3,386
      - 48
-     - 12,390
+     - 12,802
 
 
 Planned size against the build
@@ -2205,7 +2204,7 @@ The build is larger at every step.
 
    * - item
      - planned
-     - build of ``da03f28``
+     - build of ``e084d78``
      - cause
    * - synthesized cells, ``pre_part``
      - 36,000
@@ -2218,29 +2217,29 @@ The build is larger at every step.
        1,000 cells a lane.
    * - synthesized cells, ``pre_top``
      - 35,000
-     - 38,851 and 8 partitions, 13,759 flops
+     - 38,951 and 8 partitions, 13,791 flops
      - The merge tree takes 18,274 cells alone and the broadcast to the
        partitions about 9,800.
    * - synthesized cells, engine
      - 323,000
-     - 450,035 and 64 macros, 116,743 flops
+     - 450,135 and 64 macros, 116,775 flops
      - the two rows above
    * - placed instances, engine, without taps
      - about 320,000
-     - 477,280
-     - Placement takes out 3,867 synthesized cells and adds 30,968 of
-       other repair, of which 25,843 are rebuffers.
+     - 477,750
+     - Placement takes out 3,843 synthesized cells and adds 31,314 of
+       other repair, of which 26,417 are rebuffers.
    * - routed instances, engine, without taps, fill and decap
      -
-     - 572,637
-     - Hold buffers add 69,175, of which 37,349 end at scan inputs,
-       18,656 at register data inputs and 144 at macro inputs. The clock
-       tree adds 8,678 and the repair after it 25,601 more.
+     - 569,323
+     - Hold buffers add 66,511, of which 38,662 end at scan inputs,
+       14,263 at register data inputs and 144 at macro inputs. The clock
+       tree adds 8,319 and the repair after it 24,908 more.
 
 Scan adds no cell of its own, because every flop is swapped for its scan
 twin in place, but its chains take 3,205 hold buffers in each partition
-and 11,709 in the top.
-The top holds 28,015 of the engine's hold buffers, 13,304 of them at
+and 13,022 in the top.
+The top holds 25,351 of the engine's hold buffers, 8,911 of them at
 register data inputs.
 A hold chain whose last buffer drives inputs of several kinds is counted
 at the first of them in the order of its table, and a chain that ends at a
