@@ -767,13 +767,13 @@ Behaviour
 ---------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs.
-Each goes into a ``reset_sync`` of its own domain, built of plain D flops
-without asynchronous pins, whose two outputs assert within two cycles of
-the input and release two cycles after it.
-One first flop samples the pin and feeds two second flops, one for the
-logic and one for the port handshakes, so that the widely loaded reset net
-stays off the port paths and both copies assert and release at the same
-edge.
+Each goes into a ``reset_sync`` of its own domain, two plain D flops
+without asynchronous pins, whose output asserts within two cycles of the
+input and releases two cycles after it.
+The first flop feeds only the second, and the logic and the port
+handshakes both take the second flop's output (``core_sync_n`` and
+``core_port_n`` are one net, as are ``cfg_sync_n`` and ``cfg_port_n``), so
+a port opens and closes at the same edge as the logic behind it.
 A port's ready also waits for its registered open state, which the main
 reset holds low.
 Everything else resets synchronously.

@@ -13,12 +13,10 @@ module reset_sync (
     sync_rst_n <= stage;
   end
 
-  // The port handshakes take their own copy from the same first flop, so
-  // that the widely loaded reset net stays off the port paths. A second
-  // flop on the pin could resolve apart from the first one at a release
-  // near the edge and open a port while the logic behind it is in reset.
-  always_ff @(posedge clk) begin
-    port_rst_n <= stage;
-  end
+  // The port handshakes take the synchronized reset itself. A copy from a
+  // flop of its own, on the pin or on the first flop, could resolve a
+  // metastable sample apart from the logic's and open a port while the
+  // logic behind it is in reset.
+  assign port_rst_n = sync_rst_n;
 
 endmodule
