@@ -13,11 +13,13 @@ verification across the hierarchy, but the chip never places a partition
 on its own.
 
 Figures below name the run they come from.
-The current build is that of commit ``da03f28`` (runs part-f-closeA and
-top-f-closeA-d): the partition's clock tree built level by level and the
-top with its own paths given margin by design (runs/top_margin.rst).
+The current build is that of commit ``38581a9`` (runs part-f-closeA,
+whose partition it repeats, and top-f-mend-c): the partition's clock tree
+built level by level, the top with its own paths given margin by design
+(runs/top_margin.rst), and the intake's offset check and the reset
+synchronizers as mended in runs/offset_check_reset_sync.rst.
 Sign-off figures come from ``signoff run --record`` on the build of
-``da03f28`` at both levels.
+``38581a9`` at both levels.
 The views, the pin positions and the results of the hand-off checks come
 from ``make handoff`` and its checks on the same build, unless a figure
 names another run.
@@ -36,13 +38,13 @@ None of them is committed.
 
    * - file (``LEVEL`` is ``pre_top`` or ``pre_part``)
      - content
-     - size from ``make handoff`` on the build of ``da03f28``, top and
+     - size from ``make handoff`` on the build of ``38581a9``, top and
        partition
    * - ``LEVEL.gds``
      - layout. The top's is the whole engine, with the partition's layout
        merged in and each record macro an empty cell of its name (see
        Record macro).
-     - 178 MB, 83 MB
+     - 177 MB, 83 MB
    * - ``LEVEL.v``
      - routed netlist without the physical-only cells (taps, fill and
        decap). Tie cells stay, because they drive logic. The top's netlist
@@ -64,11 +66,11 @@ None of them is committed.
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. ASAP7 has one set of
        extraction rules, so one SPEF serves every corner.
-     - 99 MB, 75 MB
+     - 97 MB, 75 MB
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the routed level reads them, written out
        with their port references resolved and nothing sourced
-     - 0.53 to 0.54 MB, 0.16 MB each
+     - 0.56 to 0.57 MB, 0.16 MB each
    * - ``LEVEL_chains.rpt``
      - clock, flop count, polarity and first and last flop of each scan
        chain, traced from the netlist
@@ -209,19 +211,19 @@ The requirements allow a static drop of 3% on each rail.
 The engine's limits take all of it, 0.5% in the partition and 2.5% in the
 top, counted from ideal sources at the bump landings, because the drops of
 the two levels add.
-Sign-off of the build of ``da03f28`` measured 0.33% in the partition
-(2.33 mV on ``VSS``) and 1.70% in the top (11.9 mV on ``VSS``, 1.10% on
-``VDD``), 2.03% in all.
+Sign-off of the build of ``38581a9`` measured 0.33% in the partition
+(2.33 mV on ``VSS``) and 1.71% in the top (11.9 mV on ``VSS``, 1.10% on
+``VDD``), 2.04% in all.
 By the limits the engine leaves the chip no drop between its supply and
-the bumps, and by the measured figures it leaves 0.97% of the 3%.
-The chip's bump, package and board drop must either fit in that 0.97% or
+the bumps, and by the measured figures it leaves 0.96% of the 3%.
+The chip's bump, package and board drop must either fit in that 0.96% or
 be agreed as a new share of the engine's limits.
 
-The engine drew 268.2 mW at TT under the sustained reprice workload in
-sign-off of the build of ``da03f28``, about 0.38 A on each rail at
+The engine drew 268.1 mW at TT under the sustained reprice workload in
+sign-off of the build of ``38581a9``, about 0.38 A on each rail at
 0.70 V, and the four engines about 1.07 W.
 A partition draws 32.3 mW on its own workload in sign-off of the build of
-``da03f28``, of which 24.0 mW is its eight macros.
+``38581a9``, of which 24.0 mW is its eight macros.
 Of the engine's figure, 192 mW is the 64 record macros at the 3 mW each
 that the requirements fix, so the figure is an estimate.
 
@@ -256,15 +258,15 @@ The engine was closed with 21 ps of setup and 8 ps of hold uncertainty and
 
 The port budgets of the interface document count from the mean clock
 arrival at the top's own registers, as its section Handshakes defines.
-That reference lies 544.0 ps after the ``core_clk`` port at SS and
-322.7 ps at FF, and 574.3 ps and 328.2 ps after the ``cfg_clk`` port
-(sign-off of the build of ``da03f28``).
+That reference lies 534.7 ps after the ``core_clk`` port at SS and
+321.5 ps at FF, and 557.9 ps and 318.1 ps after the ``cfg_clk`` port
+(sign-off of the build of ``38581a9``).
 The registers at the ports are clocked within the spread about it that
-sign-off's clock check allows (20.3 ps against 35.7 ps at SS for
+sign-off's clock check allows (11.6 ps against 35.7 ps at SS for
 ``core_clk`` on that build).
 The partition's own port registers lie
 within 10.0 ps of its mean arrival at SS against 35.7 ps (sign-off of the
-build of ``da03f28``).
+build of ``38581a9``).
 For the budgets to hold as specified, the chip's clock must reach the
 block's clock ports that much ahead of the chip's own registers at each
 end of the port paths.
@@ -277,17 +279,17 @@ The models state the insertion for a tree builder that reads them.
      - ``core_clk`` tree path, min to max
      - ``cfg_clk`` tree path, min to max
    * - ``pre_top_slow.lib``
-     - 435.7 to 536.1 ps
-     - 518.9 to 545.2 ps
+     - 423.7 to 524.6 ps
+     - 503.2 to 528.3 ps
    * - ``pre_top_typical.lib``
-     - 327.6 to 399.2 ps
-     - 383.8 to 404.8 ps
+     - 321.6 to 398.1 ps
+     - 372.3 to 392.0 ps
    * - ``pre_top_fast.lib``
-     - 266.9 to 324.7 ps
-     - 304.2 to 323.5 ps
+     - 262.9 to 327.3 ps
+     - 295.1 to 313.4 ps
 
 The figures are for a rising edge at zero input slew, from the models of
-``make handoff`` on the build of ``da03f28``.
+``make handoff`` on the build of ``38581a9``.
 
 The models' delay arcs (clock to output) carry nominal delays and take the
 chip's own late and early derates, as the engine's own sign-off applies
@@ -296,12 +298,12 @@ Their setup and hold arcs already contain the engine's 5% derates on its
 internal paths, so a derate of timing checks must not be applied to them.
 A model is exact only without a driver at its ports.
 With the constraints' BUFx4 on every input, each port's slack in the model
-and on the routed top differed by up to 7.0 ps at SS and 4.9 ps at FF
-(``make handoff-timing`` on the build of ``da03f28``), because the driver
+and on the routed top differed by up to 9.1 ps at SS and 5.9 ps at FF
+(``make handoff-timing`` on the build of ``38581a9``), because the driver
 sees the lumped pin capacitance in the model and the port wire on the
 routed level.
-Most of it comes from ``core_clk``, through its 153 um wire to the first
-clock buffer.
+On the ports timed against ``core_clk`` most of it comes from
+``core_clk``, through its 153 um wire to the first clock buffer.
 
 
 Resets
@@ -362,8 +364,8 @@ Scan and modes
      - ``pre_top_shift.sdc``
 
 The engine has 312 chains, ``scan_in[311:0]`` to ``scan_out[311:0]``,
-with 116,735 flops and no chain longer than 379 flops (``make
-scan-shift-top`` on the build of ``da03f28``).
+with 116,769 flops and no chain longer than 379 flops (``make
+scan-shift-top`` on the build of ``38581a9``).
 Bits 0 to 38 are the top's own ``core_clk`` chains (348 or 349 flops),
 bit 39 its ``cfg_clk`` chain (152 flops, timed against ``cfg_clk``), and
 bits 40 + 34 p to 73 + 34 p the 34 chains of partition p (378 or 379
@@ -425,13 +427,16 @@ Known limits
   its RTL (``make equiv-part``) gives no proof since the partition's clock
   tree is built level by level, because it cannot pair the tree's copies
   of clock gates; sign-off's equivalence check and gate-level simulation
-  pass on the same netlist (build of ``da03f28``).
+  pass on the same netlist (build of ``38581a9``).
 * The timing models are for the mission mode only. Scan shift at the chip
   is timed from the netlists, parasitics and ``_shift.sdc``.
 * There is one extraction for every corner, because ASAP7 has one set of
   rules.
-* A model differs from its routed level by up to 7.0 ps once a driver is
+* A model differs from its routed level by up to 9.1 ps once a driver is
   put on its ports (see Clocks).
+* The top's model gives ``axi_arvalid`` 7.5 ps less hold slack at SS than
+  the routed top, and 2.2 ps less at FF, where the check's bound is 2 ps.
+  The model is the more pessimistic, and the cause has not been found.
 * The reset pins' bound without clock latency is in the constraints only,
   not in the models.
 * The 3% drop is all taken by the engine's limits (see Power).
@@ -477,9 +482,11 @@ routed level with that on the model, in the port groups of the interface
 top, and downlink, uplink, scan and reset in the partition).
 The specification's section Hand-off views derives its bounds, 2 ps as the
 model is written and 20 ps with the constraints' drivers.
-On the build of ``da03f28`` all 5,000 compared slacks of the top agreed
-within 1.2 ps as written and 7.0 ps with the drivers, and the partition's
-2,960 within 0.5 and 2.0 ps.
+On the build of ``38581a9`` the 5,000 compared slacks of the top agreed
+within 1.1 ps as written and 9.1 ps with the drivers, but for the hold
+slack of ``axi_arvalid``, in which the model is 7.5 ps more pessimistic
+than the routed top at SS and 2.2 ps at FF, so the check fails (see Known
+limits); the partition's 2,960 agreed within 0.5 and 2.0 ps.
 The abstract check found both abstracts equal to their DEFs in size and
 pins, every partition pin on its south edge, 300 top pins west, 168 east,
 106 north and 629 south, and the closed layers without an opening.

@@ -1492,8 +1492,8 @@ in which a freed place counted only from the next cycle.
 Sizes by unit and by kind
 -------------------------
 
-The figures below come from the build of commit ``e084d78`` (runs
-part-f-closeA, whose partition it repeats, and top-f-mend-b): the
+The figures below come from the build of commit ``38581a9`` (runs
+part-f-closeA, whose partition it repeats, and top-f-mend-c): the
 synthesized netlists of both levels, the placed DEFs written from their
 placement databases (``make place-part place-top``) and the routed DEFs,
 the top's after its timing ECO.
@@ -1506,7 +1506,7 @@ Each unit is synthesized alone with its level's synthesis settings and a
 constraint that gives its ports the whole period of its clock.
 A unit synthesized alone loses the optimisation across its boundary, so
 the sum of the units differs from the flat synthesis of the level.
-At ``pre_top`` the units add up to 39,869 cells against 38,951 flat.
+At ``pre_top`` the units add up to 39,867 cells against 38,824 flat.
 The root merge node keeps 525 flops alone against 460 in the top, where
 its bound register (33 flops) has no load and 32 bits of its item
 register are dropped too.
@@ -1686,15 +1686,15 @@ Synthesized cells of pre_top by unit
      - macros
    * - ``u_core_reset`` (reset_sync)
      - 1
-     - 6
-     - 3
-     - 3
+     - 5
+     - 2
+     - 2
      - 0
    * - ``u_cfg_reset`` (reset_sync)
      - 1
-     - 6
-     - 3
-     - 3
+     - 5
+     - 2
+     - 2
      - 0
    * - ``u_intake`` (intake)
      - 1
@@ -1746,15 +1746,15 @@ Synthesized cells of pre_top by unit
      - 0
    * - sum of the syntheses above
      -
-     - 39,869
-     - 13,823
-     - 13,791
+     - 39,867
+     - 13,821
+     - 13,789
      - 0
    * - flat synthesis of pre_top
      -
-     - 38,951
+     - 38,824
      -
-     - 13,791
+     - 13,789
      - 0
 
 Synthesized cells of top_merge by unit
@@ -1858,13 +1858,13 @@ Synthesized cells of the engine by unit
      - 0
    * - pre_top: ``u_core_reset`` (reset_sync)
      - 1
-     - 6
-     - 3
+     - 5
+     - 2
      - 0
    * - pre_top: ``u_cfg_reset`` (reset_sync)
      - 1
-     - 6
-     - 3
+     - 5
+     - 2
      - 0
    * - pre_top: ``u_intake`` (intake)
      - 1
@@ -1908,13 +1908,13 @@ Synthesized cells of the engine by unit
      - 0
    * - sum of the syntheses of units
      -
-     - 449,445
-     - 116,775
+     - 449,443
+     - 116,773
      - 64
    * - flat syntheses of the levels
      -
-     - 450,135
-     - 116,775
+     - 450,008
+     - 116,773
      - 64
 
 Placed instances by kind
@@ -1933,10 +1933,10 @@ Placed instances by kind
    * - logic from synthesis
      - 50,966
      - 50,030
-     - 38,564
-     - 37,967
-     - 446,292
-     - 438,207
+     - 38,146
+     - 37,885
+     - 445,874
+     - 438,125
    * - scan
      - 0
      - 0
@@ -1948,23 +1948,23 @@ Placed instances by kind
      - 0
      - 723
      - 0
-     - 2,535
+     - 2,649
      - 0
-     - 8,319
+     - 8,433
    * - hold buffers
      - 10
      - 5,145
      - 0
-     - 25,351
+     - 29,860
      - 80
-     - 66,511
+     - 71,020
    * - other repair
      - 3,216
      - 5,651
-     - 5,586
-     - 11,014
-     - 31,314
-     - 56,222
+     - 6,229
+     - 10,709
+     - 31,957
+     - 55,917
    * - taps
      - 2,532
      - 2,532
@@ -1976,9 +1976,9 @@ Placed instances by kind
      - 0
      - 48,601
      - 0
-     - 85,047
+     - 81,485
      - 0
-     - 473,855
+     - 470,293
    * - macros
      - 8
      - 8
@@ -1996,24 +1996,24 @@ Placed instances by kind
    * - placed instances
      - 56,732
      - 112,690
-     - 46,359
-     - 164,123
-     - 500,207
-     - 1,065,635
+     - 46,584
+     - 164,797
+     - 500,432
+     - 1,066,309
    * - without taps, fill and decap
      - 54,200
      - 61,557
-     - 44,158
-     - 76,875
-     - 477,750
-     - 569,323
+     - 44,383
+     - 81,111
+     - 477,975
+     - 573,559
    * - synthesized cells taken out by the flow
      - 432
      - 1,368
-     - 387
-     - 984
-     - 3,843
-     - 11,928
+     - 678
+     - 939
+     - 4,134
+     - 11,883
 
 Instances added by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2032,9 +2032,9 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 11
+     - 9
      - 0
-     - 11
+     - 9
    * - clock tree: clock gate copies
      - 0
      - 621
@@ -2067,44 +2067,44 @@ Instances added by the flow
      - 0
      - 0
      - 0
-     - 2,514
+     - 2,631
      - 0
-     - 2,514
+     - 2,631
    * - clock tree: tree clones
      - 0
      - 0
      - 0
-     - 3
+     - 2
      - 0
-     - 3
+     - 2
    * - other repair: port buffers
      - 371
      - 371
-     - 1,010
-     - 892
-     - 3,978
-     - 3,860
+     - 999
+     - 855
+     - 3,967
+     - 3,823
    * - other repair: rebuffer
      - 2,820
      - 3,904
-     - 3,857
-     - 3,676
-     - 26,417
-     - 34,908
+     - 3,975
+     - 3,758
+     - 26,535
+     - 34,990
    * - other repair: remapped logic
      - 0
      - 1,314
-     - 460
-     - 1,233
-     - 460
-     - 11,745
+     - 1,090
+     - 1,505
+     - 1,090
+     - 12,017
    * - other repair: slew, load and length buffers
      - 6
      - 43
-     - 249
-     - 5,203
-     - 297
-     - 5,547
+     - 155
+     - 4,581
+     - 203
+     - 4,925
    * - other repair: tie copies
      - 19
      - 19
@@ -2116,16 +2116,16 @@ Instances added by the flow
      - 0
      - 22,648
      - 0
-     - 55,921
+     - 53,849
      - 0
-     - 237,105
+     - 235,033
    * - fill and decap: FILLER
      - 0
      - 25,953
      - 0
-     - 29,126
+     - 27,636
      - 0
-     - 236,750
+     - 235,260
 
 Hold buffers by the input at the end of their chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2144,16 +2144,16 @@ Hold buffers by the input at the end of their chain
      - 0
      - 3,205
      - 0
-     - 13,022
+     - 11,170
      - 0
-     - 38,662
+     - 36,810
    * - register data inputs
      - 0
      - 669
      - 0
-     - 8,911
+     - 13,375
      - 0
-     - 14,263
+     - 18,727
    * - clock gate enables
      - 0
      - 0
@@ -2179,16 +2179,16 @@ Hold buffers by the input at the end of their chain
      - 0
      - 76
      - 0
-     - 32
+     - 31
      - 0
-     - 640
+     - 639
    * - logic inputs
      - 6
      - 1,177
      - 0
-     - 3,386
+     - 5,284
      - 48
-     - 12,802
+     - 14,700
 
 
 Planned size against the build
@@ -2204,7 +2204,7 @@ The build is larger at every step.
 
    * - item
      - planned
-     - build of ``e084d78``
+     - build of ``38581a9``
      - cause
    * - synthesized cells, ``pre_part``
      - 36,000
@@ -2217,29 +2217,29 @@ The build is larger at every step.
        1,000 cells a lane.
    * - synthesized cells, ``pre_top``
      - 35,000
-     - 38,951 and 8 partitions, 13,791 flops
+     - 38,824 and 8 partitions, 13,789 flops
      - The merge tree takes 18,274 cells alone and the broadcast to the
        partitions about 9,800.
    * - synthesized cells, engine
      - 323,000
-     - 450,135 and 64 macros, 116,775 flops
+     - 450,008 and 64 macros, 116,773 flops
      - the two rows above
    * - placed instances, engine, without taps
      - about 320,000
-     - 477,750
-     - Placement takes out 3,843 synthesized cells and adds 31,314 of
-       other repair, of which 26,417 are rebuffers.
+     - 477,975
+     - Placement takes out 4,134 synthesized cells and adds 31,957 of
+       other repair, of which 26,535 are rebuffers.
    * - routed instances, engine, without taps, fill and decap
      -
-     - 569,323
-     - Hold buffers add 66,511, of which 38,662 end at scan inputs,
-       14,263 at register data inputs and 144 at macro inputs. The clock
-       tree adds 8,319 and the repair after it 24,908 more.
+     - 573,559
+     - Hold buffers add 71,020, of which 36,810 end at scan inputs,
+       18,727 at register data inputs and 144 at macro inputs. The clock
+       tree adds 8,433 and the repair after it 23,960 more.
 
 Scan adds no cell of its own, because every flop is swapped for its scan
 twin in place, but its chains take 3,205 hold buffers in each partition
-and 13,022 in the top.
-The top holds 25,351 of the engine's hold buffers, 8,911 of them at
+and 11,170 in the top.
+The top holds 29,860 of the engine's hold buffers, 13,375 of them at
 register data inputs.
 A hold chain whose last buffer drives inputs of several kinds is counted
 at the first of them in the order of its table, and a chain that ends at a

@@ -2,6 +2,28 @@
 Sign-off from a clean checkout
 =================================
 
+The test command on a clean clone of ``e084d78``
+================================================
+
+``make ci``, the README's test command, was run as a whole on a fresh
+clone of ``e084d78`` with ``build/`` linked to an empty folder and an
+empty ``HOME``, while sign-off runs and layouts of the working build ran
+beside it.
+It took 146 minutes (8,764 s wall clock), and its last lines were::
+
+   listed misses: equiv_pre_part
+   46 passed, 0 failed
+
+The longest steps were the top's routed sign-off checks (1,911 s), the
+partition's (1,134 s), the top's mutants (1,049 s), the flow (703 s) and
+the idle power bench and its fault (636 s and 560 s).
+The commit after it, ``38581a9``, changed ``reset_sync`` and with it the
+top's layout.
+On that build the steps that the record runs do not cover were run one by
+one, with the same make targets and sign-off options: all passed but
+``equiv_pre_part`` and ``handoff_timing``, the two misses listed in
+``signoff/pending``; the whole command was not run again.
+
 At the release bars, on a clean clone of ``bbff5af``
 =====================================================
 

@@ -27,16 +27,16 @@ pre_top,bench_idle_start_ns,11217.7
 pre_top,bench_scan_cycles,273
 pre_top,bench_scan_drain_cycles,0
 pre_top,bench_scan_wait_cycles,227
-pre_top,cell_area_um2,11193
+pre_top,cell_area_um2,11255.6
 pre_top,core_area_um2,25770.9
 pre_top,die_area_um2,219506
-pre_top,excepted_endpoints,56
+pre_top,excepted_endpoints,48
 pre_top,exceptions,7
-pre_top,hold_slack_ns,0.009377
+pre_top,hold_slack_ns,0.007318
 pre_top,max_delays_ns,0.714
 pre_top,period_ns,0.714
-pre_top,power_mw,268.189
-pre_top,setup_slack_ns,0.017734
-pre_top,synth_cells,38851
-pre_top,timed_endpoints,61590
-pre_top,wire_length_um,756625
+pre_top,power_mw,268.066
+pre_top,setup_slack_ns,0.023443
+pre_top,synth_cells,38824
+pre_top,timed_endpoints,61726
+pre_top,wire_length_um,757454

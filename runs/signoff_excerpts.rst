@@ -2,9 +2,9 @@
 Sign-off, excerpts
 =====================
 
-Short excerpts of ``signoff run --release`` in full on the routed levels,
-the partition first, as ``make signoff SIGNOFF_FLAGS=--release`` ran them
-on a clean clone of ``bbff5af`` (runs/clean_signoff.rst).
+Short excerpts of ``signoff run --record`` in full on the routed levels of
+the working build, the partition on ``e084d78`` and the top on
+``38581a9``, whose partition is the same.
 The figures in brackets are read from each run's report; the lines are
 the runs' own.
 
@@ -15,18 +15,18 @@ pre_part
 
    PASS  lock         2 of 2 items passed
    PASS  slack        36 of 36 items passed (setup +12.2 ps at SS, hold +6.1 ps at FF, +9.4 ps at TT)
-   PASS  clocks       10 of 10 items passed (port skew 10.0 ps against 35.7 ps, clock slew 38.7 ps)
-   PASS  routing      6 of 6 items passed (0 violations, 0 of 62659 signal nets open)
+   PASS  clocks       10 of 10 items passed (port skew 10.0 ps against 35.7 ps)
+   PASS  routing      6 of 6 items passed (0 violations)
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
-   PASS  mutants      2 of 2 items passed (29 of 30, 17 of 20, the main bench alone)
+   PASS  mutants      2 of 2 items passed (29 of 30, 17 of 20)
    PASS  coverage     3 of 3 items passed (99.75% lines, 99.24% branches)
    PASS  power        3 of 3 items passed (32.3 mW at TT on the workload, 24.0 mW of it in eight macros)
-   PASS  ir           2 of 2 items passed (0.33% against 0.5%, 2.33 mV at lanes[3].u_lane.u_bank0.u_macro)
-   PASS  record       22 of 22 items passed
-   SIGNOFF PASS pre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  ir           2 of 2 items passed (0.33% against 0.5%, 2.33 mV)
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pre_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 pre_top
 =======
@@ -34,27 +34,25 @@ pre_top
 ::
 
    PASS  lock         2 of 2 items passed
-   PASS  slack        36 of 36 items passed (setup +17.7 ps at SS, hold +9.4 ps at FF, +16.4 ps at TT)
-   PASS  clocks       16 of 16 items passed (port skew 20.3 ps against 35.7 ps, clock slew 23.3 ps)
-   PASS  routing      6 of 6 items passed (0 violations, 0 of 82520 signal nets open)
+   PASS  crossings    3 of 3 items passed
+   PASS  slack        36 of 36 items passed (setup +23.4 ps at SS, hold +7.3 ps at FF, +11.1 ps at TT)
+   PASS  clocks       16 of 16 items passed (port skew 11.6 ps against 35.7 ps at SS)
+   PASS  routing      6 of 6 items passed (0 violations, 0 of 83430 signal nets open)
    PASS  frozen       6 of 6 items passed (the ECO against the flow's routed DEF)
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  equiv        6 of 6 items passed (13789 of 13789 registers)
    PASS  gatesim      24 of 24 items passed
-   PASS  mutants      2 of 2 items passed (26 of 30, 18 of 20, the main bench alone)
+   PASS  mutants      3 of 3 items passed (27 of 30, 18 of 20; 26 of 30 by the main bench alone)
    PASS  coverage     3 of 3 items passed (99.86% lines, 99.09% branches)
-   PASS  power        4 of 4 items passed (268.2 mW at TT on the workload, each partition at its own run's 32.31 mW)
-   PASS  ir           2 of 2 items passed (1.70% against 2.5%, 11.9 mV at u_part1)
-   PASS  levels       1 of 1 items passed
+   PASS  power        4 of 4 items passed (268.1 mW at TT on the workload, each partition at its own run's 32.31 mW)
+   PASS  ir           2 of 2 items passed (1.71% against 2.5%, 11.9 mV at u_part1)
+   FAIL  levels       0 of 1 items passed
+           fail pre_part: build/signoff/pre_part/report.json says PASS, but changed since: rtl/common/reset_sync.sv
    PASS  goals        2 of 2 items passed (bench_scan_cycles 273 against 288, die 219,506 um2)
-   PASS  record       23 of 23 items passed
-   SIGNOFF PASS pre_top: 31 passed; not applicable: antenna, rebuilt, faults
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pre_top (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
 
-The record itself was written by ``signoff run --record`` on the working
-build of ``da03f28`` (``SIGNOFF PASS pre_part: 27 passed`` there).
-The top's record run on that build was started before the partition's had
-written its report, so its ``levels`` check failed and it counted the
-partitions' power at zero; ``power``, ``ir`` and ``levels`` were then
-recorded again alone and passed, and the top's other 28 checks had passed
-in the full run.
+The partition's report that the top's ``levels`` check reads was written
+on ``e084d78``, before ``reset_sync`` changed; the partition's netlist and
+layout did not change with it.

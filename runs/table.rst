@@ -575,6 +575,50 @@ RTL is the commit whose ``rtl/`` was built.
      - 0
      - 15,572 (pre_part), 186,391 (pre_top) (sign-off)
      - Sign-off from a clean checkout: At the release bars
+   * - top-f-base
+     - ``05fbbd2`` on the views of part-f-closeA, built again from the
+       sources on a new machine
+     - ECO, GDS
+     - +17.7 (sign-off, slack only)
+     - 0
+     - +9.4 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Offset check at acceptance, and one reset per domain: Runs
+   * - top-f-mend
+     - ``29f07dd``, the intake's offset check decided at acceptance and
+       one first flop in each reset synchronizer, the ECO as before
+     - ECO, GDS
+     - -86.7 (sign-off, slack only), one end
+     - -86.7
+     - +3.2 (sign-off, slack only)
+     - not measured
+     - not measured
+     - not measured
+     - Offset check at acceptance, and one reset per domain: Runs
+   * - top-f-mend-b
+     - ``e084d78``, as top-f-mend with the ECO strengthening the buffers
+       of ends that still miss setup
+     - ECO, GDS, sign-off
+     - +16.8 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - not measured
+     - 0
+     - not measured
+     - Offset check at acceptance, and one reset per domain: Runs
+   * - top-f-mend-c
+     - ``38581a9``, ``reset_sync`` one chain whose output is also the
+       ports' reset
+     - ECO, GDS, sign-off
+     - +23.4 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - not measured
+     - 0
+     - 186,454 (sign-off)
+     - Offset check at acceptance, and one reset per domain: Runs
 
 The synthesis runs that set the lane count and the scan chain counts are
 recorded under "Synthesis and the lane count".
