@@ -210,9 +210,10 @@ Not run or open
   gives ``axi_arvalid`` 7.5 ps less hold slack at SS than the routed top,
   against a bound of 2 ps; it stands in ``signoff/pending`` and its cause
   has not been found.
-* The partition's full sign-off ran on ``e084d78``; the top's ``levels``
-  check on ``38581a9`` failed only because that report predates the change
-  of ``reset_sync``.
+* The top's full sign-off on ``38581a9`` failed ``levels`` because it read
+  the partition's report of ``e084d78``; after the partition's own run on
+  ``38581a9`` passed, ``levels``, ``power`` and ``ir`` of the top were run
+  again and passed, and the top's full run was not repeated.
 * The bench's model accepts the second legal outcome (the INSERT taken,
   and the query held by reference C's entry), but neither RTL produces it,
   so that branch of the model has not been exercised.

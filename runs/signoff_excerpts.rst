@@ -3,8 +3,7 @@ Sign-off, excerpts
 =====================
 
 Short excerpts of ``signoff run --record`` in full on the routed levels of
-the working build, the partition on ``e084d78`` and the top on
-``38581a9``, whose partition is the same.
+the working build of ``38581a9``, the partition first.
 The figures in brackets are read from each run's report; the lines are
 the runs' own.
 
@@ -53,6 +52,13 @@ pre_top
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL pre_top (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
 
-The partition's report that the top's ``levels`` check reads was written
-on ``e084d78``, before ``reset_sync`` changed; the partition's netlist and
-layout did not change with it.
+The top's run was started while the partition's report of ``e084d78``,
+written before ``reset_sync`` changed, was the latest, so its ``levels``
+check failed.
+Once the partition's run on ``38581a9`` had passed, the top's ``levels``,
+``power`` and ``ir`` were run again with ``--record``::
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PARTIAL pre_top (not signed off): 3 passed; not applicable: record; ...
